@@ -85,7 +85,7 @@ proc scan_flops {block} {
 proc chain_next {net port_out} {
     set found {}
     set queue [list $net 0]
-    for {set depth 0} {$depth < 12 && [llength $queue] > 0} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $queue] > 0} {incr depth} {
         set next {}
         foreach {current inversions} $queue {
             foreach bterm [$current getBTerms] {
