@@ -25,7 +25,7 @@ cases:
 
 # SIGN-OFF BY GROUP
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(FLOW)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW)/3_place.odb

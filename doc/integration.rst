@@ -85,7 +85,7 @@ A BIST run goes as follows:
 
 1. Firmware clears CTRL.enable and waits for STATUS.idle.
 2. The tester loads MBIST_START. Its Update-IR starts March C- on all 14 macros at once.
-3. After at most 30,000 clk cycles the tester loads MBIST_STATUS and reads done and the 14 pass bits.
+3. After at most 30,000 clk cycles the tester loads MBIST_STATUS and reads done and the 14 pass bits. The pass bits change on the clk edge that sets done, so a capture that catches done rising can hold stale pass bits. The tester must therefore take the pass bits from a capture after the first one that shows done.
 4. The tester takes the TAP through Test-Logic-Reset, which returns every macro to its functional path.
 5. Firmware loads the alias tables again, because BIST leaves every macro filled with zeros.
 
@@ -94,7 +94,7 @@ Firmware duties
 
 - Load the tables only while CTRL.enable is clear and STATUS.idle is set. A table write at any other time is refused with pslverr.
 - Compute the alias words and piece tables from each cluster's histogram with ``model/tables.py``, and write ALIAS_LO before ALIAS_HI for each word.
-- Convert the codestream's tree into the block's layout and reject a tree deeper than the block holds (six levels).
+- Convert the codestream's tree into the block's layout and reject a tree deeper than the block holds (five levels, 31 nodes).
 - Write the codestream headers: the image and frame headers, the tree and histograms, and the table of contents, whose group entries are the byte lengths of the packets. The packets of both instances are placed in group order.
 - Reload the alias tables after every BIST run. Without them every group comes out as an uncodable error packet.
 - Code only frames that span at least two groups (wider or taller than 128 samples), because a frame of one group keeps its data in the global section, which the block does not write.
