@@ -23,16 +23,16 @@ final: eco
 $(FLOW)/stitch.inputs: $(FLOW)/3_place.odb flow/stitch.tcl scripts/scan_chains.py $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version; python3 --version)
 
-$(FLOW)/cts.inputs: $(FLOW)/4_stitch.odb flow/cts.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+$(FLOW)/cts.inputs: $(FLOW)/4_stitch.odb flow/cts.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
-$(FLOW)/route.inputs: $(FLOW)/5_cts.odb flow/route.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+$(FLOW)/route.inputs: $(FLOW)/5_cts.odb flow/route.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(FLOW)/finish.inputs: $(FLOW)/6_route.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(call stamp,$(OPENROAD) -version; klayout -v)
 
-$(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef flow/eco.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+$(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef flow/eco.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version; klayout -v)
 
 $(FLOW)/views.inputs: $(FLOW)/8_eco.odb $(FLOW)/8_eco.spef flow/views.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold.tcl
 
 read_db $build/4_stitch.odb
 define_corners slow fast
@@ -164,12 +165,12 @@ buffer_ports -inputs
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold_by_path 10
 detailed_placement
 
 # Legalization moves the hold buffers, so hold is repaired once more on the legal placement.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_hold_by_path 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -180,5 +181,8 @@ foreach corner {slow fast} {
     set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
     puts [format "cts: func and bist %s, setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
 }
+
+set hold_buffers [count_hold_buffers $block]
+puts "cts: hold buffers on scan paths [dict get $hold_buffers scan], on functional paths [dict get $hold_buffers functional], on both [dict get $hold_buffers both]"
 
 write_checkpoint 5_cts

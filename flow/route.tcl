@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold.tcl
 
 read_db $build/5_cts.odb
 define_corners slow fast
@@ -29,7 +30,7 @@ foreach {from to} {clk pclk pclk clk} {
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold_by_path 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
