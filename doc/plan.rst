@@ -148,7 +148,7 @@ Tree and properties
 
 The tree walk is pipelined one level a stage. Each level keeps its own nodes, so stage k selects among 2^k nodes and never muxes the whole store. Node n has its children at 2n+1 and 2n+2, and the walk goes to 2n+1 when the property is greater than the split value. A leaf above the last level is carried down the remaining stages unchanged.
 
-The capacity is the parameter ``TREE_NODES``, which may be 31 (five levels) or 63 (six levels). The block is built with 31, because the first synthesis came to 70,475 cells at 63 nodes and 66,488 at 31, and 31 is the nearer to the planned 50,000 (``runs/synthesis.rst``). That allows 16 contexts. Firmware converts the codestream's tree into this layout and must reject a tree that is deeper than the hardware.
+The capacity is the parameter ``TREE_NODES``, which may be 31 (five levels) or 63 (six levels). The block is built with 31, because the first synthesis came to 70,475 cells at 63 nodes and 66,488 at 31, and 31 is the nearer to the planned 50,000. With the coder's piece mux rewritten the counts are 62,665 and 58,277 (``runs/synthesis.rst``). That allows 16 contexts. Firmware converts the codestream's tree into this layout and must reject a tree that is deeper than the hardware.
 
 Two properties need more than the neighbors:
 
@@ -350,7 +350,22 @@ L at 53%                                              about 92,300
 S = sqrt(4/3 x 92,300)                                about 351 um
 ===================================================== ===================
 
-The first placed netlist (``runs/place.rst``) replaced the estimate. Its cells after scan take 9,723 um2 and the macros 38,942 um2. With taps counted as 0.4% of the core, a core side C = sqrt(48,665 / (0.75 x 0.526)) rounded up to whole rows gives 351.54 um, and the die side S is C plus twice the 2.16 um core inset, 355.86 um. Utilization over the L is then 53.05% at the floorplan. The macros alone would need S of at least 342.06 um. These are trial figures; the outline is fixed at RTL freeze.
+The first placed netlist (``runs/place.rst``) replaced the estimate. Its cells after scan take 9,723 um2 and the macros 38,942 um2. With taps counted as 0.4% of the core, a core side C = sqrt(48,665 / (0.75 x 0.526)) rounded up to whole rows gives 351.54 um, and the die side S is C plus twice the 2.16 um core inset, 355.86 um. Utilization over the L is then 53.05% at the floorplan. The macros alone would need S of at least 342.06 um.
+
+The RTL was frozen at commit c3bdd64, and the outline is fixed with it. The frozen netlist gives the same cell area as the trial, so the outline is the trial's:
+
+=========================================== ===================
+item                                        value
+=========================================== ===================
+die side S                                  355.86 um
+core side C (inset 2.16 um)                 351.54 um
+die area of the L (3/4 of S x S)            94,977 um2
+core area of the L                          92,685 um2
+cells after scan, macros and taps           49,169 um2
+utilization over the L at the floorplan     53.05%
+=========================================== ===================
+
+Any later RTL change needs a reason from a report, a review finding or a failing test, and is listed with it in ``runs/``.
 
 Two dimensions constrain S from below:
 

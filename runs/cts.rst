@@ -48,3 +48,31 @@ Routing
     [INFO GRT-0018] Total wirelength: 624546 um
 
 Repair after global routing fixed 23 slew and 3 capacitance violations with 72 buffers. Detailed routing was stopped by hand: iteration 0 left 21,393 violations after 93 minutes on 8 threads at 37 GB of memory, and iteration 1 was at 20% after 25 more minutes. There is no DRC count, no routed timing and no GDS yet. A second try with the filler cells left out ran that first pass a quarter faster with the same violations, so fill now goes in after detailed routing, with plain fillers only. That order is not yet tried on a routed database.
+
+Second build: hold repair by path kind
+--------------------------------------
+
+We counted the first build's hold buffers by what they reach through further hold buffers. Of 13,939, 10,722 reach only scan inputs, 2,742 only functional pins, and 475 both, so shift hold was fixed on some functional paths. Hold repair now runs in two passes at the tree, routing and ECO stages (``flow/hold.tcl``). The first sets aside the hold checks of the scan inputs and lockup latches, so only functional endpoints get buffers. The second restores them, and because every functional load already has its margin, a buffer for a scan input drives that input alone. The stage log of the second build::
+
+    [INFO RSZ-0046] Found 900 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2895 hold buffers.
+    [INFO RSZ-0046] Found 8456 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 10722 hold buffers.
+    [INFO RSZ-0046] Found 95 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 134 hold buffers.
+    [INFO RSZ-0046] Found 436 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 521 hold buffers.
+    cts: hold buffers on scan paths 11150, on functional paths 3083, on both 39
+
+================================ ============= =============
+hold buffers                     first build   second build
+================================ ============= =============
+reaching scan inputs only        10,722        11,150
+reaching functional pins only    2,742         3,083
+reaching both                    475           39
+total                            13,939        14,272
+================================ ============= =============
+
+Of the 39 that remain we looked at six. Each sits behind a later hold buffer and drives one scan input of a tree stage register (``u_ma_tree.stage_pair``, ``stage_index``, ``read_level``) and one input of a gate on a functional path. Why the repair grouped these loads was not found, and whether those functional paths needed the delay for their own hold was not analysed. The rule is therefore shown for all but these 39 paths, and the item stays open. Timing per mode after the second build is the same as the first to 0.1 ps (worst setup +22.9 ps at SS in func and bist, hold +10.0 ps at FF in every mode), because the worst paths carry no hold buffer.
+
+The spread of macro clock arrivals is unchanged: 519.5 to 549.2 ps at SS against a register mean of 454.1 ps, so the macros are clocked 65 to 95 ps after the mean. The target of the macro feed search is the mean arrival at the inputs of the tree's last buffers, which leaves out the last buffer and leaf net of the registers. It is not changed in this pass.
