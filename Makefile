@@ -9,6 +9,8 @@ export THREADS
 
 include flow/flow.mk
 include flow/backend.mk
+include scripts/gate/gate.mk
+include scripts/layout_checks.mk
 
 .PHONY: all test model cases signoff-function signoff-early signoff clean
 
@@ -31,9 +33,14 @@ signoff-early: $(FLOW)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW)/3_place.odb
 
 # FULL SIGN-OFF
-# Hours of work, outside CI: the design to GDS and its ECO round, then every check in every mode.
-signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+# Hours of work, outside CI: the design to GDS and its ECO round, the hand-off views, every check in every
+# mode, and the project's own checks of the final netlist and layout. Every part runs, and the target fails
+# at the end if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: final views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j3 gate check-layout || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The sign-off checks of the RTL and the flow through placement are independent, so CI runs them side by side.
