@@ -73,6 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
+      "+test=bist_fault +macro_fault",
       "+test=rst_n",
       "+test=presetn",
       "+test=trst_n",

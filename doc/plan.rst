@@ -447,6 +447,7 @@ tap         IDCODE, BYPASS, instruction capture, unknown instructions
 stream      partial groups, shared groups and backpressure on both streams
 errors      overflow and uncodable groups, EVENT, irq
 config      refused configurations, the enable and table rules, address errors
+bist_fault  BIST with a coupling fault planted in every macro model (``+macro_fault``), seen only at the last read of March C-; every pass bit must be clear
 =========== ======================================================================================
 
-The cases are ``workload``, ``edges``, ``share``, ``small``, ``overflow`` and ``uncodable``. *Pukaki-ANS design review* lists the run that covers each finding.
+The run ``bist_fault`` is given as ``+test=bist_fault +macro_fault``. The cases are ``workload``, ``edges``, ``share``, ``small``, ``overflow`` and ``uncodable``. *Pukaki-ANS design review* lists the run that covers each finding.

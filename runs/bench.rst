@@ -42,11 +42,12 @@ Survivors of the first draw and the tests that caught them:
 - ``packer.v`` final flag of the pair state: the second packet of ``small`` ends exactly on a beat boundary, where a lost flag loses the last beat.
 - ``predictor.v`` bit 11 of W - NW: ``edges`` has full-scale stripes and a split on property 10 at 2500.
 
-Survivors that stay, with the reason we see for each (reasoning only, no proof):
+A fourth draw, with the run ``bist_fault`` added, catches 27 of 30 and 18 of 20 (``--only mutants -j 3``, 820 s). Under ``+macro_fault`` each macro model plants a coupling fault: a write that leaves bit 0 of word 0 at 0 also sets bit 0 of the last word. March C- meets it only at its final read of the last word, and the run expects MBIST_STATUS 0x0001 (done, every pass bit clear). The mutant that holds AT0's fail bit at 0 reads 0x1001 and is caught. With ``+test=bist +macro_fault`` the status is 0x0001 against the expected 0x7fff, so the fault shows in all 14 macros. The bench took 33.3 s for ten runs on a machine loaded to about 11.
 
-- ``apb_regs.v:89``, a bit of the IDLE code stuck at the value it already has.
-- ``group_reader.v:109``, the sample register's load enable stuck at 1: the register's input does not change between the load cycle and the use.
-- ``clock_gate.v:9``, the clock of one piece-table entry inverted: the entry still captures the same write data in a zero-delay simulation.
-- ``sram_256x64.v:64``, the BIST fail bit of AT0 stuck at 0: it shows only with a faulty macro, and the bench can't plant one.
-- In control logic, ``pukaki_ans.v:481``, the write enable of GB3 stuck at 1: the reader's cycles then also write, but each word is read once, before the write lands, and the writer fills it again later.
-- In control logic, ``mbist.v:50``, a bit of the pipeline flush counter stuck at 1. Not analysed further.
+Survivors that stay:
+
+- ``apb_regs.v:89``: the RELEASE state drops to IDLE while the synchronized acknowledge is still high, so an access that follows another at once gets four wait states instead of five (274 table writes in 16.76 us against 19.52 us, seen in simulation). The interface gives no exact wait-state count, so no check can insist on five. This is a spare wait state in the RTL, noted for a later change.
+- ``group_reader.v:109``: the sample register loads every cycle, with the same value whenever it is used. A proof of ``group_reader`` against the mutant (any inputs, from a zero start) shows no output difference.
+- ``clock_gate.v:9``: a piece-table entry takes its write data half a cycle early. Nothing reads an entry at the end of its write cycle, because table writes are accepted only while the coder is idle (reasoned, not proved).
+- In control logic, ``mbist.v:50``: the pipeline flush shrinks from 16 to 8 cycles, which is still enough. A run of the BIST engine alone with the last-read fault detects it with a flush of 7 cycles or more, so the mutant changes only when done rises, by 8 clk cycles (seen in simulation).
+- In control logic, ``pukaki_ans.v:481``: GB3 also writes when its half is full, but only at the address that the reader is reading, and the read returns the old word. Each word is read once a fill (reasoned).
