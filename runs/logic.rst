@@ -1,0 +1,23 @@
+Logic checks on the clock tree's netlist
+========================================
+
+Before routing we ran the sign-off command's logic checks on the first clock tree database (``--only gatesim,equiv,rtl,structure,crossings -j 3``, a copy of the configuration that names that database). The netlist is the one that routing starts from.
+
+============ ======== =========================================================================== =======
+check        result   lines                                                                       time
+============ ======== =========================================================================== =======
+structure    pass     7 of 7 items, the two lockup latches listed                                 45 s
+crossings    pass     13 of 13 items; trst_n listed as other, not verified                        278 s
+equiv        pass     6 of 6 items, compared with scan_en = 0 and test_mode = 0                   303 s
+gatesim      pass     18 of 18 items, every bench run on the synthesised and this netlist         666 s
+rtl          fail     4 of 6 items; registers and macros                                          1,815 s
+============ ======== =========================================================================== =======
+
+The rtl check reported::
+
+    fail registers: 445 of 15885 registers' next states differ from the RTL: u_ma_tree.g_level[1].in_valid, context_rdata, read_macro[0], u_at0.test_clear, u_at0.test_data and 440 more
+    fail macros: 96 of 879 macro inputs differ from the RTL: u_gb7.u_macro/addr_in[0], ...
+    note: 203 registers of the RTL have no partner: u_rans_coder.product_sum[8], ...
+    note: 9 registers of the final netlist have no partner: scan_lockup_1_0, scan_lockup_1_1, u_ma_tree.stage_valid[2], ...
+
+Of its points, 2 differ, 5 are undecided and 443 are unmatched (``rtl/points.txt``). The netlist is proved equal to the synthesised one (equiv), and the bench passes on both netlists, so we suspect the matching of register names between the RTL and the netlist, which was not traced inside the checker. Two cases point that way. The tree's level k valid bit is the register ``stage_valid[k]`` in the netlist, while the RTL also names it ``g_level[k].in_valid`` through a wire assigned from it, and the checker lists the netlist's ``stage_valid[2]`` to ``[4]`` as having no partner. The coder's ``product_sum`` bits have no partner at all, so synthesis merged or moved them. A register fed by an unmatched one can't be matched either. The fix that we intend is in synthesis, not in the RTL: keep flop names (splitnets, and rename of the flops' output wires before mapping) and list any register that synthesis still moves under ``[[retimed]]``. It was not tried in this pass, and the check stays open.
