@@ -20,4 +20,4 @@ The rtl check reported::
     note: 203 registers of the RTL have no partner: u_rans_coder.product_sum[8], ...
     note: 9 registers of the final netlist have no partner: scan_lockup_1_0, scan_lockup_1_1, u_ma_tree.stage_valid[2], ...
 
-Of its points, 2 differ, 5 are undecided and 443 are unmatched (``rtl/points.txt``). The netlist is proved equal to the synthesised one (equiv), and the bench passes on both netlists, so we suspect the matching of register names between the RTL and the netlist, which was not traced inside the checker. Two cases point that way. The tree's level k valid bit is the register ``stage_valid[k]`` in the netlist, while the RTL also names it ``g_level[k].in_valid`` through a wire assigned from it, and the checker lists the netlist's ``stage_valid[2]`` to ``[4]`` as having no partner. The coder's ``product_sum`` bits have no partner at all, so synthesis merged or moved them. A register fed by an unmatched one can't be matched either. The fix that we intend is in synthesis, not in the RTL: keep flop names (splitnets, and rename of the flops' output wires before mapping) and list any register that synthesis still moves under ``[[retimed]]``. It was not tried in this pass, and the check stays open.
+Of its points, 2 differ, 5 are undecided and 443 are unmatched (``rtl/points.txt``). The netlist is proved equal to the synthesised one (equiv), and the bench passes on both netlists, so we suspect the matching of register names between the RTL and the netlist, which was not traced inside the checker. Two cases point that way. The tree's level k valid bit is the register ``stage_valid[k]`` in the netlist, while the RTL also names it ``g_level[k].in_valid`` through a wire assigned from it, and the checker lists the netlist's ``stage_valid[2]`` to ``[4]`` as having no partner. The coder's ``product_sum`` bits have no partner at all, so synthesis merged or moved them. A register fed by an unmatched one can't be matched either. The fix that we intend is in synthesis, not in the RTL: keep flop names (splitnets, and rename of the flops' output wires before mapping) and list any register that synthesis still moves under ``[[retimed]]``. It was not tried in this pass, and the check stays open. While reading the synthesis script we found that its line ``renames -wire``, meant to give each register the name of the wire it drives, names no Yosys command and does nothing: the synthesis log has no RENAME pass. The register names in the netlist come from the flop mapping instead. Correcting it changes the netlist, so it waits for the next full build.
