@@ -10,10 +10,12 @@ VIEW_FILES := $(FLOW)/views/pukaki_ans.lef $(FLOW)/views/pukaki_ans.v $(FLOW)/vi
 	$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/pukaki_ans_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(FLOW)/views/pukaki_ans_$(mode).sdc)
 
-.PHONY: stitch cts route finish eco views final
+.PHONY: stitch cts global-route detail-route route finish eco views final
 
 stitch: $(FLOW)/4_stitch.odb
 cts: $(FLOW)/5_cts.odb
+global-route: $(FLOW)/6_grt.odb
+detail-route: $(FLOW)/6_detail.odb
 route: $(FLOW)/6_route.odb
 finish: $(FLOW)/7_final.odb
 eco: $(FLOW)/8_eco.odb
@@ -26,7 +28,13 @@ $(FLOW)/stitch.inputs: $(FLOW)/3_place.odb flow/stitch.tcl scripts/scan_chains.p
 $(FLOW)/cts.inputs: $(FLOW)/4_stitch.odb flow/cts.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
-$(FLOW)/route.inputs: $(FLOW)/5_cts.odb flow/route.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+$(FLOW)/grt.inputs: $(FLOW)/5_cts.odb flow/global_route.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(OPENROAD) -version)
+
+$(FLOW)/detail.inputs: $(FLOW)/6_grt.odb flow/detail_route.tcl $(BACKEND_COMMON) FORCE
+	$(call stamp,$(OPENROAD) -version)
+
+$(FLOW)/route.inputs: $(FLOW)/6_detail.odb flow/route.tcl $(BACKEND_COMMON) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(FLOW)/finish.inputs: $(FLOW)/6_route.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
@@ -56,6 +64,13 @@ $(FLOW)/4_stitch.odb: $(FLOW)/stitch.inputs
 $(FLOW)/5_cts.odb: $(FLOW)/cts.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/cts.tcl > $(FLOW)/logs/cts.log 2>&1 || { rm -f $@; echo "cts failed: see $(FLOW)/logs/cts.log"; exit 1; }
 	$(call mode_timing,5_cts)
+
+$(FLOW)/6_grt.odb: $(FLOW)/grt.inputs
+	@$(TIMED) $(RUN_OPENROAD) flow/global_route.tcl > $(FLOW)/logs/global_route.log 2>&1 || { rm -f $@; echo "global route failed: see $(FLOW)/logs/global_route.log"; exit 1; }
+	@grep "^global_route:" $(FLOW)/logs/global_route.log
+
+$(FLOW)/6_detail.odb: $(FLOW)/detail.inputs
+	@$(TIMED) $(RUN_OPENROAD) flow/detail_route.tcl > $(FLOW)/logs/detail_route.log 2>&1 || { rm -f $@; echo "detailed route failed: see $(FLOW)/logs/detail_route.log"; exit 1; }
 
 $(FLOW)/6_route.odb: $(FLOW)/route.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/route.tcl > $(FLOW)/logs/route.log 2>&1 || { rm -f $@; echo "route failed: see $(FLOW)/logs/route.log"; exit 1; }

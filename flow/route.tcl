@@ -1,48 +1,10 @@
 source flow/common.tcl
-source flow/hold.tcl
 
-read_db $build/5_cts.odb
-define_corners slow fast
-foreach corner {slow fast} kit {SS FF} {
-    foreach lib [concat [kit_libs $kit] $macro_libs] { read_liberty -corner $corner $lib }
-}
-set ::clock_tree_built 1
-read_constraints func
-source $platform/setRC.tcl
-set_dont_use $dont_use
-
-# GLOBAL ROUTE
-# M8 and M9 carry only the chip grid.
+read_db $build/6_detail.odb
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
-# The detailed router computes pin access itself after the repair below; a pass here took 8.5 minutes more.
-global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
-
-# REPAIR AT GLOBAL ROUTE
-# The functional constraints hold the memory collars on their functional side. Their BIST side is repaired
-# in the same pass, so the case analysis on the BIST select is taken off.
-unset_case_analysis [get_pins u_mbist.bist_select*/QN]
-# The crossings between clk and pclk keep the capture constraints' hold margin, as in the tree stage.
-foreach {from to} {clk pclk pclk clk} {
-    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-    set_clock_uncertainty -hold 108 -from [get_clocks $from] -to [get_clocks $to]
-}
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_hold_by_path 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    puts [format "route: func and bist %s at global route, setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
-}
 
 # DETAILED ROUTE
+# The router starts from the first pass's wires and repairs where they break a rule.
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # The kit's technology file has no antenna rules, so this normally finds nothing.
