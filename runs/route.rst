@@ -1,0 +1,35 @@
+Routing
+=======
+
+``make route`` from the clock tree's database (``flow/route.tcl``): global routing on M2 to M7 (clocks from M4) with the platform's 0.25 adjustment, repair of slew, capacitance, setup and hold on the global routes, detailed routing on 8 threads, and plain fillers after the wires. Timing at global route is with parasitics estimated from the global routes, both corners in one session.
+
+First run (route-1)
+-------------------
+
+Global routing of the first clock tree database finished with no overflow on any layer (usage 8.76%, 624.5 mm of wire). Repair fixed 23 slew and 3 capacitance violations with 72 buffers and left setup at +5.4 ps (SS) and hold at +3.3 ps (FF). That run placed the fillers before detailed routing, 191,211 of them, and the router scanned 282,773 instances. Iteration 0 left 21,393 violations after 93 minutes at up to 38.8 GB of memory, and we stopped the run in iteration 1.
+
+Second run (route-2)
+--------------------
+
+From the second clock tree database (hold repair by path kind, ``runs/cts.rst``), with the fillers placed after detailed routing and without the separate pin access pass that the router repeated anyway (8.5 minutes each). Global routing again had no overflow (619.8 mm). Hold repair at global route went by path kind as well::
+
+    [INFO RSZ-0046] Found 250 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    [INFO RSZ-0046] Found 252 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 253 hold buffers.
+    route: func and bist slow at global route, setup WNS 1.3 ps, hold WNS 10.0 ps
+    route: func and bist fast at global route, setup WNS 273.7 ps, hold WNS 10.0 ps
+
+Iteration 0 of detailed routing took 75 minutes at up to 35.9 GB and left about the same count as before::
+
+    [INFO DRT-0199]   Number of violations = 21168.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+    CutSpcTbl            0      0      0      0    246      0    135      0     17      0      0
+    EOL                  0    828      0    163      0     92      0      5      0      1      0
+    Metal Spacing      494    486      0   1556      0    417      0    170      0      7      1
+    Short                0   2131     93    661     28    305     19     70      0     14      1
+    eolKeepOut           0   4986      0    674      0    543      0     31      0      3      0
+
+This first pass was 18 minutes shorter than route-1's and peaked 3 GB lower, with the fillers left out and other work on the machine in both runs. The count hardly moved, so the fill was not the cause of the violations. Two thirds of the violations are on M2 and M3, the layers that reach the cells' pins, which points to pin access in crowded rows rather than to congestion: global routing used only 16% of M2 and 18% of M3. Where they lie was not mapped, because the router writes its report only at the end.
+
+ROUTE2_RESULT

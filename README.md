@@ -2,31 +2,31 @@
 
 Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera processor. It takes one 12-bit raw channel on AXI4-Stream in 128x128 groups, predicts each sample through a meta-adaptive tree, codes the residuals with rANS, and sends each group's section of the codestream on a 64-bit AXI4-Stream, bit-exact to what a JPEG XL decoder reads. Firmware loads the tables over APB and writes the headers. The block is one flat ASAP7 level, `pukaki_ans`, with 14 SRAM macros, clocked at 800 MHz, in an L-shaped outline.
 
-![placed layout](runs/place/layout.png)
+![layout](runs/place/layout.png)
 
-**Status: not signed off.** The trial netlist is placed, stitched and has its clock tree; routing and the full sign-off run are the next milestone.
+**Status: not signed off.** The design is placed, stitched and has its clock tree, and global routing has no overflow. Detailed routing has not converged yet, so there is no GDS, no routed timing and no full sign-off run. The logic checks, crossings and the project's own gate-level checks ran on the clock tree's netlist.
+
+RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. One is waiting: review finding R3-1 (`doc/design_review.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| group time, full group | 90,000 cycles | 84,881 | `signoff --only bench`, workload (`runs/bench.rst`) |
-| BIST, start to done | 30,000 cycles | 20,688 | `signoff --only bench`, bist |
+| group time, full group | 90,000 cycles | 84,881 | bench run workload (`runs/bench.rst`) |
+| BIST, start to done | 30,000 cycles | 20,688 (RTL); 20,912 to the status capture on the clock tree's netlist | bench run bist; gate-1 (`runs/gate.rst`) |
 | bit-exact output | djxl returns the samples | 6 of 6 cases exact | `make model` |
 | cells | about 50,000 (estimate) | 58,277 at synthesis, `TREE_NODES` = 31 | `runs/synthesis.rst` |
-| utilization at the floorplan | 53% over the L | 53.05% (side 355.86 um) | `runs/place.rst` |
-| core clock, placed, SS 0.63 V 100 C, func | 1,250 ps | WNS +71.3 ps, ideal clocks | `runs/place.rst` |
-| core clock, placed, SS, bist | 1,250 ps | WNS +71.3 ps, ideal clocks | `runs/place.rst` |
-| timing in all four modes, hold at FF | closed | met after the clock tree, estimated parasitics | `runs/cts.rst` |
-| SLVT share | at most 32% | 10.3% after placement | `runs/place.rst` |
-| static IR drop | 2.4% at the peak workload | not run yet | |
-| scan chains | 16, within two flops, hops under 40 um | 16 of 986 or 987 flops; 9 hops over 40 um (longest 67.3 um) | `runs/cts.rst` |
-| coverage of lines and branches | 90% | passes | `runs/bench.rst` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `runs/bench.rst` |
+| utilization | 53% over the L at the start | 53.05% at the floorplan; 55.01% after the clock tree | `runs/place.rst`; `make check-layout` on cts-1 |
+| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | WNS +22.9 ps after the clock tree, +1.3 ps at global route (estimated parasitics) | cts-2, route-2 (`runs/cts.rst`, `runs/route.rst`) |
+| hold at FF, all four modes | closed | +10.0 ps after the clock tree (estimated parasitics) | cts-2 |
+| shift hold never on a functional path | none | 39 of 14,272 hold buffers reach both kinds of pin | cts-2 |
+| SLVT share | at most 32% | 7.85% after the clock tree | `make check-layout` on cts-1 |
+| static IR drop | 2.4% at the peak workload | not run: needs the routed database | |
+| scan chains | 16, within two flops, hops under 40 um | 16 of 986 or 987 flops, 2 lockup latches; 9 hops over 40 um, longest 67.3 um | cts-2 (`runs/scan_hops.rst`) |
+| scan shift, BIST and reset on the netlist | pass | pass on the clock tree's netlist; the final netlist is not built yet | gate-1 |
+| coverage of lines and branches | 90% | passes | CI |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutants-4 (`runs/bench.rst`) |
+| routing, DRC, LVS, routed timing | clean | not reached: detailed routing left 21,168 violations after its first pass | route-2 |
 
-The figures come from the tree of commit 5cfcf81 (RTL unchanged since 60dbe84). `runs/README.md` lists every run.
-
-Closed: the reference model and its proofs, bit-exact decoding of every case, the RTL and its bench at the RTL level, coverage and mutants, placed timing of `func` and `bist` at the slow corner with ideal clocks, setup and hold in all four modes after the clock tree (estimated parasitics), and the floorplan targets that the placed database shows.
-
-Open: the scan hop target, hold repair's cost in buffers, routing and every check that needs the routed database (timing with parasitics in all four modes and both corners, IR drop, DRC, LVS, gate-level simulation, equivalence, crossings) and the hand-off views. The cell count is 17% over the plan's estimate (`runs/synthesis.rst`).
+`runs/README.md` lists every run. `signoff/pending` lists every open item with its figure.
 
 ## Build and test
 
@@ -34,9 +34,20 @@ The test command is
 
     make test
 
-It runs the model's proofs and the djxl decode of every case, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,mutants`, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. `make signoff` takes the design to GDS and runs the whole sign-off; it takes hours and is not part of CI. Every stage writes a checkpoint under `build/flow/` and runs again only when the content of its inputs changes.
+It runs the model's proofs and the djxl decode of every case, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
 
-Tools used, all installed on the build machine: `signoff` (the project's sign-off), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 (standard library only) and `djxl` from Debian's `libjxl-tools`, which `.ci/run` installs when it is missing. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
+`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views, runs `signoff run signoff/pukaki_ans.toml` with every check, and then the project's own checks. It takes hours and is not part of CI. Every stage writes a checkpoint under `build/flow/` and runs again only when the content of its inputs changes. `make views` builds the hand-off views alone: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner), the netlist with its chain description, SPEF and one SDC a mode.
+
+The project's own checks cover what the sign-off command does not measure:
+
+| target | checks |
+|---|---|
+| `make gate-scan` | a shift through all 16 chains of the final netlist in Icarus, against the chain description |
+| `make gate-bist` | BIST on all 14 macros of the final netlist, started and read through the TAP |
+| `make gate-reset` | a four-state Icarus run in which no control output is unknown after reset |
+| `make check-layout` | SLVT share, utilization over the L, clock arrivals and skew, port register offsets, chain lengths and hops, and the southeast arm's IR drop from sign-off's results |
+
+Tools used, all installed on the build machine: `signoff` (the project's sign-off), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy (the chain planner) and `djxl` from Debian's `libjxl-tools`, which `.ci/run` installs when it is missing. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -48,7 +59,7 @@ Tools used, all installed on the build machine: `signoff` (the project's sign-of
 | `tests/cases/` | vectors written by `model/make_cases.py` |
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `bist`) over a shared file |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | the floorplan check and the scan chain tracer |
+| `scripts/` | the floorplan check, the scan chain planner and tracer, and the own gate-level and layout checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the plan, the interface, the design review and the integration notes |
 | `runs/` | the run table and a record of each run that decided something |

@@ -11,4 +11,10 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | place-1 | 2026-12-21 | global placement | +80.0 / -1,022.8 | -95,753 (bist) | -6.9 | | | | [place.rst](place.rst) |
 | place-2 | 2026-12-21 | global placement | +71.3 / +71.3 | 0 | -7.4 | 0 (congestion route) | | 9,723 | [place.rst](place.rst) |
 | cts-1 | 2026-12-21 | scan stitch, clock tree, setup and hold repair | +22.9 / +22.9 (SS) | 0 | +10.0 (FF) | | | | [cts.rst](cts.rst) |
-| route-1 | 2026-12-21 | global route done, detailed route stopped in iteration 1 | +5.4 (SS, at global route) | | +3.3 (FF, at global route) | 0 | 21,393 after iteration 0 | | [cts.rst](cts.rst) |
+| route-1 | 2026-12-21 | global route done, detailed route stopped in iteration 1 | +5.4 (SS, at global route) | | +3.3 (FF, at global route) | 0 | 21,393 after iteration 0 | | [cts.rst](cts.rst), [route.rst](route.rst) |
+| mutants-4 | 2026-12-21 | mutants 27 of 30, 18 of 20, with the run bist_fault | | | | | | | [bench.rst](bench.rst) |
+| cts-2 | 2026-12-21 | clock tree with hold repair by path kind | +22.9 / +22.9 (SS) | 0 | +10.0 (FF) | | | | [cts.rst](cts.rst) |
+| logic-1 | 2026-12-21 | sign-off logic checks on the cts-1 netlist: rtl fails, four pass | | | | | | | [logic.rst](logic.rst) |
+| gate-1 | 2026-12-21 | own scan, BIST and reset simulations on the cts-1 netlist, all pass | | | | | | | [gate.rst](gate.rst) |
+| scan-hops-1 | 2026-12-21 | chain planner trial, not kept | | | | | | | [scan_hops.rst](scan_hops.rst) |
+| route-2 | 2026-12-21 | global route of cts-2, detailed route ROUTE2_STATE | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,168 after iteration 0 | | [route.rst](route.rst) |
