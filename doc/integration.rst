@@ -3,12 +3,12 @@ Pukaki-ANS integration notes
 
 Pukaki-ANS is delivered as one flat hard block, ``pukaki_ans``, in ASAP7. The processor carries two instances, and each codes its own share of the groups of every frame. The block's function, ports and registers are specified in *Pukaki-ANS interface*, and its architecture, floorplan and budgets in *Pukaki-ANS plan*. These notes give what the chip needs around it.
 
-Nothing has been routed yet, so every view below is still to be built, and the outline is the plan's estimate until RTL freeze.
+The outline is fixed with the RTL freeze. Detailed routing has not converged yet, so the hand-off views (``make views``: GDS, LEF abstract, Liberty at SS, TT and FF, netlist with its chain description, SPEF and one SDC a mode) are still to be built from the routed database.
 
 Outline and pins
 ----------------
 
-The outline is an L, a square of side about 351 um with its northeast quarter missing. The raw front end is placed in that quarter and abuts the L's inner east-facing edge. The block keeps placement and routing blockages over the missing quarter, and its abstract shows the L, so the chip owns that area.
+The outline is an L, a square of side 355.86 um with its northeast quarter missing (94,977 um2). The raw front end is placed in that quarter and abuts the L's inner east-facing edge. The block keeps placement and routing blockages over the missing quarter, and its abstract shows the L, so the chip owns that area.
 
 ============================== ==========================================================
 edge                           ports
