@@ -32,4 +32,30 @@ Iteration 0 of detailed routing took 75 minutes at up to 35.9 GB and left about 
 
 This first pass was 18 minutes shorter than route-1's and peaked 3 GB lower, with the fillers left out and other work on the machine in both runs. The count hardly moved, so the fill was not the cause of the violations. Two thirds of the violations are on M2 and M3, the layers that reach the cells' pins, which points to pin access in crowded rows rather than to congestion: global routing used only 16% of M2 and 18% of M3. Where they lie was not mapped, because the router writes its report only at the end.
 
-ROUTE2_RESULT
+Iteration 1 reached 30% after 37 minutes, with 15,555 violations left. At that rate the run would not have ended within the session, and a stopped run keeps nothing, so we stopped it by hand at 17:31.
+
+Third run (route-3): checkpointed stages
+----------------------------------------
+
+Routing is now three stages, each with its database: ``flow/global_route.tcl`` (global routing and its repair, ``6_grt``), ``flow/detail_route.tcl`` (the router's first pass alone, ``-droute_end_iter 0``, ``6_detail``) and ``flow/route.tcl``, which runs the router again from those wires, then antennas, fill and extraction (``6_route``). Before relying on the last step we tried it on the kit's small gcd design, routed with the flow's scripts outside the project: a first pass alone left 63 violations, and a second ``detailed_route`` on the saved database began from its wires (13 violations after its own first pass, not 63) and ended at 0.
+
+Global routing repeated route-2 exactly (619,839 um, setup +1.3 ps, hold +10.0 ps). The first pass took 77.5 minutes on 8 threads at up to 32.2 GB and wrote ``6_detail`` with its report (``build/flow/reports/detail_drc.rpt``)::
+
+    [INFO DRT-0199]   Number of violations = 21160.
+    [INFO DRT-0267] cpu time = 10:06:01, elapsed time = 01:17:34, memory = 30211.45 (MB), peak = 32194.97 (MB)
+
+This report is the first map of where the violations lie. Counted in 20 um squares, the densest are all in the southwest quarter, where the coder, the tree and the rest of the logic sit between the two arms:
+
+============================ ==========
+square (x, y in um)          violations
+============================ ==========
+60 to 80, 100 to 120         739
+60 to 80, 120 to 140         711
+20 to 40, 120 to 140         705
+80 to 100, 120 to 140        697
+60 to 80, 60 to 80           576
+============================ ==========
+
+By kind, end-of-line keep-out on M2 (4,980), shorts on M2 (2,132) and spacing on M3 (1,558) lead, and about 7,000 are rechecks that the next pass settles. The macro channels of the arms are not among the densest squares. Global placement packs the logic to a target density of 0.60 (``flow/place.tcl``), while the cells fill only about a fifth of the L's free area, so the logic of the southwest quarter sits far denser than the block needs. Before the next full build we intend to lower that target so the logic spreads toward the inner corner, and to judge the change by the global route and this map rather than by another full detailed route.
+
+What was not done: the router's later passes, antenna check, fill, extraction, routed timing, GDS, the ECO round and the sign-off run. The next run starts ``make route`` from ``6_detail``.

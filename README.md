@@ -4,7 +4,7 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 ![layout](runs/place/layout.png)
 
-**Status: not signed off.** The design is placed, stitched and has its clock tree, and global routing has no overflow. Detailed routing has not converged yet, so there is no GDS, no routed timing and no full sign-off run. The logic checks, crossings and the project's own gate-level checks ran on the clock tree's netlist.
+**Status: not signed off.** The design is placed, stitched and has its clock tree, and global routing has no overflow. Detailed routing has not converged yet: its first pass is saved as a checkpoint, and the later passes, the GDS, routed timing and the full sign-off run are still to come. The logic checks, crossings and the project's own gate-level checks ran on the clock tree's netlist.
 
 RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. One is waiting: review finding R3-1 (`doc/design_review.rst`).
 
@@ -15,7 +15,7 @@ RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355
 | bit-exact output | djxl returns the samples | 6 of 6 cases exact | `make model` |
 | cells | about 50,000 (estimate) | 58,277 at synthesis, `TREE_NODES` = 31 | `runs/synthesis.rst` |
 | utilization | 53% over the L at the start | 53.05% at the floorplan; 55.01% after the clock tree | `runs/place.rst`; `make check-layout` on cts-1 |
-| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | WNS +22.9 ps after the clock tree, +1.3 ps at global route (estimated parasitics) | cts-2, route-2 (`runs/cts.rst`, `runs/route.rst`) |
+| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | WNS +22.9 ps after the clock tree, +1.3 ps at global route (estimated parasitics) | cts-2, route-3 (`runs/cts.rst`, `runs/route.rst`) |
 | hold at FF, all four modes | closed | +10.0 ps after the clock tree (estimated parasitics) | cts-2 |
 | shift hold never on a functional path | none | 39 of 14,272 hold buffers reach both kinds of pin | cts-2 |
 | SLVT share | at most 32% | 7.85% after the clock tree | `make check-layout` on cts-1 |
@@ -24,7 +24,7 @@ RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355
 | scan shift, BIST and reset on the netlist | pass | pass on the clock tree's netlist; the final netlist is not built yet | gate-1 |
 | coverage of lines and branches | 90% | passes | CI |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutants-4 (`runs/bench.rst`) |
-| routing, DRC, LVS, routed timing | clean | not reached: detailed routing left 21,168 violations after its first pass | route-2 |
+| routing, DRC, LVS, routed timing | clean | not reached: the router's first pass leaves 21,160 violations, most in the southwest quarter's logic | route-3 (`runs/route.rst`) |
 
 `runs/README.md` lists every run. `signoff/pending` lists every open item with its figure.
 

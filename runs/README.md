@@ -17,4 +17,5 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | logic-1 | 2026-12-21 | sign-off logic checks on the cts-1 netlist: rtl fails, four pass | | | | | | | [logic.rst](logic.rst) |
 | gate-1 | 2026-12-21 | own scan, BIST and reset simulations on the cts-1 netlist, all pass | | | | | | | [gate.rst](gate.rst) |
 | scan-hops-1 | 2026-12-21 | chain planner trial, not kept | | | | | | | [scan_hops.rst](scan_hops.rst) |
-| route-2 | 2026-12-21 | global route of cts-2, detailed route ROUTE2_STATE | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,168 after iteration 0 | | [route.rst](route.rst) |
+| route-2 | 2026-12-21 | global route of cts-2, detailed route stopped by hand in iteration 1 | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,168 after iteration 0 | | [route.rst](route.rst) |
+| route-3 | 2026-12-21 | the same in checkpointed stages: 6_grt, then the router's first pass (6_detail) | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,160 after the first pass | | [route.rst](route.rst) |
