@@ -1,7 +1,7 @@
 Pukaki-ANS design review
 ========================
 
-Each finding below came with a concrete failing case worked through the plan, and *Pukaki-ANS plan* and *Pukaki-ANS interface* carry every fix. The DR rows are the findings of the first review of the plan, on ordinary operation, limits, errors and mode changes, and the budgets. The R2 rows are four further cases on resets, the TAP, the table rules and the capture constraints. R3-1 was found after RTL freeze, while the crossings were listed for sign-off, and its RTL fix is still open.
+Each finding below came with a concrete failing case worked through the plan, and *Pukaki-ANS plan* and *Pukaki-ANS interface* carry every fix. The DR rows are the findings of the first review of the plan, on ordinary operation, limits, errors and mode changes, and the budgets. The R2 rows are four further cases on resets, the TAP, the table rules and the capture constraints. R3-1 was found after RTL freeze, while the crossings were listed for sign-off, and its RTL fix is the one change after freeze.
 
 The first review also worked the inverse alias mapping by hand for the histogram {3000, 1000, 96}. Symbol 0 at r = 2999 gives K = 896, i = 7, bucket 1 and slot 255, which is the decoder's entry. No fault was found in the renormalization, the start state or the push order.
 
@@ -109,5 +109,5 @@ Bench runs are named by their ``+test`` value, and cases are the files in ``test
    * - R3-1
      - The BIST pass bits are loaded on the clk edge that sets done, and both cross into tck through one two-flop synchronizer. A MBIST_STATUS capture that catches done rising can hold the previous pass bits, so a good run can read as a failure.
      - medium
-     - For now the integration notes tell the tester to take the pass bits from the capture after the first one that shows done. The RTL change, loading pass one clk cycle before done, waits for the next build after RTL freeze.
-     - own gate-level BIST check, which reads the pass bits from the second capture
+     - ``rtl/mbist.v`` now loads pass on the last flush cycle and sets done one clk cycle later, with running held through that cycle. The pass bits have then settled for a clk cycle when done rises, so the tck capture that first shows done holds them. done rises one clk cycle later than before.
+     - own gate-level BIST check, which judges the pass bits in the capture that first shows done and requires the next capture to equal it

@@ -85,7 +85,7 @@ A BIST run goes as follows:
 
 1. Firmware clears CTRL.enable and waits for STATUS.idle.
 2. The tester loads MBIST_START. Its Update-IR starts March C- on all 14 macros at once.
-3. After at most 30,000 clk cycles the tester loads MBIST_STATUS and reads done and the 14 pass bits. The pass bits change on the clk edge that sets done, so a capture that catches done rising can hold stale pass bits. The tester must therefore take the pass bits from a capture after the first one that shows done.
+3. After at most 30,000 clk cycles the tester loads MBIST_STATUS and reads done and the 14 pass bits. The pass bits are loaded one clk cycle before done rises, so the capture that first shows done holds them.
 4. The tester takes the TAP through Test-Logic-Reset, which returns every macro to its functional path.
 5. Firmware loads the alias tables again, because BIST leaves every macro filled with zeros.
 

@@ -149,8 +149,10 @@ module mbist (
       running <= 1'b0;
       pass    <= 14'd0;
     end else begin
-      done    <= (state == DONE) || ((state == FLUSH) && (flush_count == FLUSH_CYCLES));
-      running <= (state == CLEAR) || (state == RUN) || ((state == FLUSH) && (flush_count != FLUSH_CYCLES));
+      // pass is loaded on the last flush cycle and done rises one clk cycle later, so a tck capture that
+      // shows done also shows the new pass bits (review finding R3-1).
+      done    <= (state == DONE);
+      running <= (state == CLEAR) || (state == RUN) || (state == FLUSH);
       if ((state == FLUSH) && (flush_count == FLUSH_CYCLES))
         pass <= ~fail_stage2;
     end

@@ -56,7 +56,7 @@ reason = "single-bit levels of the APB request and acknowledge handshake, the cl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.running", "u_mbist.pass"]
-reason = "BIST status into tck through a two-flop synchronizer. The bits hold from the end of a run until the next MBIST_START. pass is loaded on the clk edge that sets done, so the first capture that shows done can hold stale pass bits, and the tester takes pass from a second MBIST_STATUS capture after done"
+reason = "BIST status into tck through a two-flop synchronizer. The bits hold from the end of a run until the next MBIST_START, and pass is loaded one clk cycle before done rises, so a capture that shows done shows the settled pass bits"
 
 [[crossing]]
 scheme = "qualified"

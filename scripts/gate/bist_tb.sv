@@ -192,15 +192,15 @@ module bist_tb;
       $finish;
     end
 
-    // The pass bits are read from one more capture, because done and pass cross into tck through
-    // separate synchronizer bits, and the capture that first shows done may still hold the old pass bits.
+    // The pass bits are judged in the capture that first shows done: pass is loaded one clk cycle before
+    // done rises (review finding R3-1). The next capture must hold the same status.
     first_status = status;
     read_status(status);
-    if (status[0] !== 1'b1 || ^status === 1'bx) begin
-      $display("bist: status %b in the capture after done (%h)", status, first_status);
-      $display("RESULT FAIL");
-      $finish;
+    if (status !== first_status) begin
+      $display("bist: status %h in the capture after done, %h in the first that showed done", status, first_status);
+      errors = errors + 1;
     end
+    status = first_status;
 
     failed = 0;
     for (macro = 0; macro < MACROS; macro = macro + 1) begin
