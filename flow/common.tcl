@@ -1,5 +1,9 @@
 source flow/settings.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 8) : 8}]
+# Every legalization keeps one free site on each side of a cell, so that the router reaches each pin without
+# a patch that crowds the next cell's pins. Abutted cells gave route-3's first pass 494 spacing markers on
+# M1 and 4,986 end-of-line markers on M2 (runs/route.rst). Fill closes the gaps after routing.
+set_placement_padding -global -left 1 -right 1
 
 proc read_lefs {} {
     global tech_lef cell_lefs macro_lefs

@@ -70,9 +70,10 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     set route_markers -1
 }
 
-# The detailed router starts from the routed wires, so it routes the repaired nets and works on the markers
-# that the routing stage left, and leaves the rest.
-if {$route_markers != 0} {
+# The detailed router routes the repaired nets from the routed wires around them. Markers alone don't start
+# it: the routing stage ran the router to its last iteration, and a second run on its wires repeats the
+# full first pass (route-4, runs/route.rst).
+if {$route_markers < 0} {
     remove_fillers
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
     set fill_cells {}
@@ -86,7 +87,7 @@ if {$route_markers != 0} {
     close $channel
     puts "eco: $markers markers left by the detailed router (see $reports/eco_drc.rpt)"
 } else {
-    puts "eco: no violation, the database is kept as it is"
+    puts "eco: no net changed, the database is kept as it is with $route_markers markers"
 }
 global_connect
 

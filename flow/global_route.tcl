@@ -14,7 +14,9 @@ set_dont_use $dont_use
 # GLOBAL ROUTE
 # M8 and M9 carry only the chip grid.
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+# Half of each layer's tracks are left to the detailed router, the flow's own default. Global routing used
+# under a fifth of M2 and M3 at 0.25 (route-2), so the guides can spread without overflow.
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.5
 # The detailed router computes pin access itself after the repair below; a pass here took 8.5 minutes more.
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 

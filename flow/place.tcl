@@ -17,8 +17,11 @@ set_dont_use $dont_use
 # GLOBAL PLACEMENT
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
-# One timing pass, half way, since each costs minutes at this size.
-global_placement -timing_driven -timing_driven_net_reweight_overflow {50} -density 0.60 -pad_left 1 -pad_right 1
+# One timing pass, half way, since each costs minutes at this size. The cells fill about a fifth of the L's
+# free area, and at a target density of 0.60 the southwest quarter's logic was packed so tightly that the
+# router's first pass left 21,160 markers there (route-3, runs/route.rst). At 0.45 the logic spreads toward
+# the inner corner.
+global_placement -timing_driven -timing_driven_net_reweight_overflow {50} -density 0.45 -pad_left 1 -pad_right 1
 
 # ELECTRICAL REPAIR AND LEGALIZATION
 # The legalizer takes a partial blockage for a hard one, so the corner's is dropped once global placement

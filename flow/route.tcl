@@ -3,14 +3,16 @@ source flow/common.tcl
 read_db $build/6_detail.odb
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 
-# DETAILED ROUTE
-# The router starts from the first pass's wires and repairs where they break a rule.
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# The detailed router ran to its end in the previous stage (flow/detail_route.tcl). Markers that it left
+# are counted below and judged by sign-off's routing check.
 
 # The kit's technology file has no antenna rules, so this normally finds nothing.
+set drc_report $reports/detail_drc.rpt
+file delete $reports/route_drc.rpt
 if {[check_antennas -report_file $reports/route_antennas.rpt]} {
     repair_antennas -iterations 5
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    set drc_report $reports/route_drc.rpt
+    detailed_route -output_drc $drc_report -verbose 1
     check_antennas -report_file $reports/route_antennas.rpt
 }
 
@@ -26,12 +28,10 @@ foreach vt $vt_list {
 filler_placement $fill_cells
 check_placement -verbose
 
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-    set channel [open $reports/route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+# The router writes its report even when it leaves nothing, so a missing report is an error.
+set channel [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
 puts "route: $markers router markers"
 global_connect
 write_checkpoint 6_route
