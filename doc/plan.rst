@@ -365,7 +365,15 @@ cells after scan, macros and taps           49,169 um2
 utilization over the L at the floorplan     53.05%
 =========================================== ===================
 
-Any later RTL change needs a reason from a report, a review finding or a failing test, and is listed with it in ``runs/``.
+Any later RTL change needs a reason from a report, a review finding or a failing test, and is listed with it in ``runs/``. Changes since the freeze:
+
+========== ============================================================= =========================================
+commit     change                                                        reason
+========== ============================================================= =========================================
+0317bfd    ``mbist``: pass loaded one clk cycle before done rises         review finding R3-1
+========== ============================================================= =========================================
+
+With that change the netlist's cells after scan take 9,706 um2, and utilization over the L at the floorplan is 53.04% (``build/flow/reports/floorplan.txt`` of route-5). The outline stands.
 
 Two dimensions constrain S from below:
 

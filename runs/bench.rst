@@ -51,3 +51,5 @@ Survivors that stay:
 - ``clock_gate.v:9``: a piece-table entry takes its write data half a cycle early. Nothing reads an entry at the end of its write cycle, because table writes are accepted only while the coder is idle (reasoned, not proved).
 - In control logic, ``mbist.v:50``: the pipeline flush shrinks from 16 to 8 cycles, which is still enough. A run of the BIST engine alone with the last-read fault detects it with a flush of 7 cycles or more, so the mutant changes only when done rises, by 8 clk cycles (seen in simulation).
 - In control logic, ``pukaki_ans.v:481``: GB3 also writes when its half is full, but only at the address that the reader is reading, and the read returns the old word. Each word is read once a fill (reasoned).
+
+After the R3-1 change to ``mbist.v`` (mutants-5): the bench passes 15 of 15 items, coverage passes, and the mutants draw catches 27 of 30 and 18 of 20 with the same five survivors as above (``--only mutants -j 3``, 817 s, with detailed routing on 8 threads beside it). ``bench_bist_cycles`` stays 20,688, because the bench reads done through TAP captures, which are coarser than the one clk cycle that the change adds.

@@ -76,3 +76,18 @@ total                            13,939        14,272
 Of the 39 that remain we looked at six. Each sits behind a later hold buffer and drives one scan input of a tree stage register (``u_ma_tree.stage_pair``, ``stage_index``, ``read_level``) and one input of a gate on a functional path. Why the repair grouped these loads was not found, and whether those functional paths needed the delay for their own hold was not analysed. The rule is therefore shown for all but these 39 paths, and the item stays open. Timing per mode after the second build is the same as the first to 0.1 ps (worst setup +22.9 ps at SS in func and bist, hold +10.0 ps at FF in every mode), because the worst paths carry no hold buffer.
 
 The spread of macro clock arrivals is unchanged: 519.5 to 549.2 ps at SS against a register mean of 454.1 ps, so the macros are clocked 65 to 95 ps after the mean. The target of the macro feed search is the mean arrival at the inputs of the tree's last buffers, which leaves out the last buffer and leaf net of the registers. It is not changed in this pass.
+
+Third build (cts-3)
+-------------------
+
+The netlist with the R3-1 change, placed at a target density of 0.45 with one free site kept each side of every cell (``runs/route.rst``, route-5). Stage log::
+
+    [INFO RSZ-0032] Inserted 3312 hold buffers.
+    [INFO RSZ-0032] Inserted 10297 hold buffers.
+    [INFO RSZ-0032] Inserted 76 hold buffers.
+    cts: registers of clk clocked at 466.7 ps on average
+    cts: func and bist slow, setup WNS 32.4 ps, hold WNS 10.8 ps
+    cts: func and bist fast, setup WNS 283.1 ps, hold WNS 10.0 ps
+    cts: hold buffers on scan paths 10624, on functional paths 3445, on both 25
+
+Setup at SS is 9.5 ps better than the second build's, and hold at FF is +10.0 ps in every mode. The spread-out logic took 362 more functional hold buffers and 526 fewer on scan paths, 14,094 in all. Buffers that reach both kinds of pin fell from 39 to 25. The macros are clocked at 521.6 to 567.8 ps, 55 to 101 ps after the register mean. Scan hops over 40 um fell from 9 to 2 (``build/flow/logs/stitch.log``): 67.3 um inside GB2's collar and 49.8 um from WS2's collar to WS0's.

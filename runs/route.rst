@@ -59,3 +59,15 @@ square (x, y in um)          violations
 By kind, end-of-line keep-out on M2 (4,980), shorts on M2 (2,132) and spacing on M3 (1,558) lead, and about 7,000 are rechecks that the next pass settles. The macro channels of the arms are not among the densest squares. Global placement packs the logic to a target density of 0.60 (``flow/place.tcl``), while the cells fill only about a fifth of the L's free area, so the logic of the southwest quarter sits far denser than the block needs. Before the next full build we intend to lower that target so the logic spreads toward the inner corner, and to judge the change by the global route and this map rather than by another full detailed route.
 
 What was not done: the router's later passes, antenna check, fill, extraction, routed timing, GDS, the ECO round and the sign-off run. The next run starts ``make route`` from ``6_detail``.
+
+Fourth run (route-4): the router again from the first pass
+----------------------------------------------------------
+
+``make route`` started the router on ``6_detail``. It repeated pin access (7.4 minutes) and track assignment, and stopped at the start of its first iteration::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [ERROR DRT-1231] Pin u_rans_coder.piece\[63\].entry\[14\]$_DFF_P_/D does not have access point
+
+So a second router run on saved wires gives no shortcut at this size: it would have repeated the full first pass, as route-2's iteration 1 did at about two hours, and it stopped on a pin that no stage had touched. The router now runs once, to its last iteration, in ``flow/detail_route.tcl``. The routing stage only counts its markers, checks antennas, fills and extracts, and the ECO stage routes only the nets that its repair changed.
+
+Route-3's first-pass database still served one purpose. Filled and streamed in a scratch folder, it went through the sign-off command's power and ir checks (``--only power,ir`` on a copy of the configuration that names it): power 95.98 mW, and the VDD drop failed at 2.4074% against 2.4%, at the LB macro near the inner corner (``u_lb.u_macro``, 172.7, 226.5 um). The project's ``scripts/ir_arm.py`` read that run's pin voltages, its first real input: the southeast arm's worst VDD drop was 1.14% and its VSS rise 1.05%, both at a macro clock buffer near the inner corner.
