@@ -14,9 +14,14 @@ set_dont_use $dont_use
 # GLOBAL ROUTE
 # M8 and M9 carry only the chip grid.
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-# Half of each layer's tracks are left to the detailed router, the flow's own default. Global routing used
-# under a fifth of M2 and M3 at 0.25 (route-2), so the guides can spread without overflow.
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.5
+# M2 is kept mostly for reaching the cells' pins, and the guides go up. With half of every layer left to
+# the detailed router, M2 still held 22% of the wire, and its end-of-line and short markers led the first
+# pass's 15,894 (route-5, runs/route.rst). M5 to M7 carried 23% of it, and global routing used under a
+# tenth of their tracks.
+set_global_routing_layer_adjustment M2 0.7
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-$top_signal_layer 0.2
 # The detailed router computes pin access itself after the repair below; a pass here took 8.5 minutes more.
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 

@@ -21,3 +21,10 @@ The rtl check reported::
     note: 9 registers of the final netlist have no partner: scan_lockup_1_0, scan_lockup_1_1, u_ma_tree.stage_valid[2], ...
 
 Of its points, 2 differ, 5 are undecided and 443 are unmatched (``rtl/points.txt``). The netlist is proved equal to the synthesised one (equiv), and the bench passes on both netlists, so we suspect the matching of register names between the RTL and the netlist, which was not traced inside the checker. Two cases point that way. The tree's level k valid bit is the register ``stage_valid[k]`` in the netlist, while the RTL also names it ``g_level[k].in_valid`` through a wire assigned from it, and the checker lists the netlist's ``stage_valid[2]`` to ``[4]`` as having no partner. The coder's ``product_sum`` bits have no partner at all, so synthesis merged or moved them. A register fed by an unmatched one can't be matched either. The fix that we intend is in synthesis, not in the RTL: keep flop names (splitnets, and rename of the flops' output wires before mapping) and list any register that synthesis still moves under ``[[retimed]]``. It was not tried in this pass, and the check stays open. While reading the synthesis script we found that its line ``renames -wire``, meant to give each register the name of the wire it drives, names no Yosys command and does nothing: the synthesis log has no RENAME pass. The register names in the netlist come from the flop mapping instead. Correcting it changes the netlist, so it waits for the next full build.
+
+Register names (after route-5)
+------------------------------
+
+The checker's list of unproved points from logic-1 (``rtl/points.txt``) has 2 differing, 5 undecided and 443 unmatched registers, 212 RTL registers with no partner in the netlist and 3 netlist registers with none in the RTL. Among the 212, 48 are words of the predictor's delay line (``delay_data``), which Yosys infers as a memory, and 24 are ``q1_w`` and ``q1_n``, which it feeds. About 200 of the unmatched registers are the predictor's later pipeline stages (``q1_*``, ``q2_*``), whose next states depend on those. The rest lie behind the configuration read data, the tree's property registers and the coder's ``product_sum``.
+
+The synthesis script's ``renames -wire`` is not a Yosys command, and Tcl's own ``rename`` takes the place of Yosys's in the script. A scratch synthesis with ``splitnets`` and ``yosys rename -wire t:*DFF*`` before flop mapping gave the same 15,869 flop names as the flow's netlist but six: the two stages of each synchroniser gain a bit index (``stage1[0]``), which would break the constraints' and crossings' names. So name-keeping is not the cause, and the line stays as it is until the synthesis changes. A second scratch synthesis with ``synth -nordff``, which keeps flops out of memory read ports, wrote a netlist that OpenSTA could not read (an escaped vector name of the delay line), so its effect on the rtl check is not known.

@@ -71,3 +71,33 @@ Fourth run (route-4): the router again from the first pass
 So a second router run on saved wires gives no shortcut at this size: it would have repeated the full first pass, as route-2's iteration 1 did at about two hours, and it stopped on a pin that no stage had touched. The router now runs once, to its last iteration, in ``flow/detail_route.tcl``. The routing stage only counts its markers, checks antennas, fills and extracts, and the ECO stage routes only the nets that its repair changed.
 
 Route-3's first-pass database still served one purpose. Filled and streamed in a scratch folder, it went through the sign-off command's power and ir checks (``--only power,ir`` on a copy of the configuration that names it): power 95.98 mW, and the VDD drop failed at 2.4074% against 2.4%, at the LB macro near the inner corner (``u_lb.u_macro``, 172.7, 226.5 um). The project's ``scripts/ir_arm.py`` read that run's pin voltages, its first real input: the southeast arm's worst VDD drop was 1.14% and its VSS rise 1.05%, both at a macro clock buffer near the inner corner.
+
+Fifth run (route-5): spread placement, one router run
+-----------------------------------------------------
+
+A full build from the R3-1 netlist (58,075 cells at synthesis, 53.04% over the L at the floorplan), with global placement at a target density of 0.45 in place of 0.60, one free site kept each side of every cell at every legalization (``set_placement_padding`` in ``flow/common.tcl``), and global routing leaving half of every layer (adjustment 0.5 in place of 0.25). The clock tree is cts-3 (``runs/cts.rst``).
+
+Global routing had no overflow, with 697,041 um of wire (619,839 in route-3). Repair at global route inserted 11 buffers for slew, 2 for setup and 339 hold buffers::
+
+    [INFO GRT-0096] Final congestion report:
+    M2              974576        218980           22.47%             0 /  0 /  0
+    M3             1275485        347558           27.25%             0 /  0 /  0
+    M4              984164        171679           17.44%             0 /  0 /  0
+    M5             1247825        112107            8.98%             0 /  0 /  0
+    M6             1032956        111246           10.77%             0 /  0 /  0
+    M7             1044730          7241            0.69%             0 /  0 /  0
+    global_route: func and bist slow at global route, setup WNS 13.8 ps, hold WNS 10.3 ps
+    global_route: func and bist fast at global route, setup WNS 275.8 ps, hold WNS 9.1 ps
+
+The router's first iteration took 78.7 minutes at up to 34.4 GB and left 15,894 markers, a quarter fewer than route-3's 21,160::
+
+    [INFO DRT-0199]   Number of violations = 15894.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      446    364      0    920      0    245      0    109      0     25      0      2
+    Recheck             10   3083      0   1886      0    569      0    118      0     18      0      0
+    Short                0   1158     31    400     18    198     17    107      6     42      1      0
+    eolKeepOut           0   4398      0    333      0    290      0     18      0      3      0      3
+
+M2 still leads: end-of-line keep-out 4,398 and shorts 1,158, with 3,083 rechecks. The router's wire was 551,284 um, 22% of it on M2, 37% on M3 and 23% on M5 to M7. Spreading the cells removed a quarter of the markers but did not change where they arise, in the M2 wiring between pins. At that rate the later iterations, each a full pass as route-2 showed, would not end within the session, so we stopped the run at the start of its second iteration, at 21:57.
+
+The next change keeps M2 for pin access: global-route adjustments of 0.7 on M2, 0.5 on M3, 0.3 on M4 and 0.2 on M5 to M7, so that the guides take the wiring up to the layers that global routing used least.
