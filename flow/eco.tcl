@@ -75,7 +75,23 @@ if {$setup_wns < 0 || $hold_wns < 0} {
 # full first pass (route-4, runs/route.rst).
 if {$route_markers < 0} {
     remove_fillers
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    # A pin that the router finds no access point for stops it (DRT-1231), also on nets that the repair did
+    # not touch, as in route-4. Such a pin's net loses its wires too and the router starts again.
+    # The error's text names the pin only in the log, so the router's output is kept as well.
+    for {set attempt 1} {1} {incr attempt} {
+        set output ""
+        if {![catch { tee -variable output [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1] } message]} break
+        if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+            error "eco: detailed routing failed: $message"
+        }
+        # The router prints the database's names, with their escapes.
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { error "eco: detailed routing failed on $pin_name, an instance not in the database" }
+        set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+        puts "eco: no access point for $pin_name, net [$net getName] is routed again (attempt $attempt)"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     set fill_cells {}
     foreach vt $vt_list {
         foreach name {FILLERxp5 FILLER} { lappend fill_cells ${name}_ASAP7_75t_[string map {VT ""} $vt] }

@@ -25,3 +25,18 @@ Each check was made to fail on a bad input:
 - ``RESET_SKIP=presetn``: s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser and irq stay unknown. ``RESET_SKIP=trst_n`` leaves tdo unknown, and ``RESET_X=irq`` fails on irq.
 
 Not checked here: capture cycles, and any timing, since the simulation has no delays beyond 5 ps on flop and latch outputs. tck runs at exactly 32 clk periods, so the BIST crossings are exercised at one phase only. With psel low, pready and pslverr stay known even without presetn, so the pclk domain's reset shows only through irq.
+
+Second run (gate-2), on the cts-3 netlist
+-----------------------------------------
+
+The same three checks on the netlist written from the cts-3 database (R3-1 RTL, spread placement) and its traced chains (``make -k -j3 gate NETLIST=... CHAINS=...``). The BIST check now judges the pass bits in the capture that first shows done and requires the next capture to equal it.
+
+============ ======== ======================================================================== ========
+check        result   figures                                                                  time
+============ ======== ======================================================================== ========
+gate-scan    pass     16 chains of 986 or 987 flops, 1,990 shift cycles at 100 MHz, 0 failing   5.9 min
+gate-bist    pass     status 0x7fff in the first capture with done and in the next, 14 of 14   6.8 min
+gate-reset   pass     8 control outputs and scan_out known at all 160 samples after reset       0.3 min
+============ ======== ======================================================================== ========
+
+Done came in poll 33, 20,912 clk cycles from Update-IR to its capture, as in gate-1: the added clk cycle falls inside one poll's interval. With tck at exactly 32 clk periods the capture meets the crossing at one phase only, so the simulation shows the new order of pass and done but cannot show the old race.

@@ -4,7 +4,7 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 ![layout](runs/place/layout.png)
 
-**Status: not signed off.** The design is placed, stitched and has its clock tree, and global routing has no overflow. Detailed routing has not converged yet: its first pass is saved as a checkpoint, and the later passes, the GDS, routed timing and the full sign-off run are still to come. The logic checks, crossings and the project's own gate-level checks ran on the clock tree's netlist.
+**Status: not signed off.** The design is placed, stitched and has its clock tree, and global routing has no overflow. Detailed routing has not converged yet: the router's first pass leaves about 16,000 markers and takes about 80 minutes, and each later iteration is about as long (`runs/route.rst`). The GDS, routed timing and the full sign-off run are still to come. The logic checks, crossings and the project's own gate-level checks ran on clock tree netlists, and sign-off's power and ir checks on a first-pass routed database.
 
 RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. One was made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`). Its netlist has 9,706 um2 of cells after scan and 53.04% over the same outline.
 
@@ -13,18 +13,18 @@ RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355
 | group time, full group | 90,000 cycles | 84,881 | bench run workload (`runs/bench.rst`) |
 | BIST, start to done | 30,000 cycles | 20,688 (RTL); 20,912 to the status capture on the clock tree's netlist | bench run bist; gate-1 (`runs/gate.rst`) |
 | bit-exact output | djxl returns the samples | 6 of 6 cases exact | `make model` |
-| cells | about 50,000 (estimate) | 58,277 at synthesis, `TREE_NODES` = 31 | `runs/synthesis.rst` |
-| utilization | 53% over the L at the start | 53.05% at the floorplan; 55.01% after the clock tree | `runs/place.rst`; `make check-layout` on cts-1 |
-| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | WNS +22.9 ps after the clock tree, +1.3 ps at global route (estimated parasitics) | cts-2, route-3 (`runs/cts.rst`, `runs/route.rst`) |
-| hold at FF, all four modes | closed | +10.0 ps after the clock tree (estimated parasitics) | cts-2 |
-| shift hold never on a functional path | none | 39 of 14,272 hold buffers reach both kinds of pin | cts-2 |
-| SLVT share | at most 32% | 7.85% after the clock tree | `make check-layout` on cts-1 |
-| static IR drop | 2.4% at the peak workload | not run: needs the routed database | |
-| scan chains | 16, within two flops, hops under 40 um | 16 of 986 or 987 flops, 2 lockup latches; 9 hops over 40 um, longest 67.3 um | cts-2 (`runs/scan_hops.rst`) |
-| scan shift, BIST and reset on the netlist | pass | pass on the clock tree's netlist; the final netlist is not built yet | gate-1 |
+| cells | about 50,000 (estimate) | 58,075 at synthesis, `TREE_NODES` = 31 | route-5 (`runs/route.rst`) |
+| utilization | 53% over the L at the start | 53.04% at the floorplan; 55.11% after global routing | route-5; `make check-layout` on route-6's global route |
+| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | WNS +32.4 ps after the clock tree, +13.8 ps at global route (estimated parasitics) | cts-3, route-6 (`runs/cts.rst`, `runs/route.rst`) |
+| hold at FF, all four modes | closed | +10.0 ps after the clock tree, +8.0 ps at global route (estimated parasitics) | cts-3, route-6 |
+| shift hold never on a functional path | none | 25 of 14,094 hold buffers reach both kinds of pin | cts-3 |
+| SLVT share | at most 32% | 7.44% after global routing | `make check-layout` on route-6's global route |
+| static IR drop | 2.4% at the peak workload | 2.41% (fails) at the LB macro near the inner corner, 1.14% in the southeast arm, 95.98 mW, on route-3's first-pass database | route-4 (`runs/route.rst`) |
+| scan chains | 16, within two flops, hops under 40 um | 16 of 986 or 987 flops, 2 lockup latches; 2 hops over 40 um, longest 67.3 um | cts-3 (`runs/cts.rst`) |
+| scan shift, BIST and reset on the netlist | pass | pass on the cts-3 netlist, BIST pass bits in the first capture that shows done; the final netlist is not built yet | gate-2 (`runs/gate.rst`) |
 | coverage of lines and branches | 90% | passes | CI |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutants-4 (`runs/bench.rst`) |
-| routing, DRC, LVS, routed timing | clean | not reached: the router's first pass leaves 21,160 violations, most in the southwest quarter's logic | route-3 (`runs/route.rst`) |
+| routing, DRC, LVS, routed timing | clean | not reached: the router's first pass leaves 15,894 markers, most on M2 | route-5 (`runs/route.rst`) |
 
 `runs/README.md` lists every run. `signoff/pending` lists every open item with its figure.
 
