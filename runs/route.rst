@@ -101,3 +101,23 @@ The router's first iteration took 78.7 minutes at up to 34.4 GB and left 15,894 
 M2 still leads: end-of-line keep-out 4,398 and shorts 1,158, with 3,083 rechecks. The router's wire was 551,284 um, 22% of it on M2, 37% on M3 and 23% on M5 to M7. Spreading the cells removed a quarter of the markers but did not change where they arise, in the M2 wiring between pins. At that rate the later iterations, each a full pass as route-2 showed, would not end within the session, so we stopped the run at the start of its second iteration, at 21:57.
 
 The next change keeps M2 for pin access: global-route adjustments of 0.7 on M2, 0.5 on M3, 0.3 on M4 and 0.2 on M5 to M7, so that the guides take the wiring up to the layers that global routing used least.
+
+Sixth run (route-6): M2 kept for pin access
+-------------------------------------------
+
+The cts-3 database again, with global-route adjustments of 0.7 on M2, 0.5 on M3, 0.3 on M4 and 0.2 on M5 to M7 (``flow/global_route.tcl``). Global routing had no overflow and moved wire from M2 to M4: M2's demand fell from 218,980 to 138,739 and M4's rose from 171,679 to 248,247, for 689,772 um in all. Repair inserted 4 buffers for slew, 2 for setup and 541 hold buffers::
+
+    global_route: func and bist slow at global route, setup WNS 13.8 ps, hold WNS 11.4 ps
+    global_route: func and bist fast at global route, setup WNS 276.6 ps, hold WNS 8.0 ps
+
+The router's first iteration took 86.3 minutes at up to 35.1 GB and left 14,990 markers::
+
+    [INFO DRT-0199]   Number of violations = 14990.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      491    279      0    890      0    477      0    180      0     23      0      1
+    Recheck              8   2664      0   1968      0    670      0     88      0      6      0      0
+    Short                0    598     14    368     26    384     24    147      5     21      0      0
+    eolKeepOut           0   3648      0    333      0    493      0     36      0      3      0      0
+
+M2 now carries 81,162 um of the router's wire, against 119,753 in route-5, and its shorts halved (598 against 1,158). Its end-of-line keep-out markers fell only from 4,398 to 3,648, and the total only by 6%, while the iteration took 8% longer. So the wiring on M2 is not what makes the first iteration slow or dirty. Most of what remains is end-of-line keep-out on M2, the layer on which the router reaches the cells' pins. Whatever the placement density or the layer adjustments, this iteration took 78 to 87 minutes on 8 threads. The sign-off tool's notes on closing (``signoff help closing``) give about 50 minutes for the whole detailed route of a flat 59,000-cell block on 8 cores. This block carries 14,094 hold buffers and 599 clock gates besides its 58,075 synthesised cells, and why its router runs so much slower was not found.
+

@@ -4,7 +4,7 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 ![layout](runs/place/layout.png)
 
-**Status: not signed off.** The design is placed, stitched and has its clock tree, and global routing has no overflow. Detailed routing has not converged yet: the router's first pass leaves about 16,000 markers and takes about 80 minutes, and each later iteration is about as long (`runs/route.rst`). The GDS, routed timing and the full sign-off run are still to come. The logic checks, crossings and the project's own gate-level checks ran on clock tree netlists, and sign-off's power and ir checks on a first-pass routed database.
+**Status: not signed off.** The design is placed, stitched and has its clock tree, and global routing has no overflow. Detailed routing has not converged yet: the router's first iteration leaves about 16,000 markers after about 80 minutes on 8 threads, and the one run that went on into a second iteration had finished 30% of it after 37 more minutes (`runs/route.rst`). The GDS, routed timing and the full sign-off run are still to come. The logic checks, crossings and the project's own gate-level checks ran on clock tree netlists, and sign-off's power and ir checks on a first-pass routed database.
 
 RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. One was made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`). Its netlist has 9,706 um2 of cells after scan and 53.04% over the same outline.
 

@@ -19,3 +19,9 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | scan-hops-1 | 2026-12-21 | chain planner trial, not kept | | | | | | | [scan_hops.rst](scan_hops.rst) |
 | route-2 | 2026-12-21 | global route of cts-2, detailed route stopped by hand in iteration 1 | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,168 after iteration 0 | | [route.rst](route.rst) |
 | route-3 | 2026-12-21 | the same in checkpointed stages: 6_grt, then the router's first pass (6_detail) | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,160 after the first pass | | [route.rst](route.rst) |
+| route-4 | 2026-12-21 | router run again from route-3's first pass: stopped on DRT-1231; power and ir on that database (diagnostic) | | | | | ir fails, 2.41% | | [route.rst](route.rst) |
+| cts-3 | 2026-12-21 | R3-1 netlist, placement at density 0.45 with one free site each side, clock tree | +32.4 / +32.4 (SS) | 0 | +10.0 (FF) | | | | [cts.rst](cts.rst) |
+| gate-2 | 2026-12-21 | own scan, BIST and reset simulations on the cts-3 netlist, all pass | | | | | | | [gate.rst](gate.rst) |
+| mutants-5 | 2026-12-21 | mutants 27 of 30, 18 of 20 on the R3-1 RTL | | | | | | | [bench.rst](bench.rst) |
+| route-5 | 2026-12-21 | global route of cts-3 at adjustment 0.5, router stopped by hand after its first iteration | +13.8 (SS, at global route) | | +9.1 (FF, at global route) | 0 | 15,894 after the first iteration | | [route.rst](route.rst) |
+| route-6 | 2026-12-21 | global route of cts-3 with M2 kept for pin access, router running at the session's end | +13.8 (SS, at global route) | | +8.0 (FF, at global route) | 0 | 14,990 after the first iteration | | [route.rst](route.rst) |
