@@ -39,3 +39,8 @@ Threshold mix after placement: 35.2% LVT, 54.5% RVT, 10.3% SLVT (limit 32%). A g
 Not done here: scan chains are not stitched, so the chain check is not judged; shift and capture are not timed by the flow, because OpenSTA leaves the registers behind clock gates untimed while their test enable is held at 1.
 
 .. image:: place/layout.png
+
+Third placement (route-5 build)
+-------------------------------
+
+The picture above is now the placement of the R3-1 netlist at a target density of 0.45, with one free site kept each side of every cell (``make place``, written by ``flow/image.py``). The coder's piece tables fill the southwest quarter around AT0 and AT1, and the tree, predictor and line-buffer logic reach up toward the inner corner. Legalization moved cells by up to 15.1 um and lengthened the wire by 4% (365,843 to 378,904 um of HPWL).
