@@ -98,7 +98,7 @@ The router's first iteration took 78.7 minutes at up to 34.4 GB and left 15,894 
     Short                0   1158     31    400     18    198     17    107      6     42      1      0
     eolKeepOut           0   4398      0    333      0    290      0     18      0      3      0      3
 
-M2 still leads: end-of-line keep-out 4,398 and shorts 1,158, with 3,083 rechecks. The router's wire was 551,284 um, 22% of it on M2, 37% on M3 and 23% on M5 to M7. Spreading the cells removed a quarter of the markers but did not change where they arise, in the M2 wiring between pins. At that rate the later iterations, each a full pass as route-2 showed, would not end within the session, so we stopped the run at the start of its second iteration, at 21:57.
+M2 still leads: end-of-line keep-out 4,398 and shorts 1,158, with 3,083 rechecks. The router's wire was 551,284 um, 22% of it on M2, 37% on M3 and 23% on M5 to M7. Spreading the cells removed a quarter of the markers but did not change where they arise, on M2 between the cells' pins. route-2's second iteration had done 30% of its work after 37 minutes, so at that pace the later iterations would not have ended within the session. We stopped the run at the start of its second iteration, at 21:57, to try the layer change below.
 
 The next change keeps M2 for pin access: global-route adjustments of 0.7 on M2, 0.5 on M3, 0.3 on M4 and 0.2 on M5 to M7, so that the guides take the wiring up to the layers that global routing used least.
 
