@@ -121,3 +121,5 @@ The router's first iteration took 86.3 minutes at up to 35.1 GB and left 14,990 
 
 M2 now carries 81,162 um of the router's wire, against 119,753 in route-5, and its shorts halved (598 against 1,158). Its end-of-line keep-out markers fell only from 4,398 to 3,648, and the total only by 6%, while the iteration took 8% longer. So the wiring on M2 is not what makes the first iteration slow or dirty. Most of what remains is end-of-line keep-out on M2, the layer on which the router reaches the cells' pins. Whatever the placement density or the layer adjustments, this iteration took 78 to 87 minutes on 8 threads. The sign-off tool's notes on closing (``signoff help closing``) give about 50 minutes for the whole detailed route of a flat 59,000-cell block on 8 cores. This block carries 14,094 hold buffers and 599 clock gates besides its 58,075 synthesised cells, and why its router runs so much slower was not found.
 
+
+The second iteration had done 30% of its work after 41.5 minutes, with the count at 10,690 markers, at 00:32 on 22 December. The router writes nothing until its last iteration, and the run ends with the session, so route-6 leaves its global route (``6_grt``) but no detailed routing.
