@@ -69,8 +69,12 @@ $(FLOW)/6_grt.odb: $(FLOW)/grt.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/global_route.tcl > $(FLOW)/logs/global_route.log 2>&1 || { rm -f $@; echo "global route failed: see $(FLOW)/logs/global_route.log"; exit 1; }
 	@grep "^global_route:" $(FLOW)/logs/global_route.log
 
+# The router is most of the run, and its memory follows the work done, not the threads: a tenth of the first
+# pass held 20.5 GB on 8 threads and 21.6 GB on 14, which got there 1.8 times sooner. So it takes 14 of the
+# machine's 15 cores. Its result is the same for a given thread count.
+ROUTE_THREADS ?= 14
 $(FLOW)/6_detail.odb: $(FLOW)/detail.inputs
-	@$(TIMED) $(RUN_OPENROAD) flow/detail_route.tcl > $(FLOW)/logs/detail_route.log 2>&1 || { rm -f $@; echo "detailed route failed: see $(FLOW)/logs/detail_route.log"; exit 1; }
+	@$(TIMED) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(FLOW)/logs/detail_route.log 2>&1 || { rm -f $@; echo "detailed route failed: see $(FLOW)/logs/detail_route.log"; exit 1; }
 
 $(FLOW)/6_route.odb: $(FLOW)/route.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/route.tcl > $(FLOW)/logs/route.log 2>&1 || { rm -f $@; echo "route failed: see $(FLOW)/logs/route.log"; exit 1; }

@@ -1,4 +1,6 @@
 source flow/common.tcl
+# common.tcl holds every other stage to 8 threads; the router takes what the Makefile gives it.
+set_thread_count $::env(THREADS)
 
 read_db $build/6_grt.odb
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
