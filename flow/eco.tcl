@@ -96,6 +96,8 @@ if {$route_markers < 0} {
     foreach vt $vt_list {
         foreach name {FILLERxp5 FILLER} { lappend fill_cells ${name}_ASAP7_75t_[string map {VT ""} $vt] }
     }
+    # Fillers close the free sites that the padding kept, so the padding goes before they are placed and checked.
+    set_placement_padding -global -left 0 -right 0
     filler_placement $fill_cells
     check_placement -verbose
     set channel [open $reports/eco_drc.rpt]
