@@ -50,10 +50,24 @@ if {$setup_wns < 0 || $hold_wns < 0} {
 
     # REPAIR
     remove_fillers
+    set masters [dict create]
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
     global_route -start_incremental
     if {$setup_wns < 0} { repair_timing -setup -setup_margin 0 -repair_tns 100 }
     repair_hold_by_path 10
+    # Only new and resized cells are legalized. Unlocked, the legalizer moved cells all over a trial
+    # database, and 55,778 nets would have been routed again.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
     # Nets whose pins were changed or moved lose their wires and are routed again.
