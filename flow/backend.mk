@@ -40,7 +40,7 @@ $(FLOW)/route.inputs: $(FLOW)/6_detail.odb flow/route.tcl $(BACKEND_COMMON) FORC
 $(FLOW)/finish.inputs: $(FLOW)/6_route.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(call stamp,$(OPENROAD) -version; klayout -v)
 
-$(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef flow/eco.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+$(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef flow/eco.tcl flow/layout_image.py flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version; klayout -v)
 
 $(FLOW)/views.inputs: $(FLOW)/8_eco.odb $(FLOW)/8_eco.spef flow/views.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE

@@ -161,3 +161,7 @@ set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$design -rd in_def=$build/8_eco.def -rd in_files=[join $cell_gds] -rd seal_file= \
     -rd out_file=$build/8_eco.gds -rd tech_file=$layer_tech -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py \
     >@ stdout 2>@ stderr
+
+# PICTURE
+exec klayout -zz -r flow/layout_image.py -rd in_def=$build/8_eco.def -rd image=$build/8_eco.png \
+    -rd lefs=[join [concat $tech_lef $cell_lefs $macro_lefs] ,] 2>@ stderr
