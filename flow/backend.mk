@@ -71,7 +71,8 @@ $(FLOW)/6_grt.odb: $(FLOW)/grt.inputs
 
 # The router is most of the run, and its memory follows the work done, not the threads: a tenth of the first
 # pass held 20.5 GB on 8 threads and 21.6 GB on 14, which got there 1.8 times sooner. So it takes 14 of the
-# machine's 15 cores. Its result is the same for a given thread count.
+# machine's 15 cores, as does the ECO stage, which runs it again. Its result is the same for a given thread
+# count.
 ROUTE_THREADS ?= 14
 $(FLOW)/6_detail.odb: $(FLOW)/detail.inputs
 	@$(TIMED) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(FLOW)/logs/detail_route.log 2>&1 || { rm -f $@; echo "detailed route failed: see $(FLOW)/logs/detail_route.log"; exit 1; }
@@ -84,7 +85,7 @@ $(FLOW)/7_final.odb $(FLOW)/7_final.spef &: $(FLOW)/finish.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/finish.tcl > $(FLOW)/logs/finish.log 2>&1 || { rm -f $(FLOW)/7_final.odb; echo "finish failed: see $(FLOW)/logs/finish.log"; exit 1; }
 
 $(FLOW)/8_eco.odb $(FLOW)/8_eco.spef &: $(FLOW)/eco.inputs
-	@$(TIMED) $(RUN_OPENROAD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || { rm -f $(FLOW)/8_eco.odb; echo "eco failed: see $(FLOW)/logs/eco.log"; exit 1; }
+	@$(TIMED) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || { rm -f $(FLOW)/8_eco.odb; echo "eco failed: see $(FLOW)/logs/eco.log"; exit 1; }
 
 # Each timing view is written in a session with one corner or one mode loaded.
 $(VIEW_FILES) &: $(FLOW)/views.inputs

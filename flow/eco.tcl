@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/hold.tcl
 source scripts/scan_chains.tcl
+set_thread_count $::env(THREADS)
 
 read_db $build/7_final.odb
 define_corners slow fast
