@@ -65,7 +65,7 @@ The memory writer must treat a packet whose last beat has tuser high as not deco
 Power
 -----
 
-The block joins the chip grid on M8 and M9, which it carries over its whole L. Power comes from package bumps at 50 um pitch, VDD and VSS in a checkerboard, and the block runs an M9 strap through every bump site of that grid. The chip's bump grid must therefore line up with the block's straps. Each bump feeds the block wherever M9 straps cross under its 16 um pad. The power grid step writes these feed points for the block's IR analysis into ``signoff/pukaki_ans.sources.toml``.
+The block joins the chip grid on M8 and M9, which it carries over its whole L. Power comes from package bumps at 50 um pitch, VDD and VSS in a checkerboard, and the block runs an M9 strap through every bump site of that grid. The chip's bump grid must therefore line up with the block's straps. Each bump feeds the block wherever M9 straps cross under its 16 um pad. Seven bumps along the notch's edges have pads partly over the L, and the block counts on them at the crossings under that part, so the chip must place them and join them to the block's straps. The power grid step writes these feed points for the block's IR analysis into ``signoff/pukaki_ans.sources.toml``.
 
 The block's static IR drop is held to 2.4% of the supply at its peak workload, measured from those feed points, with 4 mW for each 2048x39 macro and 1.5 mW for each other macro. This is the block's share of the 3% at 1.25 times peak power. The drop in the package, the bumps and the chip grid above the feed points adds to it and is the chip's share.
 

@@ -414,7 +414,7 @@ The west edge carries 129 pins over 351 um.
 Power grid
 ----------
 
-The block's grid has M1 and M2 rails and M5 and M6 straps, and the macros connect from their M4 pins. M8 and M9 cover the whole L and join the chip grid, and signals stay on M1 to M7. Power comes from package bumps at 50 um pitch with VDD and VSS in a checkerboard, so each rail has one bump per 5,000 um2, about 18 over the L. An M9 strap runs through every bump site, and each bump feeds the grid at every point where M9 straps cross under its 16 um pad. These points are the sources of the IR analysis.
+The block's grid has M1 and M2 rails and M5 and M6 straps, and the macros connect from their M4 pins. M8 and M9 cover the whole L and join the chip grid, and signals stay on M1 to M7. Power comes from package bumps at 50 um pitch with VDD and VSS in a checkerboard, so each rail has one bump per 5,000 um2, about 18 over the L. An M9 strap runs through every bump site, and each bump feeds the grid at every point where M9 straps cross under its 16 um pad. That holds as well for the seven bumps whose pads straddle the notch's edges, under the part of the pad over the L. These points are the sources of the IR analysis.
 
 The limit is 3% of the supply at 1.25 times the peak workload's power, so 2.4% at the peak workload, which is full-gain sensor noise with both buffer halves busy. Each 2048x39 macro counts 4 mW and each other macro 1.5 mW. The southeast arm is the worst place. Its seven 4 mW macros at 1.25 times their power draw about 1.19 W/mm2 over the area they cover, or 8.5 mA a VDD bump at 0.7 V, which gives about 4.0% with one feed point a bump. Feeding each bump at several points under its pad brings this within the limit, and the arm's drop is reported on its own.
 
