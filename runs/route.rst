@@ -123,3 +123,44 @@ M2 now carries 81,162 um of the router's wire, against 119,753 in route-5, and i
 
 
 The second iteration had done 30% of its work after 41.5 minutes, with the count at 10,690 markers, at 00:32 on 22 December. The router writes nothing until its last iteration, and the run ends with the session, so route-6 leaves its global route (``6_grt``) but no detailed routing.
+
+Seventh run (route-7): route-6 to its end on 14 threads
+-------------------------------------------------------
+
+The same global route (``6_grt`` of route-6, whose stamp matched the committed files) and the same router settings. Only the thread count changed: ``flow/common.tcl`` holds every stage to 8 threads, and the router now sets its own count from ``ROUTE_THREADS`` (14, ``flow/backend.mk``). Before committing to it we watched memory: the first tenth of the first iteration held 20.5 GB on 8 threads and 21.6 GB on 14, and came 1.8 times sooner (6:04 against 3:24). Memory follows the work done, not the threads. The first iteration then repeated route-6's exactly (14,990 markers, 543,521 um) in 45.5 minutes instead of 86.3, so its result did not depend on the thread count.
+
+The router converged in its fifth iteration::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 32:31:54, elapsed time = 02:30:37, memory = 34092.11 (MB), peak = 39367.48 (MB)
+
+========== ========= ========= =========== ==========
+iteration  markers   minutes   wire (um)   vias
+========== ========= ========= =========== ==========
+0          14,990    45.5      543,521     736,983
+1          1,663     61.5      541,833     718,320
+2          748       29.0      541,698     717,401
+3          10        13.7      541,697     717,406
+4          0         0.8       541,698     717,410
+========== ========= ========= =========== ==========
+
+The whole run took 2 hours 32 minutes and peaked at 39.4 GB of the machine's 47. The final wire is 80,700 um on M2, 193,251 on M3, 136,340 on M4, 66,564 on M5, 63,622 on M6 and 1,220 on M7. So route-6, which started the same way, was not stuck. It was stopped by the session's end. The first two iterations are three quarters of the time, and both are spent on M2 end-of-line and spacing markers between the cells' pins. Why this block's first iteration is so much slower than the sign-off notes' flat 59,000-cell example was still not found.
+
+The routing stage then found no antenna violation (``[INFO ANT-0002] Found 0 net violations.``), so the router did not run again, and placed the fillers.
+
+Timing on the extracted routing (``6_route``, the flow's own extraction, each mode in a session of its own with both corners)::
+
+    6_route func
+    corner  setup_wns    setup_tns   hold_wns     hold_tns
+    slow         23.5          0.0      -11.5       -212.3
+    fast        272.5          0.0       -4.8        -29.1
+    6_route capture
+    slow       2592.1          0.0      -11.5       -212.3
+    fast       2687.2          0.0      -14.8       -279.5
+
+Setup holds with 23.5 ps to spare, on the input budget of ``m_axis_tready``. Hold misses by up to 14.8 ps. The worst misses are shift paths inside the tree's node store (``u_ma_tree.stage_pair[173]`` to ``g_node[6].word[4]``, -11.5 ps at SS) and, in capture only, the read data from clk into pclk (``u_config_bridge.ack_rdata[18]`` to ``u_apb_regs.prdata[18]``, -14.8 ps at FF, with the 108 ps capture margin). At global route every hold slack was at least +8.0 ps, so extraction moved the clock arrivals by up to 20 ps against the estimate on M5. The ECO stage repaired them: 5 hold buffers on functional endpoints and 199 on scan endpoints, and 1,177 nets to route again.
+
+The ECO stage's router run is not incremental in time. On the routed database with 1,177 nets unrouted, its first iteration visited every part of the block again, took 54 minutes and left 3,222 markers, which later iterations clear as in the main run::
+
+    eco: 1177 nets to route again
+    [INFO DRT-0199]   Number of violations = 3222.
