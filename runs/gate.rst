@@ -40,3 +40,22 @@ gate-reset   pass     8 control outputs and scan_out known at all 160 samples af
 ============ ======== ======================================================================== ========
 
 Done came in poll 33, 20,912 clk cycles from Update-IR to its capture, as in gate-1: the added clk cycle falls inside one poll's interval. With tck at exactly 32 clk periods the capture meets the crossing at one phase only, so the simulation shows the new order of pass and done but cannot show the old race.
+
+Third run (gate-3), on the routed netlist
+-----------------------------------------
+
+The same three checks on ``7_final.v``, the netlist written from route-7's routed database before the ECO stage, and its traced chains (``make -k -j3 gate NETLIST=build/flow/7_final.v CHAINS=build/flow/7_final.chains.txt``). This is the netlist that the diagnostic sign-off run of route-7 read. The ECO stage's 204 hold buffers are not in it.
+
+============ ======== ======================================================================== ========
+check        result   figures                                                                  time
+============ ======== ======================================================================== ========
+gate-scan    pass     16 chains of 986 or 987 flops, 1,990 shift cycles at 100 MHz, 0 failing   5.7 min
+gate-bist    pass     status 0x7fff in the first capture with done and in the next, 14 of 14   5.6 min
+gate-reset   pass     control outputs and scan_out known after reset                            0.2 min
+============ ======== ======================================================================== ========
+
+::
+
+    bist: done in poll 33 (status 7fff), 20912 clk cycles from Update-IR to its capture (limit 30000)
+    bist: 14 of 14 macros pass
+    scan: 16 chains, 1990 shift cycles at 100 MHz, 0 failing
