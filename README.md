@@ -2,9 +2,9 @@
 
 Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera processor. It takes one 12-bit raw channel on AXI4-Stream in 128x128 groups, predicts each sample through a meta-adaptive tree, codes the residuals with rANS, and sends each group's section of the codestream on a 64-bit AXI4-Stream, bit-exact to what a JPEG XL decoder reads. Firmware loads the tables over APB and writes the headers. The block is one flat ASAP7 level, `pukaki_ans`, with 14 SRAM macros, clocked at 800 MHz, in an L-shaped outline.
 
-![layout](runs/place/layout.png)
+![layout](runs/route/layout.png)
 
-**Status: not signed off.** The design is placed, stitched and has its clock tree, and global routing has no overflow. Detailed routing has not converged yet: the router's first iteration leaves about 16,000 markers after about 80 minutes on 8 threads, and the one run that went on into a second iteration had finished 30% of it after 37 more minutes (`runs/route.rst`). The GDS, routed timing and the full sign-off run are still to come. The logic checks, crossings and the project's own gate-level checks ran on clock tree netlists, and sign-off's power and ir checks on a first-pass routed database.
+**Status: not signed off.** The design is routed: the detailed router converged to 0 markers in route-7 (2.5 hours on 14 threads), and the GDS and final netlist of that routing pass sign-off's drc, lvs and grid checks in a diagnostic run (`runs/signoff.rst`). The ECO stage, which repairs the hold misses that extraction shows (up to 14.8 ps), did not finish within the session, because its router run visits the whole block again. So `make signoff` has not yet reached its verdict, and the hand-off views are not built.
 
 RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. One was made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`). Its netlist has 9,706 um2 of cells after scan and 53.04% over the same outline.
 
@@ -15,16 +15,16 @@ RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355
 | bit-exact output | djxl returns the samples | 6 of 6 cases exact | `make model` |
 | cells | about 50,000 (estimate) | 58,075 at synthesis, `TREE_NODES` = 31 | route-5 (`runs/route.rst`) |
 | utilization | 53% over the L at the start | 53.04% at the floorplan; 55.11% after global routing | route-5; `make check-layout` on route-6's global route |
-| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | WNS +32.4 ps after the clock tree, +13.8 ps at global route (estimated parasitics) | cts-3, route-6 (`runs/cts.rst`, `runs/route.rst`) |
-| hold at FF, all four modes | closed | +10.0 ps after the clock tree, +8.0 ps at global route (estimated parasitics) | cts-3, route-6 |
+| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | WNS +32.4 ps after the clock tree, +13.8 ps at global route, +23.5 ps on the extracted routing | cts-3, route-6, route-7 (`runs/cts.rst`, `runs/route.rst`) |
+| hold at FF, all four modes | closed | +10.0 ps after the clock tree, +8.0 ps at global route; -14.8 ps on the extracted routing, which the unfinished ECO stage repairs | cts-3, route-6, route-7 |
 | shift hold never on a functional path | none | 25 of 14,094 hold buffers reach both kinds of pin | cts-3 |
 | SLVT share | at most 32% | 7.44% after global routing | `make check-layout` on route-6's global route |
 | static IR drop | 2.4% at the peak workload | 2.41% (fails) at the LB macro near the inner corner, 1.14% in the southeast arm, 95.98 mW, on route-3's first-pass database | route-4 (`runs/route.rst`) |
 | scan chains | 16, within two flops, hops under 40 um | 16 of 986 or 987 flops, 2 lockup latches; 2 hops over 40 um, longest 67.3 um | cts-3 (`runs/cts.rst`) |
-| scan shift, BIST and reset on the netlist | pass | pass on the cts-3 netlist, BIST pass bits in the first capture that shows done; the final netlist is not built yet | gate-2 (`runs/gate.rst`) |
+| scan shift, BIST and reset on the netlist | pass | pass on the routed netlist before the ECO, BIST pass bits in the first capture that shows done | gate-3 (`runs/gate.rst`) |
 | coverage of lines and branches | 90% | passes | CI |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutants-4 (`runs/bench.rst`) |
-| routing, DRC, LVS, routed timing | clean | not reached: the router's first pass leaves 15,894 markers, most on M2 | route-5 (`runs/route.rst`) |
+| routing, DRC, LVS, routed timing | clean | router 0 markers (541,698 um); drc and lvs pass on its GDS; setup +23.5 ps at SS, hold -14.8 ps before the ECO | route-7 (`runs/route.rst`), final7 (`runs/signoff.rst`) |
 
 `runs/README.md` lists every run. `signoff/pending` lists every open item with its figure.
 
