@@ -168,4 +168,4 @@ The ECO stage's router run is not incremental in time. On the routed database wi
 Where the first iteration's markers lie
 ---------------------------------------
 
-The router keeps its markers in the database, so route-3's first-pass database (21,160 markers) was read back with odb and each marker matched to the cell under it and to the nearest M5 strap. Of the 10,982 markers on M2, 4,840 lie on scan flops (``SDFHx1``, a rate of 0.31 a flop over 15,779), and the highest rates are on the many-pin cells: ``AO221x1`` 1.5 to 1.8 a cell, ``AO222x2`` 2.0, ``OA222x2`` 1.0, ``AO32x1`` 0.7 to 1.5 and ``OA211x2`` 0.5. Hold buffers (``BUFx2``, 14,789) carry 357, a rate of 0.02, so the hold buffers are not where the router struggles. The grid's M2-to-M5 via stacks explain the M3 spacing markers (69% lie within 0.4 um of an M5 strap, against 18% for an even spread) but not the M2 ones (21%), and the grid is the kit's stock pattern (M5 and M6 at 5.4 um). So the first iteration's cost is pin access to the scan flops and the many-pin cells, spread over the whole logic area.
+The router keeps its markers in the database, so route-3's first-pass database (21,160 markers) was read back with odb and each marker matched to the cell under it and to the nearest M5 strap. Of the 10,982 markers on M2, 4,840 lie on scan flops (``SDFHx1``, a rate of 0.31 a flop over 15,779), and the highest rates are on the many-pin cells: ``AO221x1`` 1.5 to 1.8 a cell, ``AO222x2`` 2.0, ``OA222x2`` 1.0, ``AO32x1`` 0.7 to 1.5 and ``OA211x2`` 0.5. Hold buffers (``BUFx2``, 14,789) carry 357, a rate of 0.02, so the hold buffers are not where the router struggles. The grid's M2-to-M5 via stacks explain the M3 spacing markers (69% lie within 0.4 um of an M5 strap, against 18% for an even spread) but not the M2 ones (21%), and the grid's M5 and M6 straps have the same 5.4 um pitch as the platform's stock grid (``openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl``), not twice its density. So the first iteration's cost is pin access to the scan flops and the many-pin cells, spread over the whole logic area.
