@@ -19,7 +19,7 @@ RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355
 | hold at FF, all four modes | closed | +10.0 ps after the clock tree, +8.0 ps at global route; -14.8 ps on the extracted routing, which the unfinished ECO stage repairs | cts-3, route-6, route-7 |
 | shift hold never on a functional path | none | 25 of 14,094 hold buffers reach both kinds of pin | cts-3 |
 | SLVT share | at most 32% | 7.44% after global routing | `make check-layout` on route-6's global route |
-| static IR drop | 2.4% at the peak workload | 2.41% (fails) at the LB macro near the inner corner, 1.14% in the southeast arm, 95.98 mW, on route-3's first-pass database | route-4 (`runs/route.rst`) |
+| static IR drop | 2.4% at the peak workload | 2.13% over the die (VDD), 1.24% (VSS); 0.70% in the southeast arm; on route-7's routed database, 40 bumps | final7 (`runs/signoff.rst`) |
 | scan chains | 16, within two flops, hops under 40 um | 16 of 986 or 987 flops, 2 lockup latches; 2 hops over 40 um, longest 67.3 um | cts-3 (`runs/cts.rst`) |
 | scan shift, BIST and reset on the netlist | pass | pass on the routed netlist before the ECO, BIST pass bits in the first capture that shows done | gate-3 (`runs/gate.rst`) |
 | coverage of lines and branches | 90% | passes | CI |

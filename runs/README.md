@@ -27,3 +27,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | route-6 | 2026-12-21 | global route of cts-3 with M2 kept for pin access, router running at the session's end | +13.8 (SS, at global route) | | +8.0 (FF, at global route) | 0 | 14,990 after the first iteration | | [route.rst](route.rst) |
 | route-7 | 2026-12-22 | route-6's global route, router to its end on 14 threads: 0 markers; ECO stage stopped in its router run | +23.5 (SS, extracted) | 0 | -14.8 (FF, extracted, before the ECO) | 0 | 0 (router) | | [route.rst](route.rst) |
 | gate-3 | 2026-12-22 | own scan, BIST and reset simulations on the routed netlist, all pass | | | | | | | [gate.rst](gate.rst) |
+| final7 | 2026-12-22 | every sign-off check on route-7's routed database before the ECO (diagnostic): drc, lvs, grid, ir pass; hold and 4 slew pins fail; rtl open | +23.5 (SS, extracted) | 0 | -14.8 (FF, capture) | 0 | drc pass | | [signoff.rst](signoff.rst) |
