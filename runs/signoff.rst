@@ -3,7 +3,7 @@ Sign-off on the routed database (final7)
 
 ``make signoff`` stops at the ECO stage in this session (``runs/route.rst``, route-7), so we ran every sign-off check on the routing stage's own outputs instead: ``7_final.odb``, ``7_final.gds`` and ``1_synth.v``, from a copy of ``signoff/pukaki_ans.toml`` that names those two files and keeps the name ``pukaki_ans``, so that ``signoff/pending`` applies (``signoff run ... -j 10``). This is a diagnostic run. Its database lacks the ECO's 204 hold buffers, and the copy was made before the lock's outline goal was taken into the limits, so its lock check failed on that file.
 
-Checks that had ended when this record was written:
+The checks:
 
 ============ ======== ===========================================================================
 check        result   lines
@@ -35,6 +35,9 @@ exceptions   pass     3 of 3 items
 constrained  pass     33 of 33 items
 clocks       pass     44 of 44 items
 sdc          pass     40 of 40 items
+routing      pass     6 of 6 items
+goals        pass     2 of 2 items
+record       fail     no row in runs/signoff.csv
 ============ ======== ===========================================================================
 
 The routed GDS is clean in sign-off's drc and lvs checks, which no earlier run had reached. Setup passes in every mode and corner. Sign-off's hold figures equal the flow's own extracted ones (``runs/route.rst``)::
@@ -53,4 +56,9 @@ Static IR now passes with the 40 bumps of the corrected feed (``flow/pdn.tcl``),
 
 The worst drop over the die fell from 2.41% (route-4, on route-3's placement with 33 bumps) to 2.13%. The placement changed between the two runs as well, so the share of each change is not known. The power window that the closure issue asks for is not set yet, so power is still averaged over the whole workload run.
 
-The run had not ended when this record was written: routing, levels, goals, faults and record were still to come.
+The run ended after 2 hours 2 minutes on 10 jobs. routing passed 6 of 6 items and goals 2 of 2 (die area 126,640 um2 as sign-off rounds it, against the outline goal), levels and faults had nothing to judge, and record failed because ``runs/signoff.csv`` has no row yet (only ``make signoff`` runs with ``--record``)::
+
+    figures: ... power_mw=96.034 period_ns=1.25 setup_slack_ns=0.024785 hold_slack_ns=-0.014814 ...
+    SIGNOFF FAIL pukaki_ans (not signed off): 24 passed; failed: lock, slack, electrical, record; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock failure is the copy's stale limits file, described above. So on this database slack and electrical are the only design misses, and both have pending rows.
