@@ -6,14 +6,15 @@ BACKEND_COMMON := $(FLOW_COMMON) scripts/scan_chains.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift capture bist
-VIEW_FILES := $(FLOW)/views/pukaki_ans.lef $(FLOW)/views/pukaki_ans.v $(FLOW)/views/pukaki_ans.chains.txt \
-	$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/pukaki_ans_$(corner).lib) \
+VIEW_FILES := $(FLOW)/views/pukaki_ans.gds $(FLOW)/views/pukaki_ans.lef $(FLOW)/views/pukaki_ans.v \
+	$(FLOW)/views/pukaki_ans.chains.txt \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/pukaki_ans_$(corner).lib $(FLOW)/views/pukaki_ans_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(FLOW)/views/pukaki_ans_$(mode).sdc)
 
-.PHONY: stitch cts global-route detail-route route finish eco views final
+.PHONY: stitch cts global-route detail-route route finish eco views check-views final
 
-stitch: $(FLOW)/4_stitch.odb
-cts: $(FLOW)/5_cts.odb
+cts: $(FLOW)/4_cts.odb
+stitch: $(FLOW)/5_stitch.odb
 global-route: $(FLOW)/6_grt.odb
 detail-route: $(FLOW)/6_detail.odb
 route: $(FLOW)/6_route.odb
@@ -22,13 +23,13 @@ eco: $(FLOW)/8_eco.odb
 views: $(VIEW_FILES)
 final: eco
 
-$(FLOW)/stitch.inputs: $(FLOW)/3_place.odb flow/stitch.tcl scripts/scan_chains.py $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
-	$(call stamp,$(OPENROAD) -version; python3 --version)
-
-$(FLOW)/cts.inputs: $(FLOW)/4_stitch.odb flow/cts.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+$(FLOW)/cts.inputs: $(FLOW)/3_place.odb flow/cts.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
-$(FLOW)/grt.inputs: $(FLOW)/5_cts.odb flow/global_route.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+$(FLOW)/stitch.inputs: $(FLOW)/4_cts.odb flow/stitch.tcl flow/hold.tcl scripts/scan_chains.py $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(OPENROAD) -version; python3 --version)
+
+$(FLOW)/grt.inputs: $(FLOW)/5_stitch.odb flow/global_route.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(FLOW)/detail.inputs: $(FLOW)/6_grt.odb flow/detail_route.tcl $(BACKEND_COMMON) FORCE
@@ -43,7 +44,7 @@ $(FLOW)/finish.inputs: $(FLOW)/6_route.odb flow/finish.tcl $(BACKEND_COMMON) FOR
 $(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef flow/eco.tcl flow/layout_image.py flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version; klayout -v)
 
-$(FLOW)/views.inputs: $(FLOW)/8_eco.odb $(FLOW)/8_eco.spef flow/views.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+$(FLOW)/views.inputs: $(FLOW)/8_eco.odb $(FLOW)/8_eco.spef $(FLOW)/8_eco.gds flow/views.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 # Slack of every mode at both corners, in sessions of their own
@@ -58,12 +59,15 @@ define mode_timing
 endef
 
 # STAGES
-$(FLOW)/4_stitch.odb: $(FLOW)/stitch.inputs
-	@$(TIMED) $(RUN_OPENROAD) flow/stitch.tcl > $(FLOW)/logs/stitch.log 2>&1 || { rm -f $@; echo "stitch failed: see $(FLOW)/logs/stitch.log"; exit 1; }
-
-$(FLOW)/5_cts.odb: $(FLOW)/cts.inputs
+# The chains are ordered by the built tree, so the tree comes first.
+$(FLOW)/4_cts.odb: $(FLOW)/cts.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/cts.tcl > $(FLOW)/logs/cts.log 2>&1 || { rm -f $@; echo "cts failed: see $(FLOW)/logs/cts.log"; exit 1; }
-	$(call mode_timing,5_cts)
+	@grep -e "^cts: func" -e "^cts: register skew" $(FLOW)/logs/cts.log
+
+$(FLOW)/5_stitch.odb: $(FLOW)/stitch.inputs
+	@$(TIMED) $(RUN_OPENROAD) flow/stitch.tcl > $(FLOW)/logs/stitch.log 2>&1 || { rm -f $@; echo "stitch failed: see $(FLOW)/logs/stitch.log"; exit 1; }
+	@grep -e "^stitch: func" -e "^stitch: hold buffers" -e "^stitch: register skew" $(FLOW)/logs/stitch.log
+	$(call mode_timing,5_stitch)
 
 $(FLOW)/6_grt.odb: $(FLOW)/grt.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/global_route.tcl > $(FLOW)/logs/global_route.log 2>&1 || { rm -f $@; echo "global route failed: see $(FLOW)/logs/global_route.log"; exit 1; }
@@ -99,3 +103,25 @@ $(VIEW_FILES) &: $(FLOW)/views.inputs
 		VIEW=sdc MODE=$$mode $(RUN_OPENROAD) flow/views.tcl > $(FLOW)/logs/views_$$mode.log 2>&1 || exit 1; \
 	done || { rm -f $(VIEW_FILES); echo "views failed: see $(FLOW)/logs/views_*.log"; exit 1; }
 	$(call mode_timing,8_eco)
+	@$(MAKE) --no-print-directory check-views
+
+# Each view read back once: the LEF in OpenROAD and the GDS in KLayout against the DEF, the Liberty in
+# OpenSTA against the netlist's ports and the routed block's port timing, each SDC on the final netlist,
+# and the chain description against the netlist. Every part runs, and the target fails at the end if any
+# part failed.
+CHECK_VIEWS = CHECKPOINT=8_eco THREADS=2 $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/check_views.tcl
+check-views:
+	@mkdir -p $(FLOW)/reports/views
+	@status=0; \
+	ITEM=abstract $(CHECK_VIEWS) > $(FLOW)/logs/check_views_abstract.log 2>&1 || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+		ITEM=liberty CORNER=$$corner $(CHECK_VIEWS) > $(FLOW)/logs/check_views_$$corner.log 2>&1 || status=1; \
+	done; \
+	for mode in $(VIEW_MODES); do \
+		ITEM=sdc MODE=$$mode $(CHECK_VIEWS) > $(FLOW)/logs/check_views_$$mode.log 2>&1 || status=1; \
+	done; \
+	$(PYTHON) scripts/check_views.py $(FLOW)/views/pukaki_ans.gds --def $(FLOW)/8_eco.def > $(FLOW)/logs/check_views_gds.log 2>&1 || status=1; \
+	$(PYTHON) scripts/gate/chains.py $(FLOW)/views/pukaki_ans.chains.txt --netlist $(FLOW)/views/pukaki_ans.v \
+		--out $(FLOW)/reports/views/chains.txt > $(FLOW)/logs/check_views_chains.log 2>&1 || status=1; \
+	grep -h -e '^PASS' -e '^FAIL' -e '^chains:' $(FLOW)/logs/check_views_*.log; \
+	if [ $$status -ne 0 ]; then echo "read-back of the views failed: see $(FLOW)/logs/check_views_*.log"; exit 1; fi

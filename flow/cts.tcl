@@ -1,14 +1,17 @@
 source flow/common.tcl
 source flow/hold.tcl
 
-read_db $build/4_stitch.odb
+read_db $build/3_place.odb
 define_corners slow fast
 foreach corner {slow fast} kit {SS FF} {
     foreach lib [concat [kit_libs $kit] $macro_libs] { read_liberty -corner $corner $lib }
 }
 read_constraints func
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# Clock wires are estimated with M7's values. Against route-7's extraction, each clock pin's arrival came out
+# 16 ps late at SS and 4 ps late at FF on average with M7, and 46 and 24 ps late with M5, and the skew
+# between consecutive flops of a chain was off by 2.2 ps (one sigma) at FF against 3.0 (runs/cts.rst).
+set_wire_rc -clock -layer M7
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -148,29 +151,15 @@ puts [format "cts: %d buffers at the pclk root, mean arrival of clk less pclk %.
 
 # REPAIR
 # The functional constraints hold the memory collars on their functional side. Their BIST side is repaired
-# in the same pass, so the case analysis on the BIST select is taken off.
+# in the same pass, so the case analysis on the BIST select is taken off. Hold is repaired once, after the
+# chains are stitched (flow/stitch.tcl).
 unset_case_analysis [get_pins u_mbist.bist_select*/QN]
-
-# In capture clk and pclk are related, and the capture constraints allow 100 ps of skew between them on
-# top of the 8 ps of hold uncertainty. The functional constraints leave these crossings without a hold
-# check, so it is put back here with the capture margin. Their bound of one clk period leaves room.
-foreach {from to} {clk pclk pclk clk} {
-    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-    set_clock_uncertainty -hold 108 -from [get_clocks $from] -to [get_clocks $to]
-}
-
 # Hold repair can't work on a net that a port drives, so every input gets a buffer first. Clock inputs
 # and those held by case analysis are left alone.
 buffer_ports -inputs
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_hold_by_path 10
-detailed_placement
-
-# Legalization moves the hold buffers, so hold is repaired once more on the legal placement.
-estimate_parasitics -placement
-repair_hold_by_path 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -181,8 +170,6 @@ foreach corner {slow fast} {
     set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
     puts [format "cts: func and bist %s, setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
 }
+report_register_skew cts
 
-set hold_buffers [count_hold_buffers $block]
-puts "cts: hold buffers on scan paths [dict get $hold_buffers scan], on functional paths [dict get $hold_buffers functional], on both [dict get $hold_buffers both]"
-
-write_checkpoint 5_cts
+write_checkpoint 4_cts

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/hold.tcl
 
-read_db $build/5_cts.odb
+read_db $build/5_stitch.odb
 define_corners slow fast
 foreach corner {slow fast} kit {SS FF} {
     foreach lib [concat [kit_libs $kit] $macro_libs] { read_liberty -corner $corner $lib }
@@ -26,10 +26,11 @@ set_global_routing_layer_adjustment M5-$top_signal_layer 0.2
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
+# Hold was repaired in the stitch stage and is only reported here.
 # The functional constraints hold the memory collars on their functional side. Their BIST side is repaired
 # in the same pass, so the case analysis on the BIST select is taken off.
 unset_case_analysis [get_pins u_mbist.bist_select*/QN]
-# The crossings between clk and pclk keep the capture constraints' hold margin, as in the tree stage.
+# The crossings between clk and pclk keep the capture constraints' hold margin, as in the stitch stage.
 foreach {from to} {clk pclk pclk clk} {
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
     set_clock_uncertainty -hold 108 -from [get_clocks $from] -to [get_clocks $to]
@@ -37,7 +38,6 @@ foreach {from to} {clk pclk pclk clk} {
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_hold_by_path 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
@@ -48,6 +48,8 @@ foreach corner {slow fast} {
     set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
     puts [format "global_route: func and bist %s at global route, setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
 }
+
+report_hold_buffers global_route [ord::get_db_block]
 
 global_connect
 write_checkpoint 6_grt

@@ -27,7 +27,9 @@ set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.le
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $vt_list { string cat $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef }]
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The five- and six-input AO and OA cells crowd their pins on M1. The router's first pass left 0.7 to 2.0
+# markers on each of them, against 0.02 on a buffer (route-3, runs/route.rst), so they are not used.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AO221x* AO222x* OA222x* AO32x*}
 set slvt_limit 0.32
 
 # SCAN

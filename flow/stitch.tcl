@@ -1,11 +1,18 @@
 source flow/common.tcl
+source flow/hold.tcl
 source scripts/scan_chains.tcl
 
-read_db $build/3_place.odb
-read_libs SS
+read_db $build/4_cts.odb
+define_corners slow fast
+foreach corner {slow fast} kit {SS FF} {
+    foreach lib [concat [kit_libs $kit] $macro_libs] { read_liberty -corner $corner $lib }
+}
+set ::clock_tree_built 1
 read_constraints func
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# The clock wires' estimate as in the tree stage (flow/cts.tcl)
+set_wire_rc -clock -layer M7
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set_dont_use $dont_use
 
 set db [ord::get_db]
@@ -27,7 +34,8 @@ foreach {inst clock} [scan_flops $block] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { error "stitch: [$inst getName] is not a rising-edge scan flop" }
     dict set clock_of [$inst getName] $clock
     lassign [instance_centre $inst] x y
-    puts $flop_table [format "%s %.3f %.3f %s %d" [$inst getName] $x $y $clock [first_stage $inst $clock]]
+    puts $flop_table [format "%s %.3f %.3f %s %d %s" [$inst getName] $x $y $clock [first_stage $inst $clock] \
+        [[[$inst findITerm CLK] getNet] getName]]
 }
 close $flop_table
 puts "stitch: [dict size $clock_of] scan flops, $skipped on $unscanned_clock left out"
@@ -45,7 +53,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
 close $port_table
 
 # ORDER
-exec python3 scripts/scan_chains.py $build/scan_flops.tsv $build/scan_ports.tsv $build/scan_plan.txt --chains $chain_count
+# Consecutive flops share a leaf net of the built tree wherever they can, so that a shift hop sees almost
+# no skew. Ordered by place alone, cts-3 needed 10,624 hold buffers on scan paths.
+exec python3 scripts/scan_chains.py $build/scan_flops.tsv $build/scan_ports.tsv $build/scan_plan.txt --chains $chain_count \
+    --by-leaf
 
 # CONNECT
 set test_mode [[$block findBTerm test_mode] getNet]
@@ -163,9 +174,34 @@ unset_case_analysis [get_pins u_mbist.bist_select*/QN]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# HOLD
+# Hold is repaired once, at both corners, before routing. The margin covers the estimate's error: against
+# route-7's extraction, the skew between consecutive flops of a chain was off by up to 14.8 ps at FF in
+# 999 of 1,000 hops with the clock wires estimated as here (runs/cts.rst). The BIST select is left free, so
+# that the collars' BIST side is repaired in the same pass.
+# In capture clk and pclk are related, and the capture constraints allow 100 ps of skew between them on
+# top of the 8 ps of hold uncertainty. The functional constraints leave these crossings without a hold
+# check, so it is put back here with the capture margin. Their bound of one clk period leaves room.
+foreach {from to} {clk pclk pclk clk} {
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold 108 -from [get_clocks $from] -to [get_clocks $to]
+}
+estimate_parasitics -placement
+report_register_skew stitch
+repair_hold_by_path 15
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -max
+require_clean_setup $reports/stitch_check_setup.rpt
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "stitch: func and bist %s, setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
+}
+report_hold_buffers stitch $block
 
 # CHECK
 lassign [trace_scan_chains $block $build/chains_stitch.txt $chain_count] faults long_hops
@@ -179,4 +215,4 @@ close $hop_report
 foreach fault $faults { puts "stitch: $fault" }
 if {[llength $faults] > 0} { error "stitch: [llength $faults] chain faults, see above" }
 
-write_checkpoint 4_stitch
+write_checkpoint 5_stitch

@@ -91,3 +91,72 @@ The netlist with the R3-1 change, placed at a target density of 0.45 with one fr
     cts: hold buffers on scan paths 10624, on functional paths 3445, on both 25
 
 Setup at SS is 9.5 ps better than the second build's, and hold at FF is +10.0 ps in every mode. The spread-out logic took 362 more functional hold buffers and 526 fewer on scan paths, 14,094 in all. Buffers that reach both kinds of pin fell from 39 to 25. The macros are clocked at 521.6 to 567.8 ps, 55 to 101 ps after the register mean. Scan hops over 40 um fell from 9 to 2 (``build/flow/logs/stitch.log``): 67.3 um inside GB2's collar and 49.8 um from WS2's collar to WS0's.
+
+Clock-wire estimate against route-7's extraction (calib-1)
+----------------------------------------------------------
+
+Hold misses of up to 14.8 ps on route-7's extraction came after a repair to +10.0 ps on the estimate, so we compared the two clock arrivals pin by pin. The routed database ``6_route`` was timed in one session a corner (func constraints, 15,879 register and macro clock pins of clk and pclk), once with route-7's SPEF and once with the placement estimate at several clock-wire settings. The differences below are extracted less estimated. The skew error is that of the 15,765 pairs of consecutive flops in route-7's chains, which are most of the hold endpoints that needed buffers.
+
+========================== ============ ============ ============ ============
+clock wires estimated as   mean SS (ps) mean FF (ps) skew SS (ps) skew FF (ps)
+========================== ============ ============ ============ ============
+platform default           -65.9        -56.7        n/a          n/a
+M4                         -61.2        -31.7        n/a          n/a
+M5 (cts-1 to cts-3)        -45.6        -23.5        4.8 / 28.5   3.0 / 18.2
+M6                         -38.2        -14.2        4.2 / 24.7   2.3 / 16.3
+M7                         -16.0        -4.1         3.4 / 24.7   2.2 / 14.8
+global routes              -62.5        -33.9        4.9 / 30.5   3.3 / 22.2
+========================== ============ ============ ============ ============
+
+The skew columns give one sigma and the 99.9th percentile of the pairs' error. Every setting puts the clock late, because the tree's wires run on M4 to M7 under a double-spacing rule and extract with less capacitance than any single layer's estimate. M7's values come nearest, in the mean and in the spread, and the estimate from the global routes is no better than M5. So the tree and the stitch stage now estimate the clock wires with M7's values, and hold is repaired once, in the stitch stage, on that estimate at both corners. Its margin of 15 ps is the 99.9th percentile of the FF skew error with M7 (14.8 ps), so that about one hop in a thousand is left for the ECO. The 10 ps margin of cts-1 to cts-3 had no such figure behind it. ``scripts/clock_estimate.tcl`` writes the arrivals (CHECKPOINT=6_route, METHOD=spef, stock or a layer; CHECKPOINT=6_grt with METHOD=global for the global routes), one corner a session, and ``scripts/clock_estimate.py`` compares them over route-7's chains (``7_final.chains.txt``)::
+
+    estimate                                   pins    mean  sigma  pairs  sigma  p99.9
+    M5_FF.txt                                 15879   -23.5    7.3  15765    3.0   18.2
+    M7_FF.txt                                 15879    -4.1    7.0  15765    2.2   14.8
+    grt_FF.txt                                15879   -33.9    7.9  15765    3.3   22.2
+
+Macro clock feed, first attempt (cts-4a)
+-----------------------------------------
+
+On route-7 two slew pins at SS failed sign-off, and one of them was ``macro_clock_9/A`` (0.367 ns against 0.32). Each macro's buffer stands at the macro's clock pin, so the wire from the tree net to the buffer's input can be long. We tried placing the buffer at the chosen net's pin nearest to the macro instead, so that it drives the long wire itself, and timing the two best nets of each macro in place. On the new netlist, with the clock wires estimated at M7, this fed the macros late::
+
+    cts: u_gb7.u_macro/clk fed from clknet_6_5__leaf_clk_regs, 138.1 ps from the mean, 173.2 ps slew
+    cts: u_ws2.u_macro/clk fed from clknet_5_24_0_clk_regs, 103.0 ps from the mean, 262.4 ps slew
+    cts: registers of clk clocked at 411.1 ps on average
+
+The macros came out 50 to 139 ps after the register mean, and 9 of the 15 clock pins saw 0.25 to 0.26 ns of slew. The Elmore ranking put nets with long wires first, and two timed candidates per macro were not enough to find a better one. Each trial took about 30 s, so the stage ran 20 minutes longer. The stage then stopped on a script error after the feed. We went back to the feed of cts-3 (buffer at the macro, net chosen by the Elmore estimate) for this build, and the slew and macro arrival items stay open.
+
+Fourth build: chains by the built tree, one hold repair (cts-4)
+---------------------------------------------------------------
+
+The tree now comes before the chains. ``flow/cts.tcl`` builds it on the placed netlist (``4_cts``), and ``flow/stitch.tcl`` orders each chain by the leaf nets of that tree, so that consecutive flops share a leaf or a clock gate, and then repairs hold once at both corners (``5_stitch``). The netlist is new as well: the predictor's delay line is a plain register (for the rtl check), and AO221, AO222, OA222 and AO32 cells are no longer used (``runs/route.rst``). The hold cells HB1xp67 to HB4xp67 are let in for the hold repair, with a margin of 15 ps (calib-1 above). The tree builder's ``-balance_levels`` option was tried for the gated branches, and this version of the builder reports it as obsolete and ignores it. It balances latency by itself with delay buffers (52 on clk). Stage log::
+
+    [INFO RSZ-0046] Found 817 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1110 hold buffers.
+    [INFO RSZ-0046] Found 1499 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1528 hold buffers.
+    stitch: func and bist slow, setup WNS 53.1 ps, hold WNS 22.9 ps
+    stitch: func and bist fast, setup WNS 317.3 ps, hold WNS 10.5 ps
+    stitch: hold buffers on scan paths 1522, on functional paths 1116, on both 0; by cell BUFx2_ASAP7_75t_R 15, HB4xp67_ASAP7_75t_R 2623
+
+=============================== ============================ ============================
+figure                          cts-3 (chains by place)      cts-4 (chains by tree)
+=============================== ============================ ============================
+hold buffers on scan paths      10,624                       1,522
+hold buffers on functional paths 3,445                       1,116
+hold buffers on both            25                           0
+hold buffers in all             14,094 (BUFx2)               2,638 (2,623 HB4xp67)
+setup WNS SS, placement estimate +32.4 ps                    +53.1 ps
+hold WNS FF, placement estimate +10.0 ps (10 ps margin)      +10.5 ps (15 ps margin)
+register arrival SS             466.7 ps mean (M5 estimate)  371.2 to 479.5 ps, mean 420.3 (M7)
+register arrival FF             n/a                          226.0 to 307.2 ps, mean 251.5 (M7)
+gated and free means, SS        n/a                          424.7 and 409.7 ps
+macro clock pins, SS            55 to 101 ps after the mean  -24 to +64 ps about the mean
+scan hops over 40 um            2 (longest 67.3 um)          7 (longest 68.9 um)
+=============================== ============================ ============================
+
+Hold buffers fell to less than a fifth, and none reaches a scan input and a functional pin together, so hold_split is closed on this estimate. The repair took HB4xp67 for all but 15 buffers. The register spread is 108 ps at SS, and the gated and free branches lie 15 ps apart in their means, so the spread comes from within the branches and not from the gates. Setup is 21 ps better at SS. The macro feed is that of cts-3 with the new clock estimate. Its buffers still stand at the macros, and the slew at their inputs is not yet known on routed wires.
+
+Scan hops got worse. The planner keeps each leaf's flops together and moves a flop to another leaf only for a hop over 40 um, so that legalisation and the BIST collars' flops, which sit on their own leaves beside the macros, left seven hops of 41.1 to 68.9 um (``build/flow/logs/stitch.log``). scan_hops stays open, with the planner's mend limit to be set below 40 um next.
+
+The mode reports of ``5_stitch`` (``make stitch``) showed hold at FF of -20.2 ps in func and shift. They were written with the clock wires estimated at M5, the old setting, in ``flow/views.tcl``, which now uses M7 like the stages. On ``6_grt`` with the M7 estimate, func hold at FF is +10.5 ps with no violating endpoint.

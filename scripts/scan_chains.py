@@ -136,10 +136,18 @@ def mend(path, points, limit, power=3):
     return list(path)
 
 
-def domain_path(members, points, size):
-    """One path through a clock's flops: small clusters in tour order, each ordered inside."""
+def domain_path(members, points, size, leaves=None, limit=20.0):
+    """One path through a clock's flops: small clusters in tour order, each ordered inside.
+
+    With leaves, each cluster is the flops of one leaf net of the clock tree, and flops move between
+    clusters only to mend a hop over the limit.
+    """
     members = np.array(members)
-    groups = bisect(members, points, max(1, round(len(members) / size)))
+    if leaves is None:
+        groups = bisect(members, points, max(1, round(len(members) / size)))
+    else:
+        names = sorted({leaves[m] for m in members})
+        groups = [np.array([m for m in members if leaves[m] == name]) for name in names]
     centres = np.array([points[group].mean(axis=0) for group in groups])
     tour = improve([int(k) for k in serpentine(centres, 4.0 * size ** 0.5)], centres, power=1)
     path = []
@@ -153,7 +161,9 @@ def domain_path(members, points, size):
         inner = [first] + [m for m in range(local) if m != first]
         order = improve([local] + inner + [local + 1], extended, fixed_end=True)
         path += [int(group[m]) for m in order[1:-1]]
-    return mend(improve(path, points, window=200), points, 20.0)
+    if leaves is None:
+        path = improve(path, points, window=200)
+    return mend(path, points, limit)
 
 
 def plan(args):
@@ -163,6 +173,7 @@ def plan(args):
     points = np.array([[float(row[1]), float(row[2])] for row in flops])
     clocks = [row[3] for row in flops]
     first_stage = [row[4] == "1" for row in flops]
+    leaves = [row[5] for row in flops] if args.by_leaf else None
     scan_in = {row[1]: np.array([float(row[2]), float(row[3])]) for row in ports if row[0] == "in"}
     chains = args.chains
     if len(scan_in) != chains:
@@ -172,7 +183,7 @@ def plan(args):
     paths = []
     for clock in sorted(set(clocks)):
         members = [m for m in range(len(names)) if clocks[m] == clock]
-        paths.append(domain_path(members, points, args.cluster))
+        paths.append(domain_path(members, points, args.cluster, leaves, args.max_hop if args.by_leaf else 20.0))
     paths.sort(key=len, reverse=True)
     path = paths[0]
     for other in paths[1:]:
@@ -226,6 +237,8 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--cluster", type=int, default=48)
     parser.add_argument("--port-clock", default="clk")
+    parser.add_argument("--by-leaf", action="store_true", help="keep the flops of each leaf net together (sixth column)")
+    parser.add_argument("--max-hop", type=float, default=40.0)
     return plan(parser.parse_args())
 
 
