@@ -8,12 +8,14 @@ define_corners slow fast
 foreach corner {slow fast} kit {SS FF} {
     foreach lib [concat [kit_libs $kit] $macro_libs] { read_liberty -corner $corner $lib }
 }
-set ::clock_tree_built 1
-read_constraints func
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set_dont_use $dont_use
+# The port budgets follow the clock arrival, so the constraints come after the extracted parasitics, as in
+# the timing reports. Read before them, the budgets took the estimate's arrival (setup 47.0 ps for 23.5).
 foreach corner {slow fast} { read_spef -corner $corner $build/7_final.spef }
+set ::clock_tree_built 1
+read_constraints func
 set block [ord::get_db_block]
 
 # The functional constraints hold the memory collars on their functional side. Their BIST side is repaired

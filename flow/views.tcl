@@ -1,19 +1,42 @@
 source flow/common.tcl
 
-# One view a session: VIEW=abstract, VIEW=liberty with CORNER, VIEW=sdc with MODE, or VIEW=timing with MODE,
-# which also serves an earlier CHECKPOINT.
+# One view a session: VIEW=abstract with the GDS, netlist, chains and SPEF copies, VIEW=liberty with CORNER,
+# VIEW=sdc with MODE, or VIEW=timing with MODE, which also serves an earlier CHECKPOINT.
 set view $::env(VIEW)
 set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "8_eco"}]
 set views $build/views
+set corners {SS TT FF}
 file mkdir $views
 read_db $build/$checkpoint.odb
 
 if {$view eq "abstract"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+    # SUPPLY PINS
+    # The abstract gives the supplies on M9 alone. The chip grid meets the block on M8 and M9, so every strap
+    # of both layers becomes pin metal.
+    set supply_pins {}
+    foreach net_name {VDD VSS} use {POWER GROUND} {
+        lappend supply_pins "  PIN $net_name" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT"
+        foreach layer {M8 M9} {
+            lappend supply_pins "      LAYER $layer ;"
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                    set corners_um [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+                    lappend supply_pins [format "        RECT %g %g %g %g ;" {*}$corners_um]
+                }
+            }
+        }
+        lappend supply_pins "    END" "  END $net_name"
+    }
+
+    # NOTCH
     # The abstract covers the bounding square on every layer, so each obstruction is cut back to the L and
     # the notch stays free for the chip.
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    set die [[ord::get_db_block] getDieArea]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set die [$block getDieArea]
     set side_x [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
     set side_y [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
     set notch [list [expr {$side_x / 2}] [expr {$side_y / 2}] $side_x $side_y]
@@ -22,8 +45,17 @@ if {$view eq "abstract"} {
     close $channel
     set kept {}
     set obstruction 0
+    set supply ""
     foreach line $lines {
-        if {[regexp {^\s*OBS\s*$} $line]} { set obstruction 1 }
+        if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> supply]} continue
+        if {$supply ne ""} {
+            if {[regexp "^\\s*END\\s+$supply\\s*\$" $line]} { set supply "" }
+            continue
+        }
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obstruction 1
+            lappend kept {*}$supply_pins
+        }
         if {!$obstruction || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
                 || $x1 <= [lindex $notch 0] || $y1 <= [lindex $notch 1]} {
             lappend kept $line
@@ -38,11 +70,19 @@ if {$view eq "abstract"} {
             if {$px1 - $px0 > 1e-6 && $py1 - $py0 > 1e-6} { lappend kept [format "%sRECT %g %g %g %g ;" $indent {*}$piece] }
         }
     }
+    if {!$obstruction} { error "no OBS section in $views/$design.lef" }
     set channel [open $views/$design.lef w]
     puts -nonewline $channel [join $kept \n]
     close $channel
+
+    # GDS, NETLIST, CHAINS AND PARASITICS
+    # The ECO stage traces its chains into chains.txt, every other stage into CHECKPOINT.chains.txt. The kit
+    # has one set of extraction rules, so each corner's SPEF is the same extraction under the corner's name.
+    set chains [expr {$checkpoint eq "8_eco" ? "$build/chains.txt" : "$build/$checkpoint.chains.txt"}]
+    file copy -force $build/$checkpoint.gds $views/$design.gds
     file copy -force $build/$checkpoint.v $views/$design.v
-    file copy -force $build/chains.txt $views/$design.chains.txt
+    file copy -force $chains $views/$design.chains.txt
+    foreach corner $corners { file copy -force $build/$checkpoint.spef $views/${design}_$corner.spef }
     exit
 }
 
@@ -76,7 +116,7 @@ if {$view eq "timing"} {
         foreach lib [concat [kit_libs $kit] $macro_libs] { read_liberty -corner $corner $lib }
     }
     source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M7
     if {[file exists $build/$checkpoint.spef]} {
         foreach corner {slow fast} { read_spef -corner $corner $build/$checkpoint.spef }
     } else {

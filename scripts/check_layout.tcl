@@ -131,7 +131,7 @@ proc read_timing {} {
         puts $::log "parasitics from $parasitics"
     } else {
         source $platform/setRC.tcl
-        set_wire_rc -clock -layer M5
+        set_wire_rc -clock -layer M7
         estimate_parasitics -placement
         puts $::log "parasitics estimated at placement, no $parasitics"
     }

@@ -94,3 +94,36 @@ reason = "IEEE 1149.1 resets the TAP with trst_n without tck. The tester release
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# FAULTS
+# The project's own checks of the final netlist and layout, each given a bad input
+
+[[fault]]
+name = "scan_in_crossed"
+build = '''python3 -c 'import re,sys; p="build/flow/views/pukaki_ans.v"; t=open(p).read(); t,n=re.subn(r"\(scan_in\[3\]\)", "(scan_in[4])", t); open(p,"w").write(t); sys.exit(n != 1)' '''
+command = "make gate-scan GATE=build/gate_fault"
+says = "RESULT FAIL"
+needs = ["build/flow/views/pukaki_ans.v", "build/flow/views/pukaki_ans.chains.txt"]
+
+[[fault]]
+name = "macro_read_bit_low"
+build = '''python3 -c 'import re,sys; p="build/flow/views/pukaki_ans.v"; t=open(p).read(); t,n=re.subn(r"(\.\w+\().gb_rdata\[3\]\[0\] \)", "\\g<1>1\x27b0)", t); open(p,"w").write(t); sys.exit(n == 0)' '''
+command = "make gate-bist GATE=build/gate_fault"
+says = "RESULT FAIL"
+needs = ["build/flow/views/pukaki_ans.v"]
+
+[[fault]]
+name = "reset_port_cut"
+build = '''python3 -c 'import re,sys; p="build/flow/views/pukaki_ans.v"; t=open(p).read(); t,n=re.subn(r"\(rst_n\)", "(1\x27b1)", t); open(p,"w").write(t); sys.exit(n != 1)' '''
+command = "make gate-reset GATE=build/gate_fault"
+says = "RESULT FAIL"
+needs = ["build/flow/views/pukaki_ans.v"]
+
+[[fault]]
+name = "chain_order_swapped"
+build = '''python3 -c 'import sys; p="build/flow/chains.txt"; lines=open(p).read().split("\n"); h=lines.index(next(l for l in lines if l.startswith("chain 3 "))); a,b=lines[h+11].split(),lines[h+12].split(); lines[h+11]=lines[h+11].replace(a[1],b[1]); lines[h+12]=lines[h+12].replace(b[1],a[1]); open(p,"w").write("\n".join(lines))' '''
+# The hop limit is lifted here because hops over it are a known miss (signoff/pending, scan_hops), which
+# make check-layout still judges.
+command = "CHECKPOINT=8_eco ITEMS=chains MAX_HOP=70 THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/check_layout.tcl"
+says = "differs from the traced chains"
+needs = ["build/flow/8_eco.odb", "build/flow/chains.txt"]
