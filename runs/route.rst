@@ -169,3 +169,42 @@ Where the first iteration's markers lie
 ---------------------------------------
 
 The router keeps its markers in the database, so route-3's first-pass database (21,160 markers) was read back with odb and each marker matched to the cell under it and to the nearest M5 strap. Of the 10,982 markers on M2, 4,840 lie on scan flops (``SDFHx1``, a rate of 0.31 a flop over 15,779), and the highest rates are on the many-pin cells: ``AO221x1`` 1.5 to 1.8 a cell, ``AO222x2`` 2.0, ``OA222x2`` 1.0, ``AO32x1`` 0.7 to 1.5 and ``OA211x2`` 0.5. Hold buffers (``BUFx2``, 14,789) carry 357, a rate of 0.02, so the hold buffers are not where the router struggles. The grid's M2-to-M5 via stacks explain the M3 spacing markers (69% lie within 0.4 um of an M5 strap, against 18% for an even spread) but not the M2 ones (21%), and the grid's M5 and M6 straps have the same 5.4 um pitch as the platform's stock grid (``openRoad/pdn/grid_strategy-M1-M2-M5-M6.tcl``), not twice its density. So the first iteration's cost is pin access to the scan flops and the many-pin cells, spread over the whole logic area.
+
+Pin access by master (access-1)
+-------------------------------
+
+``scripts/pin_access.py`` gives each standard-cell master its access points per pin, from the router's own pin-access step on route-7's ``6_grt``, and the first-pass markers that lie on its cells, from route-3's first-pass database (route-7 kept no first-pass markers: its ``6_detail`` ends at 0 and its reports are empty). The script refuses a database without markers, and it stops when the per-class counts do not add up to the whole pass, which we saw on a copy with one point added to ``INVx1``. Run from the project's root on 4 threads (5.2 minutes, 1.2 GB)::
+
+    openroad -python -no_init -no_splash -threads 4 -exit scripts/pin_access.py build/flow/6_grt.odb \
+        --table pin_access.tsv --work WORK --markers ROUTE3_FIRST_PASS.odb
+
+Every one of the 257,912 signal pins of the 74,312 cells has an access point, and none has only one. The masters that carry the most markers, with route-7's cell counts and route-3's markers:
+
+============ ======= ========= ========== ======= ============= =========
+master       cells   points    points     markers on M1, V1, M2 per cell
+                     min       mean
+============ ======= ========= ========== ======= ============= =========
+SDFHx1_L     15,779  3         9.71       8,901   4,945         0.56
+BUFx12_L     2,896   6         22.51      1,395   298           0.49
+OAI22x1_R    3,660   3         4.81       1,119   741           0.29
+OA211x2_R    1,618   2         3.83       853     773           0.54
+BUFx2_R      14,634  4         6.50       831     402           0.06
+ICGx1_R      599     4         7.88       576     158           0.96
+AO221x1_R    234     3         3.82       489     464           1.58
+AO221x1_SL   250     3         3.81       424     401           1.92
+AO221x1_L    276     3         3.83       385     352           1.83
+============ ======= ========= ========== ======= ============= =========
+
+Few access points alone do not make markers (``MAJx2`` has two-point pins and 0.06 markers a cell). The AO and OA cells with five or six inputs have an M1 column for each input, mostly one site apart, and all of them reach the same four middle M2 tracks, so two landings a site apart on one track break M2's end-of-line rule. Of the markers on ``AO221x1`` 95% involve only the cell's own nets, 93% on ``OA211x2`` and 80% on ``SDFHx1``, so padding and global-route capacity do not reach them. From this we took ``AO221``, ``AO222``, ``OA222`` and ``AO32`` out of use (1,111 cells on route-7, 1,586 markers on M1, V1 and M2 in route-3), kept one free site each side of every cell, and kept the global router's adjustments. ``OA211x2`` (1,868 cells, 924 markers) stays in use for now, because its replacement would add about 2,000 cells. ``SDFHx1``, the only scan flop placed, carries 46% of the markers on cells, and none of these changes touches it.
+
+A 60 by 60 um window of dense logic, cut from the block with every other net removed, was no cheaper to route per thread than the whole block (a tenth of the first iteration in 14 to 15 minutes on 4 threads, against 3.4 minutes on 14 for the whole block), and one thread was busy in the router's DRC setup while the others waited. So the marker rates were not measured in a window.
+
+Route-8: the cts-4 netlist to global route and the router's first iteration
+---------------------------------------------------------------------------
+
+Global routing of cts-4 finished with no overflow on any layer (693,016 um, 63,013 nets; M2 27.7% and M3 27.0% used). Repair at global route fixed slew and setup only, since hold was repaired once in the stitch stage::
+
+    global_route: func and bist slow at global route, setup WNS 62.3 ps, hold WNS -4.9 ps
+    global_route: func and bist fast at global route, setup WNS 315.8 ps, hold WNS -42.0 ps
+
+Setup at SS is 48.5 ps better than route-6's +13.8 ps at the same stage. Hold on the global routes' estimate misses, at its worst on the write data from the group writer into GB0 (-30.0 ps at FF, 111 endpoints, ``report_checks`` in a session of its own). The same database estimated as in the stitch stage (M7 clock wires) gives +10.5 ps with no violating endpoint. calib-1 (``runs/cts.rst``) found the global routes' clock estimate 34 ps late on average at FF and the least faithful of the settings tried, so the extraction after detailed routing decides.

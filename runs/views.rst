@@ -1,0 +1,63 @@
+Hand-off views and fault trials on route-7 (views-1)
+====================================================
+
+The views were built from route-7's routed database before its ECO stage (``7_final``) with ``CHECKPOINT=7_final`` in a scratch copy of the project, and read back with ``scripts/check_views.tcl`` and ``scripts/check_views.py``. ``make views`` builds them from ``8_eco``, which no run has made yet.
+
+``flow/views.tcl`` writes the abstract's supply pins from the database's M8 and M9 straps, where ``write_abstract_lef`` gave M9 only. The abstract session also copies the GDS, the netlist, the chain description and one SPEF a corner. The kit has one set of extraction rules, so the three SPEF files hold the same extraction. The chain description from the tracer gives the order, the lengths, the ports, the lockup latches and the parity.
+
+Read-back
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read back with
+     - result
+   * - LEF
+     - OpenROAD against the DEF
+     - pass: SIZE 355.860 by 355.860 equals the die, obstructions over the L (94,977 um2) on M1 to M9 with the notch free, 223 pins equal to the DEF's (129 west, 76 south, 16 on the notch's west edge), VDD and VSS on every M8 and M9 strap (34 a net a layer)
+   * - LEF with scan_out[3] removed
+     - the same
+     - fails as it should: ``DEF pin scan_out[3] is not in the LEF``
+   * - GDS
+     - KLayout
+     - pass: one top cell, box equal to the die, all 221 signal pins labelled, file equal to ``7_final.gds``
+   * - Liberty SS and FF, pins
+     - OpenSTA
+     - pass: the 221 netlist ports are pins with the same directions
+   * - Liberty SS and FF, arcs
+     - port slacks through the model against the routed block, 5 ps tolerance
+     - fail (below)
+   * - Liberty TT
+     - built
+     - not read back
+   * - SDC of each mode
+     - the final netlist, each object looked up alone
+     - pass, three clocks each
+   * - SDC with a register renamed
+     - the same
+     - fails as it should: ``get_pins u_apb_regs.u_sync.stage9[1]$_DFF_P_/CLK matches nothing``
+   * - netlist and chains
+     - ``scripts/gate/chains.py``
+     - pass: 16 chains, 15,779 flops, 2 lockup latches, each scan cell on one chain
+
+The Liberty arcs were compared under plain constraints (func periods, zero port delays, no driver, 5 fF loads, propagated clocks, no uncertainty or derate), 397 slacks at each corner. Input setup and hold agree within 0.1 ps apart from the resets, and output setup within 5 ps apart from ``s_axis_tready`` (+6.2 ps at SS, +7.3 ps at FF). Output hold through the model is up to 20.2 ps better than the block's at SS and 10.4 ps at FF (``m_axis_tvalid``, 112 and 104 ports over 5 ps), which would hide hold misses at the chip. The reset ports differ by hundreds of picoseconds (``rst_n`` and ``presetn``) and by 19.8 ns (``trst_n``), since the block times them with ``set_max_delay -ignore_clock_latency``, which the model's arcs may not express. With the derates left on the block, both output sides differed by 17 to 23 ps at FF, which suggests that ``write_timing_model`` leaves the derates out of the arcs. That was not confirmed, and the output hold gap was not traced.
+
+The LEF and Liberty views are not committed, so there is no ``[[rebuilt]]`` entry. They come from the ECO database, and the Liberty views fail their own read-back.
+
+Fault trials
+------------
+
+``signoff run signoff/pukaki_ans.toml --only faults -j 2`` ran the four ``[[fault]]`` entries in the scratch copy, pointed at route-7's netlist. Each command passed on the clean copy, and each fault was caught:
+
+=================== ================================================== ==========================================================
+entry               bad input                                          seen
+=================== ================================================== ==========================================================
+scan_in_crossed     reader of scan_in[3] moved to scan_in[4]           chain 3: 526 of 1004 bits wrong
+macro_read_bit_low  readers of GB3's read bit 0 tied low               status 7fef, 13 of 14 macros pass
+reset_port_cut      reader of rst_n tied high                          five control outputs X in 160 of 160 samples
+chain_order_swapped positions 10 and 11 of chain 3 swapped             ``differs from the traced chains``
+=================== ================================================== ==========================================================
+
+The clean gate runs took 393 s (scan), about 400 s (BIST) and 16 s (reset). The chain entry lifts the hop limit to 70 um, because the clean database has the known long hops (scan_hops in ``signoff/pending``). ``scripts/ir_arm.py`` has no entry, because its input comes from the sign-off run that judges the faults. By hand, on a copy of final7's node voltages with one southeast pin set to 0.680 V, it failed with ``VDD drop 2.86% ... limit 2.40%``, and the clean copy passed. The floorplan check was not tried as a fault entry. Its make target refuses a rotated ``u_gb0`` on every run.
