@@ -102,7 +102,7 @@ The packer holds a beat while ``m_axis_tready`` is low. Groups are sent in the o
 APB
 ---
 
-The slave follows the AMBA APB protocol with wait states and error response. Every access takes several pclk cycles, because it is carried into the clk domain and back by a request and acknowledge handshake. An access to an address that is not in the map, a write to a read-only register, an access with ``paddr[1:0]`` not zero, or a write that the table rules refuse completes with ``pslverr`` high. A refused write changes nothing, and a refused read returns zero.
+The slave follows the AMBA APB protocol with wait states and error response. Every access has wait states, because it is carried into the clk domain and back by a request and acknowledge handshake (see `Wait states`_). An access to an address that is not in the map, a write to a read-only register, an access with ``paddr[1:0]`` not zero, or a write that the table rules refuse completes with ``pslverr`` high. A refused write changes nothing, and a refused read returns zero.
 
 While the clk domain is in reset, every access completes at once with ``pslverr`` high and read data zero, and so does an access that is outstanding when the clk reset asserts. The APB side raises a new request into the clk domain only after it has seen the acknowledge of the previous one low.
 
@@ -139,6 +139,31 @@ Accesses marked ``table`` are accepted only while ``CTRL.enable`` is clear as ap
 A write of ALIAS_LO is held in a staging register. A write of ALIAS_HI writes the whole 64-bit word, its high half from the write and its low half from the staging register. Firmware writes ALIAS_LO then ALIAS_HI for each word. A read of either half reads the memory.
 
 The tables keep their contents through a clk reset. BIST overwrites the alias tables with zeros, so they must be loaded again after it.
+
+Wait states
+~~~~~~~~~~~
+
+The wait states of an access come from the handshake into clk and back. The pclk edge that first sees ``penable`` high raises the request, which passes a synchronizer of S flops into clk. The clk side decodes and applies the access and raises the acknowledge, and a table read spends three more clk cycles on the configuration bus. The acknowledge passes a synchronizer of S flops into pclk, and ``pready`` is registered on the next edge. An access with W wait states completes on the (W + 1)th pclk edge after its setup phase.
+
+We count N clk edges from the first one that can take the request to the one that raises the acknowledge, and k pclk periods from the edge that raises the request to the first pclk edge that takes the acknowledge. The acknowledge rises between (N - 1) Tclk and N Tclk after the request, and a level that changes right at an edge may be taken at that edge or the next one. So::
+
+    W = k + S + 1
+    max(1, ceil((N - 1) Tclk / Tpclk)) <= k <= floor(N Tclk / Tpclk) + 1
+
+A back-to-back access has its setup phase on the edge that completes the previous access. Its request may rise only after the APB side has seen the previous acknowledge low. The previous request falls on the edge that registers ``pready``, and the acknowledge falls N = S + 1 clk edges after the first clk edge that can take that. The APB side sees the acknowledge low on the (k' + S)th pclk edge after the request fell, with k' from the rule above, and the edge that first sees the next access's ``penable`` high is the third. A back-to-back access therefore adds max(0, k' + S - 3) wait states.
+
+With S = 2, Tclk = 1.25 ns and Tpclk = 10 ns:
+
+=================================== ============= ========== ========== ==========
+access                              N             k          least W    most W
+=================================== ============= ========== ========== ==========
+register access, or any write       S + 3 = 5     1          4          4
+table read                          S + 6 = 8     1 to 2     4          5
+back-to-back, extra                 S + 1 = 3     1          0          0
+any, while the clk reset is seen    \-            \-         1          1
+=================================== ============= ========== ========== ==========
+
+A table read is an accepted read of TREE, CONTEXT_MAP, CLUSTER_CFG, PIECE, ALIAS_LO or ALIAS_HI. A refused read is answered as a register access. Outside a clk reset every access therefore completes after 4 or 5 wait states, and only a table read can take 5, when its acknowledge rises at a pclk edge. While the APB side sees the clk domain in reset, ``pready`` is registered on the first edge that sees ``penable`` high, which gives 1 wait state. An access in progress while a reset of either domain asserts or is released follows `Requests that meet`_ instead.
 
 Tree node
 ~~~~~~~~~

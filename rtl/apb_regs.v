@@ -85,8 +85,7 @@ module apb_regs (
             pready  <= 1'b1;
             pslverr <= 1'b1;
           end
-          if (!ack_seen)
-            state <= IDLE;
+          state <= IDLE;
         end
       endcase
     end

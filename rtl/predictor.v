@@ -146,18 +146,14 @@ module predictor #(
   localparam BUNDLE = 12 + 2 + 7 * 12;
 
   reg  [DELAY:1]    delay_valid;
-  reg  [BUNDLE-1:0] delay_data [1:DELAY];
-
-  integer d;
+  reg  [DELAY*BUNDLE-1:0] delay_data;  // stage 1 in the low bits
 
   always @(posedge clk) begin
     if (rst)
       delay_valid <= {DELAY{1'b0}};
     else
       delay_valid <= {delay_valid[DELAY-1:1], e_valid};
-    delay_data[1] <= {e_sample, e_first, e_last, e_w, e_n, e_nw, e_ne, e_ww, e_nn, e_nee};
-    for (d = 2; d <= DELAY; d = d + 1)
-      delay_data[d] <= delay_data[d-1];
+    delay_data <= {delay_data[(DELAY-1)*BUNDLE-1:0], e_sample, e_first, e_last, e_w, e_n, e_nw, e_ne, e_ww, e_nn, e_nee};
   end
 
   wire        d_valid;
@@ -173,7 +169,7 @@ module predictor #(
   wire [11:0] d_nee;
 
   assign d_valid = delay_valid[DELAY];
-  assign {d_sample, d_first, d_last, d_w, d_n, d_nw, d_ne, d_ww, d_nn, d_nee} = delay_data[DELAY];
+  assign {d_sample, d_first, d_last, d_w, d_n, d_nw, d_ne, d_ww, d_nn, d_nee} = delay_data[DELAY*BUNDLE-1:(DELAY-1)*BUNDLE];
 
   // PREDICTION STAGE 1
   reg         q1_valid;
