@@ -53,3 +53,58 @@ Survivors that stay:
 - In control logic, ``pukaki_ans.v:481``: GB3 also writes when its half is full, but only at the address that the reader is reading, and the read returns the old word. Each word is read once a fill (reasoned).
 
 After the R3-1 change to ``mbist.v`` (mutants-5): the bench passes 15 of 15 items, coverage passes, and the mutants draw catches 27 of 30 and 18 of 20 with the same five survivors as above (``--only mutants -j 3``, 817 s, with detailed routing on 8 threads beside it). ``bench_bist_cycles`` stays 20,688, because the bench reads done through TAP captures, which are coarser than the one clk cycle that the change adds.
+
+APB wait states
+---------------
+
+*Pukaki-ANS interface* now bounds the wait states of every access (section Wait states) from the handshake's synchronizer depth S and the two clock periods. At the bench's clocks (S = 2, 1.25 ns and 10 ns) a register access or a write takes exactly 4 wait states and a table read 4 or 5, and a back-to-back access adds none, because the previous acknowledge is seen low before the next access's first edge with ``penable`` high. The testbench takes the same formula from its own clock periods. A monitor on the bus counts the wait states of every access, sorts it by register access or table read, single or back-to-back, and at the end of each run fails any access outside its bound and any kind that never reached its least. Accesses that start within 12 pclk edges of a reset are left out (57 in ``rst_n``, at most four elsewhere), and the accesses made with ``rst_n`` held must now take exactly 1 wait state. The run ``config`` also reads ID and GROUP_SEQ, and TREE[0] and TREE[1], back to back in both orders and each with the other kind, and every read must return its own word.
+
+The check fails on the RTL. The spare wait state noted under Mutants costs one pclk cycle on every back-to-back access, because RELEASE goes back to IDLE only on the edge that sees the acknowledge low, and a request is raised only from IDLE. ``signoff run signoff/pukaki_ans.toml --only bench -j 2`` (runs 24.4 s):
+
+.. code-block:: text
+
+   FAIL  bench        7 of 15 items passed, 72 s
+   APB wait states, register access or write: 6 accesses, 4 to 4, bound 4 to 4, 0 outside
+   APB wait states, register access or write, back-to-back: 585 accesses, 5 to 5, bound 4 to 4, 585 outside
+   APB wait states, table read: 3 accesses, 4 to 4, bound 4 to 5, 0 outside
+   APB wait states, table read, back-to-back: 60 accesses, 5 to 5, bound 4 to 5, 0 outside
+   CHECK back-to-back reads of two registers and of two table words each return their own value     ok
+
+=================================== ============ =================== =====================
+RTL                                 runs passing back-to-back waits  other checks
+=================================== ============ =================== =====================
+as committed                        2 of 10      5                   all ok
+RELEASE to IDLE at once (scratch)   10 of 10     4                   all ok
+=================================== ============ =================== =====================
+
+The eight failing runs are those with APB traffic (``tap`` and ``bist_fault`` have none), and each fails only on the wait-state check. The change was first tried on a copy of the RTL outside the repository, running the ten runs with Verilator directly: the RELEASE state returns to IDLE unconditionally, which is safe because a request already waits for the acknowledge to be seen low. All ten runs then pass, with ``group_cycles`` 84,881 and ``bist_cycles`` 20,688 unchanged and the ``rst_n`` pulse sweep still clean. This change is exactly the surviving mutant at ``apb_regs.v:89`` above.
+
+Two further copies showed the new checks failing on bad RTL. A third flop on the acknowledge into pclk gives single accesses 5 wait states (``config``: 6 of 6 outside 4 to 4, and no kind reaches its least). Taking the register read value from the previous access's address fails the back-to-back reads (ID then GROUP_SEQ returned 00000000 and 50410001). ``--only coverage -j 2`` stopped at its first run with an error (``run test=workload of pukaki_ans_tb does not pass``), because coverage, like the mutants, needs every run to pass. Neither gives a result until the change, and ``--only mutants`` was not run on those copies.
+
+The change is now in ``rtl/apb_regs.v`` (commit 77dcada), with the predictor's delay line as a plain register. ``make signoff-function`` (``--only lock,design,bench,coverage,mutants -j 6``, on 15 cores with synthesis of the release run beside it):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  coverage     3 of 3 items passed, 49 s
+   PASS  bench        15 of 15 items passed, 51 s
+   PASS  mutants      2 of 2 items passed, 310 s
+           note: survivor 17 (all): rtl/clock_gate.v:9: u_ma_tree.g_node[0].u_gate.clk inverted at pin CLK of u_rans_coder.piece[337].u_gate.u_icg
+           note: survivor 90 (control): rtl/mbist.v:50: u_mbist.flush_count[3] stuck at 1 (Yosys's $dff, pin Q, bit 3 of 4)
+           note: survivor 106 (control): rtl/pukaki_ans.v:481: gb_we[3] stuck at 1
+   figures: bench_group_cycles=84881 bench_bist_cycles=20688
+
+The mutant at ``apb_regs.v:89`` is gone from the survivors, because the RTL now is that mutant. The three survivors listed are still misses of the bench; the earlier analysis of each under Mutants stands.
+
+Peak-power window
+-----------------
+
+The workload run now prints the window over which sign-off takes the peak power, and ``[power]`` in ``signoff/pukaki_ans.toml`` names its two figures. The window starts when the first group's last sample is accepted, so the back half starts coding group 0, and ends when the second group's last sample is accepted, so the forward half has filled the other half. The run fails if group 0's packet ends inside the window, since then only one half would be working. ``--only bench -j 4``:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 39 s
+   figures: ... bench_both_busy_from_ns=1.1779e+05 ... bench_both_busy_to_ns=1.3827e+05 ...
+
+So the window is 117,790 to 138,270 ns, 16,384 clk cycles, one full group's ingest. The first 117.8 us are table loading over APB and the first group's ingest, with the back half idle; after the window the input is stalled and only the back half works.

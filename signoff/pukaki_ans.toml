@@ -20,6 +20,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# POWER
+# The IR limit applies at 1.25 times the peak workload's power: full-gain sensor noise with both buffer
+# halves busy. The workload run prints the window in which the back half codes group 0 while the forward
+# half fills the other half with group 1, and checks that group 0's packet ends after it.
+
+[power]
+from_ns = "both_busy_from_ns"
+to_ns = "both_busy_to_ns"
+
 # MODES
 
 [[mode]]
