@@ -1,30 +1,37 @@
 # Runs
 
-One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derate and the locked uncertainty, before the clock tree (ideal clocks). Area is standard-cell area without macros.
+One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) unless a corner is named, with 5% derate and the locked uncertainty. Each timing figure names its stage and parasitics: ideal clocks and placement estimates at placement, propagated clocks and placement estimates after the tree, global-route estimates at global route, and extracted SPEF after routing. Minutes and peak memory are the stage's own, from the run's log, where they were recorded. Area is standard-cell area without macros.
 
-| run | date | stage reached | WNS func / bist (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC | cell area (um2) | record |
-|---|---|---|---|---|---|---|---|---|---|
-| synth-63 | 2026-12-21 | synthesis, 63 tree nodes | | | | | | | [synthesis.rst](synthesis.rst) |
-| synth-31 | 2026-12-21 | synthesis, 31 tree nodes | | | | | | | [synthesis.rst](synthesis.rst) |
-| bench-1 to bench-3 | 2026-12-21 | RTL bench, 9 of 9 runs | | | | | | | [bench.rst](bench.rst) |
-| mutants-1 to mutants-3 | 2026-12-21 | mutants 22, 25, 26 of 30 | | | | | | | [bench.rst](bench.rst) |
-| place-1 | 2026-12-21 | global placement | +80.0 / -1,022.8 | -95,753 (bist) | -6.9 | | | | [place.rst](place.rst) |
-| place-2 | 2026-12-21 | global placement | +71.3 / +71.3 | 0 | -7.4 | 0 (congestion route) | | 9,723 | [place.rst](place.rst) |
-| cts-1 | 2026-12-21 | scan stitch, clock tree, setup and hold repair | +22.9 / +22.9 (SS) | 0 | +10.0 (FF) | | | | [cts.rst](cts.rst) |
-| route-1 | 2026-12-21 | global route done, detailed route stopped in iteration 1 | +5.4 (SS, at global route) | | +3.3 (FF, at global route) | 0 | 21,393 after iteration 0 | | [cts.rst](cts.rst), [route.rst](route.rst) |
-| mutants-4 | 2026-12-21 | mutants 27 of 30, 18 of 20, with the run bist_fault | | | | | | | [bench.rst](bench.rst) |
-| cts-2 | 2026-12-21 | clock tree with hold repair by path kind | +22.9 / +22.9 (SS) | 0 | +10.0 (FF) | | | | [cts.rst](cts.rst) |
-| logic-1 | 2026-12-21 | sign-off logic checks on the cts-1 netlist: rtl fails, four pass | | | | | | | [logic.rst](logic.rst) |
-| gate-1 | 2026-12-21 | own scan, BIST and reset simulations on the cts-1 netlist, all pass | | | | | | | [gate.rst](gate.rst) |
-| scan-hops-1 | 2026-12-21 | chain planner trial, not kept | | | | | | | [scan_hops.rst](scan_hops.rst) |
-| route-2 | 2026-12-21 | global route of cts-2, detailed route stopped by hand in iteration 1 | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,168 after iteration 0 | | [route.rst](route.rst) |
-| route-3 | 2026-12-21 | the same in checkpointed stages: 6_grt, then the router's first pass (6_detail) | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,160 after the first pass | | [route.rst](route.rst) |
-| route-4 | 2026-12-21 | router run again from route-3's first pass: stopped on DRT-1231; power and ir on that database (diagnostic) | | | | | ir fails, 2.41% | | [route.rst](route.rst) |
-| cts-3 | 2026-12-21 | R3-1 netlist, placement at density 0.45 with one free site each side, clock tree | +32.4 / +32.4 (SS) | 0 | +10.0 (FF) | | | | [cts.rst](cts.rst) |
-| gate-2 | 2026-12-21 | own scan, BIST and reset simulations on the cts-3 netlist, all pass | | | | | | | [gate.rst](gate.rst) |
-| mutants-5 | 2026-12-21 | mutants 27 of 30, 18 of 20 on the R3-1 RTL | | | | | | | [bench.rst](bench.rst) |
-| route-5 | 2026-12-21 | global route of cts-3 at adjustment 0.5, router stopped by hand after its first iteration | +13.8 (SS, at global route) | | +9.1 (FF, at global route) | 0 | 15,894 after the first iteration | | [route.rst](route.rst) |
-| route-6 | 2026-12-21 | global route of cts-3 with M2 kept for pin access, router running at the session's end | +13.8 (SS, at global route) | | +8.0 (FF, at global route) | 0 | 14,990 after the first iteration | | [route.rst](route.rst) |
-| route-7 | 2026-12-22 | route-6's global route, router to its end on 14 threads: 0 markers; ECO stage stopped in its router run | +23.5 (SS, extracted) | 0 | -14.8 (FF, extracted, before the ECO) | 0 | 0 (router) | | [route.rst](route.rst) |
-| gate-3 | 2026-12-22 | own scan, BIST and reset simulations on the routed netlist, all pass | | | | | | | [gate.rst](gate.rst) |
-| final7 | 2026-12-22 | every sign-off check on route-7's routed database before the ECO (diagnostic): drc, lvs, grid, ir pass; hold and 4 slew pins fail; rtl open | +23.5 (SS, extracted) | 0 | -14.8 (FF, capture) | 0 | drc pass | | [signoff.rst](signoff.rst) |
+| run | date | stage reached | WNS func / bist (ps) | TNS (ps) | hold WNS (ps) | overflow | DRC | cell area (um2) | minutes | peak GB | record |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| synth-63 | 2026-12-21 | synthesis, 63 tree nodes | | | | | | | | | [synthesis.rst](synthesis.rst) |
+| synth-31 | 2026-12-21 | synthesis, 31 tree nodes | | | | | | | | | [synthesis.rst](synthesis.rst) |
+| bench-1 to bench-3 | 2026-12-21 | RTL bench, 9 of 9 runs | | | | | | | | | [bench.rst](bench.rst) |
+| mutants-1 to mutants-3 | 2026-12-21 | mutants 22, 25, 26 of 30 | | | | | | | | | [bench.rst](bench.rst) |
+| place-1 | 2026-12-21 | global placement | +80.0 / -1,022.8 | -95,753 (bist) | -6.9 | | | | | | [place.rst](place.rst) |
+| place-2 | 2026-12-21 | global placement | +71.3 / +71.3 | 0 | -7.4 | 0 (congestion route) | | 9,723 | | | [place.rst](place.rst) |
+| cts-1 | 2026-12-21 | scan stitch, clock tree, setup and hold repair | +22.9 / +22.9 (SS) | 0 | +10.0 (FF) | | | | | | [cts.rst](cts.rst) |
+| route-1 | 2026-12-21 | global route done, detailed route stopped in iteration 1 | +5.4 (SS, at global route) | | +3.3 (FF, at global route) | 0 | 21,393 after iteration 0 | | | | [cts.rst](cts.rst), [route.rst](route.rst) |
+| mutants-4 | 2026-12-21 | mutants 27 of 30, 18 of 20, with the run bist_fault | | | | | | | | | [bench.rst](bench.rst) |
+| cts-2 | 2026-12-21 | clock tree with hold repair by path kind | +22.9 / +22.9 (SS) | 0 | +10.0 (FF) | | | | | | [cts.rst](cts.rst) |
+| logic-1 | 2026-12-21 | sign-off logic checks on the cts-1 netlist: rtl fails, four pass | | | | | | | | | [logic.rst](logic.rst) |
+| gate-1 | 2026-12-21 | own scan, BIST and reset simulations on the cts-1 netlist, all pass | | | | | | | | | [gate.rst](gate.rst) |
+| scan-hops-1 | 2026-12-21 | chain planner trial, not kept | | | | | | | | | [scan_hops.rst](scan_hops.rst) |
+| route-2 | 2026-12-21 | global route of cts-2, detailed route stopped by hand in iteration 1 | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,168 after iteration 0 | | | | [route.rst](route.rst) |
+| route-3 | 2026-12-21 | the same in checkpointed stages: 6_grt, then the router's first pass (6_detail) | +1.3 (SS, at global route) | | +10.0 (FF, at global route) | 0 | 21,160 after the first pass | | | | [route.rst](route.rst) |
+| route-4 | 2026-12-21 | router run again from route-3's first pass: stopped on DRT-1231; power and ir on that database (diagnostic) | | | | | ir fails, 2.41% | | | | [route.rst](route.rst) |
+| cts-3 | 2026-12-21 | R3-1 netlist, placement at density 0.45 with one free site each side, clock tree | +32.4 / +32.4 (SS) | 0 | +10.0 (FF) | | | | | | [cts.rst](cts.rst) |
+| gate-2 | 2026-12-21 | own scan, BIST and reset simulations on the cts-3 netlist, all pass | | | | | | | | | [gate.rst](gate.rst) |
+| mutants-5 | 2026-12-21 | mutants 27 of 30, 18 of 20 on the R3-1 RTL | | | | | | | | | [bench.rst](bench.rst) |
+| route-5 | 2026-12-21 | global route of cts-3 at adjustment 0.5, router stopped by hand after its first iteration | +13.8 (SS, at global route) | | +9.1 (FF, at global route) | 0 | 15,894 after the first iteration | | | | [route.rst](route.rst) |
+| route-6 | 2026-12-21 | global route of cts-3 with M2 kept for pin access, router running at the session's end | +13.8 (SS, at global route) | | +8.0 (FF, at global route) | 0 | 14,990 after the first iteration | | | | [route.rst](route.rst) |
+| route-7 | 2026-12-22 | route-6's global route, router to its end on 14 threads: 0 markers; ECO stage stopped in its router run | +23.5 (SS, extracted) | 0 | -14.8 (FF, extracted, before the ECO) | 0 | 0 (router) | | 152 (detailed route) | 39.4 | [route.rst](route.rst) |
+| gate-3 | 2026-12-22 | own scan, BIST and reset simulations on the routed netlist, all pass | | | | | | | | | [gate.rst](gate.rst) |
+| final7 | 2026-12-22 | every sign-off check on route-7's routed database before the ECO (diagnostic): drc, lvs, grid, ir pass; hold and 4 slew pins fail; rtl open | +23.5 (SS, extracted) | 0 | -14.8 (FF, capture) | 0 | drc pass | | | | [signoff.rst](signoff.rst) |
+| calib-1 | 2026-12-22 | clock-wire estimate against route-7's extraction, per clock pin: M7 layer values leave -16.0 ps SS mean and 3.4 ps sigma between chain neighbours | | | | | | | | | [cts.rst](cts.rst) |
+| cts-4 | 2026-12-22 | tree before the chains, chains ordered by leaf net, one hold repair after stitching with HB cells: 2,638 hold buffers, 0 on both path kinds | +53.1 (SS, after stitching, placement estimate) | 0 | +10.5 (FF, after stitching) | | | | 16 (tree), 7 (stitch) | | [cts.rst](cts.rst) |
+| cts-4a | 2026-12-22 | macro clock buffers on the nearest tree net: macros 50 to 139 ps late, slew 0.26 ns; not kept | | | | | | | | | [cts.rst](cts.rst) |
+| access-1 | 2026-12-22 | pin access points and first-pass markers by master on route-3 and route-7 | | | | | | | | | [route.rst](route.rst) |
+| views-1 | 2026-12-22 | hand-off views from route-7's 7_final, each read back: LEF, GDS, SDC, chains pass; Liberty arcs optimistic by up to 20.2 ps | | | | | | | | | [views.rst](views.rst) |
+| route-8 | 2026-12-22 | global route of cts-4 (no overflow); detailed route stopped by the session's end at 80% of its first iteration (7,692 markers, 26.5 min) | +62.3 (SS, at global route) | | -42.0 (FF, global-route estimate) | 0 | | | 5 (global route) | 33.2 (router, at 80%) | [route.rst](route.rst) |
+| function-2 | 2026-12-22 | lock, design, bench, coverage and mutants after the APB and delay-line changes: all pass, 3 mutants survive | | | | | | | | | [bench.rst](bench.rst) |
