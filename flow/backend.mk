@@ -11,7 +11,7 @@ VIEW_FILES := $(FLOW)/views/pukaki_ans.gds $(FLOW)/views/pukaki_ans.lef $(FLOW)/
 	$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/pukaki_ans_$(corner).lib $(FLOW)/views/pukaki_ans_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(FLOW)/views/pukaki_ans_$(mode).sdc)
 
-.PHONY: stitch cts global-route detail-route route finish eco views check-views final
+.PHONY: stitch cts global-route detail-route route finish eco views check-views final picture
 
 cts: $(FLOW)/4_cts.odb
 stitch: $(FLOW)/5_stitch.odb
@@ -104,6 +104,14 @@ $(VIEW_FILES) &: $(FLOW)/views.inputs
 	done || { rm -f $(VIEW_FILES); echo "views failed: see $(FLOW)/logs/views_*.log"; exit 1; }
 	$(call mode_timing,8_eco)
 	@$(MAKE) --no-print-directory check-views
+
+# Plan picture for the README: outline, rows, macros and pin sides from the handed-off DEF
+PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(PICTURE_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef,$(PICTURE_LEF_DIR)/fakeram7_2048x39.lef,$\
+$(PICTURE_LEF_DIR)/fakeram_256x64.lef,$(PICTURE_LEF_DIR)/fakeregfile_128x64.lef
+picture: $(FLOW)/8_eco_plan.png
+$(FLOW)/8_eco_plan.png: $(FLOW)/8_eco.odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd in_def=$(FLOW)/8_eco.def -rd lefs=$(PICTURE_LEFS) -rd image=$@
 
 # Each view read back once: the LEF in OpenROAD and the GDS in KLayout against the DEF, the Liberty in
 # OpenSTA against the netlist's ports and the routed block's port timing, each SDC on the final netlist,
