@@ -37,9 +37,9 @@ signoff-early: $(FLOW)/3_place.odb
 # mode, and the project's own checks of the final netlist and layout. The own checks run beside the sign-off
 # run, not after it, with their output in build/own_checks.log; every part runs, and the target fails at the
 # end if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: final views
+signoff: final views picture
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j3 gate check-layout > build/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory -k -j3 gate check-layout check-views > build/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || { status=1; echo "own checks failed: see build/own_checks.log"; }; \
 	tail -40 build/own_checks.log; \

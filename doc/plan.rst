@@ -288,7 +288,34 @@ Timing budget
 
 The clk period at SS, 0.63 V, 100 C is 1,250 ps. Less 37.5 ps of setup uncertainty and a 5% derate on cells and nets, a register-to-register path has about 1,155 ps of nominal delay. A macro read costs 218 ps, or 240 ps with the 10% derate that we put on the typical-only macro views, which leaves about 925 ps for the logic behind it. The units are pipelined to about 20 to 25 logic levels a cycle, and the recurrence, the tree levels and the piece search each have a stage of their own.
 
-Hold has 8 ps of uncertainty at SS and at FF. Each fakeram input needs about 50 ps of hold at every corner, so up to about five hold buffers an input, which is why each macro has a channel at its pin edge.
+The clock tree enters this budget through the arrivals of each path's two registers, and the insertion delay itself cancels. Release-1's tree at SS, on the placement estimate after stitching (``build/flow/logs/stitch.log``, ``build/flow/logs/cts.log``, ``build/flow/reports/cts_skew.rpt``):
+
+======================================================================= ==============
+item                                                                    ps
+======================================================================= ==============
+clk period                                                              1,250
+setup uncertainty, 3%                                                   37.5
+left for a register-to-register path                                    1,212.5
+nominal delay under the 5% late derate, 1,212.5 / 1.05                  about 1,155
+mean insertion delay of the registers                                   431.3
+spread of the register arrivals, 467.8 - 360.8                          107.0
+clock derate below the common point, at most 0.1 x 431                  about 43
+latest register after the mean, 467.8 - 431.3                           36.5
+earliest register before the mean, 431.3 - 360.8                        70.5
+latest macro clock pin after the register mean, 488.2 - 429.4           58.8
+clock gate pin before the register that launches its enable             269.6
+worst setup slack, func and bist                                        +20.3
+======================================================================= ==============
+
+A register-to-register path loses at most the spread between its two registers, 107 ps, and the derate on the parts of its two clock paths below their common point, at most about 43 ps for registers whose clock paths part at the root. Port budgets count from the register mean (*Pukaki-ANS integration notes*, section Port budgets), so a pin register may be clocked up to 70.5 ps before or 36.5 ps after the reference of its budget. A macro clocked 58.8 ps after the register mean leaves about 866 ps instead of 925 ps for the logic behind its read, for a capturing register at the mean.
+
+The clock gates are sinks of a tree of their own, with a small tree below each of them, so a gate is clocked well before the registers that launch its enable. The worst gate in release-1 is clocked at 189.7 ps against 459.3 ps at its launching register (``u_rans_coder.u_load_gate``), so its enable path has about 270 ps less than a register-to-register path. With these arrivals release-1 meets setup with +20.3 ps at SS in func and bist after stitching.
+
+Hold has 8 ps of uncertainty at SS and at FF, and its repair adds a margin of 15 ps to that (``flow/stitch.tcl``). The margin covers the error of the clock estimate before routing. Against route-7's extraction, the arrivals estimated with M7's values put the skew between consecutive flops of a chain off by 2.2 ps (one sigma) at FF, and by up to 14.8 ps in 999 of 1,000 pairs (calib-1, ``runs/cts.rst``). The margin is that 99.9th percentile rounded up, so about one hop in a thousand is left for the ECO. The 10 ps margin of cts-1 to cts-3 had no such figure behind it.
+
+Hold is repaired once, in the stitch stage, at both corners, with the kit's hold cells HB1xp67 to HB4xp67 allowed for that repair only. The crossings between clk and pclk, which the functional constraints leave without a hold check, are repaired with the 108 ps of the capture constraints. Release-1 inserted 2,651 hold buffers, 2,647 of them HB4xp67, and ends the stage at +15.0 ps at FF and +22.3 ps at SS. Its mode reports of ``5_stitch`` give +9.0 ps at FF in func, on pixel and scan inputs that the stage's own session puts at 15 ps or more. The difference was not traced.
+
+Each fakeram input needs about 50 ps of hold at every corner, so up to about five hold buffers an input, which is why each macro has a channel at its pin edge.
 
 ============= ========================= =========================
 interface     outside the block         clock
@@ -308,7 +335,32 @@ Test
 Scan
 ~~~~
 
-Every flop but the TAP's is a scan flop (SDFHx1), and every clock gate is an ICGx1 with its test enable on ``scan_en``. The 16 chains are stitched after global placement by the flow's own script, ordered by placement, with lengths within two flops of each other and no hop over 40 um. A DLLx1 lockup latch is placed wherever a chain passes from one clock to the other. At about 15,500 scan flops (5,650 um2 of SDFHx1 at 0.3645 um2 each, in the area estimate) a chain has about 970 flops, and a load takes about 9.7 us at 100 MHz. Shift hold at FF is fixed on the scan-in pins and the lockup latches only, never on a functional path. The chain description is written by the flow with the final netlist.
+Every flop but the TAP's is a scan flop (SDFHx1), and every clock gate is an ICGx1 with its test enable on ``scan_en``. Release-1 has 15,779 scan flops, 5,751 um2 of SDFHx1 at 0.3645 um2 each, against about 15,500 flops and 5,650 um2 in the estimate. Sixteen chains of 15,779 / 16 = 986.2 flops give 13 chains of 986 and three of 987, so a load takes 987 shift cycles, 9.87 us at 100 MHz.
+
+The tree is built before the chains are stitched, and the chains are ordered by its leaf nets (``flow/stitch.tcl``, ``scripts/scan_chains.py``). Consecutive flops then share a leaf or a clock gate wherever they can, so a shift hop sees almost no skew. Ordered by placement alone, cts-3 needed 10,624 hold buffers on scan paths, and cts-4, the first build ordered by leaf, needed 1,522 (``runs/cts.rst``). The order is built as follows:
+
+- The flops of each leaf net form a group. The groups of a clock are toured in a serpentine by their centres, which 2-opt then shortens, and each group is ordered inside by 2-opt and single moves, with the cost of a hop taken to the third power.
+- A flop moves to another group only to mend a hop over 40 um.
+- The pclk path is set into the clk path where its two joins are shortest, and the whole path is cut into 16 parts that differ by at most one flop. The parts take the scan inputs in order along the west edge, by the mean position of their flops, and each starts at the end nearer to its port.
+- A chain that crosses clocks starts on the clk side, because the scan ports are timed on clk, and no chain ends on a synchronizer's first stage.
+
+A DLLx1 lockup latch, clocked by the previous flop's clock, is placed wherever a chain passes from one clock to the other. In release-1 chain 2 crosses into pclk and back, with two lockup latches (``build/flow/chains_stitch.txt``). Each hop runs from QN to SI and inverts, so the chain description gives each cell's parity. The scan outputs are ANDed with ``test_mode``, so they stay low in mission mode.
+
+Shift hold is repaired on the scan inputs and the lockup latches only, never on a functional path. The stitch stage first repairs the functional endpoints with the hold checks of the scan endpoints set aside, and then the scan endpoints, whose buffers then drive the scan input alone. Release-1 has 1,541 hold buffers on scan paths, 1,110 on functional paths and none that reach both (``build/flow/logs/stitch.log``).
+
+No hop may be longer than 40 um. The stitch stage lists every longer hop without stopping (``build/flow/reports/stitch_scan_hops.rpt``). Release-1 has five, all between BIST collar registers beside the macros of the arms, which sit on leaves of their own:
+
+======= ================================================== ==========
+chain   from, to                                           hop (um)
+======= ================================================== ==========
+5       ``u_ws0.compare_data``, ``u_ws2.compare_data``     49.8
+10      ``u_gb0.compare_data``, ``u_gb1.compare_data``     47.2
+10      ``u_gb0.test_data``, ``u_gb2.test_data``           48.8
+10      ``u_gb2.test_data``, ``u_gb2.test_addr[0]``        65.7
+14      ``u_gb4.test_addr[8]``, ``u_ws1.test_addr[8]``     49.2
+======= ================================================== ==========
+
+cts-3, ordered by placement, had two such hops and cts-4 seven (41.1 to 68.9 um). The limit is still missed, and the item stays open (scan_hops). The chain description is written by the flow with the final netlist.
 
 BIST
 ~~~~
@@ -334,9 +386,11 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a square of side S with its northeast quarter removed. The raw front end sits in that quarter and feeds the pixels across the L's inner east-facing edge. The missing quarter has placement and routing blockages on every layer, and the block's abstract shows the L.
+The outline is a square of side S with its northeast quarter removed. The raw front end sits in that quarter and feeds the pixels across the L's inner east-facing edge. The missing quarter, the notch, has a placement blockage and routing obstructions on M1 to M9, and the block's abstract shows the L. *Pukaki-ANS integration notes* gives its coordinates.
 
-S follows from 53% utilization over the L's core area, counting macros, cells and taps. The cell area is the plan's estimate, which the first synthesis replaces. The outline is fixed at RTL freeze.
+S follows from 53% utilization over the L's core area, counting macros, cells and taps. The floorplan stage derives it from the netlist at every run (``flow/floorplan.tcl``). It allows 0.4% of the L for taps and row-end caps, takes the core side C = sqrt((cells + macros) / (0.75 x (0.53 - 0.004))), rounds C up to an even number of rows so that the notch's edges fall on the row and site grid, and adds the 2.16 um core inset on each side. The stage stops if utilization over the L is more than one point from 53%, and it raises S to the macros' limit if the cells would give less.
+
+The plan sized the outline from an estimate of the cell area:
 
 ===================================================== ===================
 item                                                  area (um2)
@@ -350,71 +404,112 @@ L at 53%                                              about 92,300
 S = sqrt(4/3 x 92,300)                                about 351 um
 ===================================================== ===================
 
-The first placed netlist (``runs/place.rst``) replaced the estimate. Its cells after scan take 9,723 um2 and the macros 38,942 um2. With taps counted as 0.4% of the core, a core side C = sqrt(48,665 / (0.75 x 0.526)) rounded up to whole rows gives 351.54 um, and the die side S is C plus twice the 2.16 um core inset, 355.86 um. Utilization over the L is then 53.05% at the floorplan. The macros alone would need S of at least 342.06 um.
+In release-1 (commit b5c9fd3) the flat synthesis has 56,019 standard cells with 8,873 um2 of Liberty area (``build/flow/reports/synth_stat.txt``). The scan stage replaces 15,779 flops by SDFHx1, each 0.0729 um2 larger (1,150 um2 in all), and removes the 3,552 buffers that ABC inserted, which leaves 52,467 cells. The floorplan stage counts them at their LEF size (``build/flow/logs/floorplan.log``):
 
-The RTL was frozen at commit c3bdd64, and the outline is fixed with it. The frozen netlist gives the same cell area as the trial, so the outline is the trial's:
+===================================================== ===================
+item (release-1)                                      value
+===================================================== ===================
+cells after scan                                      9,747 um2
+macros                                                38,942 um2
+C = sqrt(48,689 / (0.75 x 0.526))                     351.31 um
+C rounded up to 651 pairs of 0.27 um rows             351.54 um
+die side S = 351.54 + 2 x 2.16                        355.86 um
+core area of the L, 0.75 x 351.54^2                   92,685 um2
+die area of the L, 0.75 x 355.86^2                    94,977 um2
+taps and row-end caps                                 507 um2
+cells, macros and taps                                49,196 um2
+utilization over the L, 49,196 / 92,685               53.08%
+macros' share of the L's core area                    42.0%
+macros' share of the placed area                      79.2%
+least S for the macros alone                          342.06 um
+===================================================== ===================
 
-=========================================== ===================
-item                                        value
-=========================================== ===================
-die side S                                  355.86 um
-core side C (inset 2.16 um)                 351.54 um
-die area of the L (3/4 of S x S)            94,977 um2
-core area of the L                          92,685 um2
-cells after scan, macros and taps           49,169 um2
-utilization over the L at the floorplan     53.05%
-=========================================== ===================
+The taps take 0.55% of the L against the 0.4% allowed for, and rounding C up gives back 0.07 points, so utilization ends 0.08 points above 53%. The tap area was summed from release-1's ``2_floorplan`` database.
 
-Any later RTL change needs a reason from a report, a review finding or a failing test, and is listed with it in ``runs/``. Changes since the freeze:
+The RTL was frozen at commit c3bdd64. Any later RTL change needs a reason from a report, a review finding or a failing test, and is listed with it in ``runs/``. Changes since the freeze:
 
-========== ============================================================= =========================================
+========== ============================================================= ===================================================
 commit     change                                                        reason
-========== ============================================================= =========================================
+========== ============================================================= ===================================================
 0317bfd    ``mbist``: pass loaded one clk cycle before done rises         review finding R3-1
-========== ============================================================= =========================================
+77dcada    ``apb_regs``: RELEASE returns to IDLE at once                  bench wait-state check fails in the eight runs with APB traffic (``runs/bench.rst``)
+77dcada    ``predictor``: delay line kept as one plain register           rtl check, 48 delay-line words without a partner (``runs/logic.rst``)
+========== ============================================================= ===================================================
 
-With that change the netlist's cells after scan take 9,706 um2, and utilization over the L at the floorplan is 53.04% (``build/flow/reports/floorplan.txt`` of route-5). The outline stands.
+Every netlist since the freeze has given the same S of 355.86 um: the trial netlist at 53.05% (place-2), the R3-1 netlist at 53.04% (route-5) and release-1 at 53.08%. The outline stands.
 
 Two dimensions constrain S from below:
 
-- The southeast arm is S/2 = 175.5 um tall. After the 166.6 um macros stand upright in it, 8.9 um remain for the core inset, the halos and at least one row strip under the macros.
-- The arm is also 175.5 um wide, and its seven macros with their 4 um channels take 7 x 24.3 = 170.3 um. This is the tightest dimension of the floorplan, and wider channels would need a larger S.
+- The southeast arm's core is 175.77 um tall, from the 2.16 um inset up to the notch at S/2 = 177.93 um. Its 166.6 um macros stand from y = 8.64 to 175.24 um, which leaves their 1 um halos, 5.5 um of rows below them and 1.7 um up to the notch.
+- The arm is also 175.77 um wide. Its seven macros stand on a pitch of 24.354 um (20.33 um of macro and a 4.02 um channel, on the site grid), so they take 7 x 24.354 = 170.48 um with the easternmost one halo from the core edge, and 4.3 um remain at the arm's west end. This is the tightest dimension of the floorplan, and wider channels would need a larger S.
 
-Outside the macros the cells fill about 19% of the core, which leaves room for hold buffers and repair.
+Outside the macros the cells and taps fill 19% of the L's core (10,254 of 53,743 um2 in release-1), which leaves room for hold buffers and repair.
 
 Placement
 ~~~~~~~~~
 
-- Northwest arm: GB0 to GB3 upright with their pins facing east, and the ingest, LB and predictor between them and the inner east-facing edge, where the pixels enter near the inner corner.
-- Southeast arm: GB4 to GB7 and WS0 to WS2 upright with their pins facing west toward the corner, each with its own channel of about 4 um on its pin side for its collar, input registers and hold buffers.
-- Southwest quarter: tree, residual, group reader, tokenizer, coder with AT0 and AT1, the packer against the south edge, and the bridge, TAP and BIST engine against the west edge.
+- Northwest arm: GB0 to GB3 upright against the west and north core edges, on the same 24.354 um pitch, with their pins facing east. The ingest, LB and predictor lie between them and the inner east-facing edge, where the pixels enter near the inner corner. LB stands against that edge just above the free corner, with its pins facing west.
+- Southeast arm: WS0 to WS2 and GB4 to GB7 upright, west to east, with their pins facing west toward the corner, each with its own channel of 4.02 um on its pin side for its collar, input registers and hold buffers.
+- Southwest quarter: tree, residual, group reader, tokenizer, coder with AT0 and AT1, the packer against the south edge, and the bridge, TAP and BIST engine against the west edge. AT0 and AT1 stand back to back at y = 0.2 S, 20 um short of the free corner, AT0 with its pins facing west and AT1 with its pins facing east toward the coder and the word stack.
 
-The kit's macros have their pins on the left edge (M4), so the northwest arm's macros are mirrored about their vertical axis (MY) and the southeast arm's keep the kit's orientation (R0). The southeast arm has no back-to-back pairs. A channel between two pairs would be closed at the top by the missing quarter, and its flops would need a scan hop of about 45 um to leave it.
+The kit's macros have their pins on the left edge (M4), so the macros with pins facing east are mirrored about their vertical axis (MY: GB0 to GB3 and AT1) and the others keep the kit's orientation (R0). The southeast arm has no back-to-back pairs. A channel between two pairs would be closed at the top by the notch, and its flops would need a scan hop of about 45 um to leave it.
 
-Buffer reads, BIST broadcasts and scan chains all cross the inner corner. The corner is kept free of macros and has a partial placement blockage, which leaves room for the buffers of these routes. Macros sit on the placement grid, at least one row from the core edge, with halos sized for their pin escape. They block M1 to M4 only, so signals cross them on M5 to M7.
+Macros sit on the site grid in x and on multiples of 2.16 um in y, where the rows (0.27 um) and the M4 tracks of their pins (0.048 um) meet, at least one row from the core edge. Each has a halo of 1 um on every side, and the rows are cut one halo around it, which keeps cells out of the halos. The macros block M1 to M4 only, so signals cross them on M5 to M7.
 
-Every macro's clock pin is taken off the clock tree before clock tree synthesis and connected to the register tree after it, and clock wires are estimated on M5. Clocking scattered macros from their own tree puts them far ahead of their flops and runs hold repair out of buffers.
+Buffer reads, BIST broadcasts and scan chains all cross the inner corner. The corner is kept free of macros, and a placement blockage of 50% density covers the area west of the notch's edge within 29.7 um (110 rows) of the corner, 29.7 um wide and reaching 29.7 um above and below it. Global placement keeps to it. The placement stage then removes it, because the legalizer takes a partial blockage for a hard one, so buffers of later stages may use the corner.
+
+Global placement is timing driven, at a target density of 0.45, with one free site kept on each side of every cell at every legalization (``flow/place.tcl``, ``flow/common.tcl``). The logic then spreads toward the inner corner, and the router reaches each pin without crowding the next cell's (route-3 and route-5, ``runs/route.rst``).
 
 Pins
 ~~~~
 
-================================ ============================================ =====
-edge                             ports                                        count
-================================ ============================================ =====
-inner east-facing, near corner   ``s_axis_*``                                 16
-south, under the packer          ``m_axis_*``                                 76
-west                             APB and irq                                  86
-west                             test_mode, scan_en, scan_in, scan_out        34
-west                             tck, trst_n, tms, tdi, tdo                   5
-west                             clk, rst_n, pclk, presetn                    4
-================================ ============================================ =====
+================================================ ============================================ =====
+edge                                             ports                                        count
+================================================ ============================================ =====
+notch's west edge (x = S/2), M4                  ``s_axis_*``                                 16
+south, 12.16 to 148.23 um from the west, M5      ``m_axis_*``                                 76
+west, 12.16 to 148.23 um from the south, M4      APB and irq                                  86
+west                                             test_mode, scan_en, scan_in, scan_out        34
+west                                             tck, trst_n, tms, tdi, tdo                   5
+west                                             clk, rst_n, pclk, presetn                    4
+================================================ ============================================ =====
 
-The west edge carries 129 pins over 351 um.
+The pixel pins start 2 um above the inner corner, 1.008 um apart. The west and south stretches run from 10 um past the core inset to the free corner. The pin placer keeps the pins at least two tracks apart and packs them toward the inner corner, so on route-7 the 129 west pins took about 12 um of the west edge. *Pukaki-ANS integration notes* gives each pin's position.
+
+Clock tree
+----------
+
+The tree is built on the placed netlist, before the scan chains are stitched (``flow/cts.tcl``). The tree and stitch stages estimate the clock wires with M7's values, which came nearest to route-7's extraction in the mean and in the skew between chain neighbours (calib-1, ``runs/cts.rst``).
+
+Every macro's clock pin (15 pins, since LB has two) is taken off the clock net before the tree builder runs. The builder would otherwise give the macros a tree of their own that runs far ahead of their flops, and hold repair then runs out of buffers. The builder uses BUFx12 at the root and at every level, and places no dummy loads. On clk it builds a tree for the 599 clock gates (five buffers deep), a tree for the free-running registers (eight or nine) and a small tree below each gate (mostly two). pclk with 96 sinks and tck with 85 get two levels each. The builder then balances latency itself, with 34 delay buffers on clk and 6 on tck in release-1 (``build/flow/logs/cts.log``).
+
+Once the tree exists, the constraints are read again, so that the port budgets count from the mean clock arrival, and each macro gets a BUFx12 beside its clock pin. That buffer is fed from the net of the register tree whose arrival, plus an Elmore estimate of the wire to the macro on M5, comes nearest to the mean arrival at the inputs of the tree's last buffers.
+
+In shift and capture, clk and pclk come from one test clock, and pclk's small tree would run far ahead of clk's. Buffers are added at the pclk root until its mean arrival is within 10 ps of clk's at SS, or within half the last buffer's step. Release-1 took 16, which leave clk 8.7 ps behind pclk at SS and 1.2 ps ahead of it at FF.
+
+The tree stage also buffers every input port (70 buffers in release-1), because hold repair can't work on a net that a port drives, and it repairs setup only. Hold is repaired once, after the chains are stitched (see `Timing budget`_).
+
+Release-1's arrivals are below, with the registers from the stitch stage and the macro clock pins from the tree stage, on the placement estimate:
+
+================================ ============================ ============================
+sinks                            SS, min to max (mean), ps    FF, min to max (mean), ps
+================================ ============================ ============================
+clk, all 15,698 registers        360.8 to 467.8 (431.3)       210.5 to 281.5 (253.6)
+clk, 11,062 behind a gate        360.8 to 467.8 (428.3)       210.5 to 270.9 (249.8)
+clk, 4,636 free-running          395.3 to 463.7 (438.6)       247.3 to 281.5 (262.6)
+clk, 15 macro clock pins         419.2 to 488.2               not reported
+================================ ============================ ============================
+
+The register spread is 107.0 ps at SS and 71.0 ps at FF. The means of the gated and the free registers lie 10.3 ps apart at SS, so the spread comes from within the branches and not from the gates. The macro clock pins arrive 10.2 ps before to 58.8 ps after the register mean of 429.4 ps that the tree stage printed with them, against 24 ps before to 64 ps after in cts-4.
 
 Power grid
 ----------
 
-The block's grid has M1 and M2 rails and M5 and M6 straps, and the macros connect from their M4 pins. M8 and M9 cover the whole L and join the chip grid, and signals stay on M1 to M7. Power comes from package bumps at 50 um pitch with VDD and VSS in a checkerboard, so each rail has one bump per 5,000 um2, about 18 over the L. An M9 strap runs through every bump site, and each bump feeds the grid at every point where M9 straps cross under its 16 um pad. That holds as well for the seven bumps whose pads straddle the notch's edges, under the part of the pad over the L. These points are the sources of the IR analysis.
+The block's grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um, M7 straps at 10.8 um, and M8 and M9 straps of each net every 10 um. M8 and M9 cover the whole L and join the chip grid, and the macros connect from their M4 supply bars to the M5 straps. Signals stay on M1 to M7, routed on M2 to M7 with the clocks on M4 to M7. *Pukaki-ANS integration notes* gives the widths and offsets of every layer.
+
+Power comes from package bumps at 50 um pitch, centred at (25 + 50i, 25 + 50j) um, with VDD and VSS in a checkerboard, so each net has one bump per 5,000 um2. The M8 and M9 straps are placed so that every 16 um pad covers two straps of its own net on each layer, and each bump feeds the grid at the four points where they cross under its pad. 40 bump sites touch the L, 20 of each net. 33 lie wholly over it, and the seven whose pads straddle the notch's edges feed at the two or three crossings under the part of the pad over the L. Release-1's grid has 75 VDD and 72 VSS feed points (``build/flow/logs/pdn.log``). The flow writes them as the sources of the IR analysis.
+
+Release-1's grid stage could not place 272 of the M4-to-M5 vias, all on the M5 strap that runs along the west edge of AT1 (VSS) and of WS0 (VDD). The other straps over those macros connect, and the grid check finds every shape of both nets connected.
 
 The limit is 3% of the supply at 1.25 times the peak workload's power, so 2.4% at the peak workload, which is full-gain sensor noise with both buffer halves busy. Each 2048x39 macro counts 4 mW and each other macro 1.5 mW. The southeast arm is the worst place. Its seven 4 mW macros at 1.25 times their power draw about 1.19 W/mm2 over the area they cover, or 8.5 mA a VDD bump at 0.7 V, which gives about 4.0% with one feed point a bump. Feeding each bump at several points under its pad brings this within the limit, and the arm's drop is reported on its own.
 
@@ -431,10 +526,24 @@ coder datapath                                                    5,000
 BIST engine and collars                                           4,000
 ingest, residual, tokenizer, buffer, stack, packer, APB, TAP      15,000
 total before repair                                               about 50,000
-first synthesis, by unit                                          see ``runs/``
 ================================================================= ===================
 
-Shift and SRAM hold buffers come on top after repair. ``TREE_NODES`` moves the size most after the piece tables. The first synthesis replaced these estimates, and ``runs/synthesis.rst`` gives its count by unit and the reasons for the difference.
+Release-1's hierarchical synthesis counts 58,492 cells by unit (``build/flow/cells_by_unit.txt``), 8,492 or 17.0% over the estimate:
+
+=================================== ============= ====================================================
+estimate                            cells         release-1 units and cells
+=================================== ============= ====================================================
+piece tables and coder datapath     19,700        ``rans_coder`` 28,648
+predictor                           6,000         ``predictor`` 4,155
+tree, 63 nodes                      5,000         ``ma_tree`` at 31 nodes 6,038
+BIST engine and collars             4,000         ``mbist`` 477 and the 14 macro wrappers 2,114, in all 2,591
+everything else                     15,000        ``packer`` 4,362, ``ingest`` 2,503, ``word_stack`` 1,925, ``tokenizer`` 1,744, ``residual`` 1,510, ``line_buffer`` 1,478, ``config_bridge`` 1,347, ``group_writer`` 537, ``group_reader`` 441, ``apb_regs`` 372, ``tap`` 289, top level 538 and the reset synchronizers 14, in all 17,060
+total                               about 50,000  58,492
+=================================== ============= ====================================================
+
+The coder accounts for the whole excess, 8,948 cells over its 19,700, and the other units together come to 456 under their estimates. Its 544-bit piece-table mux maps to AND2 cells and an OR tree, because ASAP7 has no wide mux cell (``runs/synthesis.rst``). The four largest units, ``rans_coder``, ``ma_tree``, ``packer`` and ``predictor``, hold 74% of the cells. The flat synthesis that the flow builds on has 56,019 cells. Cell area is over the estimate by much less than the count, because the excess is mostly small cells. With scan flops and taps the floorplan counts 10,254 um2 in release-1 against the estimate's 10,000 (see `Outline`_).
+
+Repair adds cells on top. In release-1 the tree stage added 70 port buffers and 13 buffers for setup. The stitch stage added 1,665 buffers in 28 nets, once the case analysis on ``scan_en``, ``test_mode`` and the BIST select is lifted so that those nets get buffer trees, and 2,651 hold buffers. ``TREE_NODES`` moves the size most after the piece tables.
 
 Verification
 ------------

@@ -88,7 +88,7 @@ $(FLOW)/6_route.odb: $(FLOW)/route.inputs
 $(FLOW)/7_final.odb $(FLOW)/7_final.spef &: $(FLOW)/finish.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/finish.tcl > $(FLOW)/logs/finish.log 2>&1 || { rm -f $(FLOW)/7_final.odb; echo "finish failed: see $(FLOW)/logs/finish.log"; exit 1; }
 
-$(FLOW)/8_eco.odb $(FLOW)/8_eco.spef &: $(FLOW)/eco.inputs
+$(FLOW)/8_eco.odb $(FLOW)/8_eco.spef $(FLOW)/8_eco.gds &: $(FLOW)/eco.inputs
 	@$(TIMED) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || { rm -f $(FLOW)/8_eco.odb; echo "eco failed: see $(FLOW)/logs/eco.log"; exit 1; }
 
 # Each timing view is written in a session with one corner or one mode loaded.
@@ -103,7 +103,6 @@ $(VIEW_FILES) &: $(FLOW)/views.inputs
 		VIEW=sdc MODE=$$mode $(RUN_OPENROAD) flow/views.tcl > $(FLOW)/logs/views_$$mode.log 2>&1 || exit 1; \
 	done || { rm -f $(VIEW_FILES); echo "views failed: see $(FLOW)/logs/views_*.log"; exit 1; }
 	$(call mode_timing,8_eco)
-	@$(MAKE) --no-print-directory check-views
 
 # Plan picture for the README: outline, rows, macros and pin sides from the handed-off DEF
 PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -116,7 +115,8 @@ $(FLOW)/8_eco_plan.png: $(FLOW)/8_eco.odb scripts/layout_picture.py
 # Each view read back once: the LEF in OpenROAD and the GDS in KLayout against the DEF, the Liberty in
 # OpenSTA against the netlist's ports and the routed block's port timing, each SDC on the final netlist,
 # and the chain description against the netlist. Every part runs, and the target fails at the end if any
-# part failed.
+# part failed. It is not part of the views' recipe, so that a failed read-back leaves the views for the
+# sign-off run, beside which it runs as one of the own checks.
 CHECK_VIEWS = CHECKPOINT=8_eco THREADS=2 $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/check_views.tcl
 check-views:
 	@mkdir -p $(FLOW)/reports/views
