@@ -79,7 +79,7 @@ $(FLOW)/6_grt.odb: $(FLOW)/grt.inputs
 # count.
 ROUTE_THREADS ?= 14
 $(FLOW)/6_detail.odb: $(FLOW)/detail.inputs
-	@$(TIMED) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(FLOW)/logs/detail_route.log 2>&1 || { rm -f $@; echo "detailed route failed: see $(FLOW)/logs/detail_route.log"; exit 1; }
+	@$(TIMED) THREADS=$(ROUTE_THREADS) $(PEAK) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(FLOW)/logs/detail_route.log 2>&1 || { rm -f $@; echo "detailed route failed: see $(FLOW)/logs/detail_route.log"; exit 1; }
 
 $(FLOW)/6_route.odb: $(FLOW)/route.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/route.tcl > $(FLOW)/logs/route.log 2>&1 || { rm -f $@; echo "route failed: see $(FLOW)/logs/route.log"; exit 1; }
@@ -89,7 +89,7 @@ $(FLOW)/7_final.odb $(FLOW)/7_final.spef &: $(FLOW)/finish.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/finish.tcl > $(FLOW)/logs/finish.log 2>&1 || { rm -f $(FLOW)/7_final.odb; echo "finish failed: see $(FLOW)/logs/finish.log"; exit 1; }
 
 $(FLOW)/8_eco.odb $(FLOW)/8_eco.spef $(FLOW)/8_eco.gds &: $(FLOW)/eco.inputs
-	@$(TIMED) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || { rm -f $(FLOW)/8_eco.odb; echo "eco failed: see $(FLOW)/logs/eco.log"; exit 1; }
+	@$(TIMED) THREADS=$(ROUTE_THREADS) $(PEAK) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || { rm -f $(FLOW)/8_eco.odb; echo "eco failed: see $(FLOW)/logs/eco.log"; exit 1; }
 
 # Each timing view is written in a session with one corner or one mode loaded.
 $(VIEW_FILES) &: $(FLOW)/views.inputs

@@ -7,8 +7,11 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 FLOW_THREADS := $(shell t=$${THREADS:-8}; [ $$t -gt 8 ] && t=8; echo $$t)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/checks.tcl
-RUN_OPENROAD = THREADS=$(FLOW_THREADS) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
-TIMED = start=$$(date +%s); trap 'echo "$@ $$(( $$(date +%s) - start )) s" >> $(FLOW)/times.txt' EXIT;
+# Each stage's time and its largest process's peak memory go to times.txt.
+PEAK = /usr/bin/time -a -f %M -o $(FLOW)/logs/$(@F).peak_kb
+RUN_OPENROAD = THREADS=$(FLOW_THREADS) $(PEAK) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+TIMED = start=$$(date +%s); rm -f $(FLOW)/logs/$(@F).peak_kb; \
+	trap 'echo "$@ $$(( $$(date +%s) - start )) s $$(sort -n $(FLOW)/logs/$(@F).peak_kb 2>/dev/null | tail -1) KB" >> $(FLOW)/times.txt' EXIT;
 
 .PHONY: synth scan floorplan pdn place congestion check-floorplan FORCE
 
@@ -47,8 +50,8 @@ $(FLOW)/timing.inputs: $(FLOW)/3_place.odb flow/report_timing.tcl $(wildcard con
 # The cell count by unit comes from a second, hierarchical run beside the flat one.
 $(FLOW)/1_synth.v: $(FLOW)/synth.inputs
 	@$(TIMED) \
-	$(YOSYS) -q -c flow/synth.tcl -l $(FLOW)/logs/synth.log > /dev/null & flat=$$!; \
-	BY_UNIT=1 $(YOSYS) -q -c flow/synth.tcl -l $(FLOW)/logs/synth_by_unit.log > /dev/null & units=$$!; \
+	$(PEAK) $(YOSYS) -q -c flow/synth.tcl -l $(FLOW)/logs/synth.log > /dev/null & flat=$$!; \
+	BY_UNIT=1 $(PEAK) $(YOSYS) -q -c flow/synth.tcl -l $(FLOW)/logs/synth_by_unit.log > /dev/null & units=$$!; \
 	wait $$flat && wait $$units || { rm -f $@; echo "synthesis failed: see $(FLOW)/logs"; exit 1; }
 	@cat $(FLOW)/cells_by_unit.txt
 
