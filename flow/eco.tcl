@@ -73,23 +73,28 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
-    # Nets whose pins were changed or moved lose their wires and are routed again.
-    set rerouted 0
+    # The nets whose pins were changed or moved get new guides. Every signal net then loses its wires and
+    # the block is routed again from its guides. Routed alone, release-1's 279 changed nets cost the router
+    # two whole-block iterations of 21 minutes each, and it stopped twice on pins of untouched nets without
+    # an access point (DRT-1231), each restart repeating those iterations. A whole route takes 55 minutes.
+    set changed 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr rerouted
+        incr changed
     }
-    puts "eco: $rerouted nets to route again"
+    puts "eco: $changed nets changed"
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     set route_markers -1
 }
 
-# The detailed router routes the repaired nets from the routed wires around them. Markers alone don't start
-# it: the routing stage ran the router to its last iteration, and a second run on its wires repeats the
-# full first pass (route-4, runs/route.rst).
+# The detailed router runs only after a repair. Markers alone don't start it: the routing stage ran the
+# router to its last iteration, and a second run on its wires repeats the full first pass (route-4,
+# runs/route.rst).
 if {$route_markers < 0} {
     remove_fillers
     # A pin that the router finds no access point for stops it (DRT-1231), also on nets that the repair did
