@@ -46,28 +46,45 @@ read_constraints func
 estimate_parasitics -placement
 
 # MACROS ON THE REGISTER TREE
-# Each macro gets a buffer of its own beside its clock pin, fed from the net of the tree whose arrival
-# plus the wire to the macro comes nearest to the mean arrival at the inputs of the tree's last buffers,
-# so that the macro is clocked about when the registers are. The wire is estimated on M5 (Elmore).
+# Each macro gets a buffer of its own beside its clock pin, fed from the pin of the tree whose arrival plus
+# the feed's delay comes nearest to the registers' mean arrival. A feed longer than feed_span gets
+# repeaters. Fed from a tree net by arrival alone, with no repeater, release-1's macros were clocked up to
+# 59 ps after the registers through feeds of up to 336 um, with up to 313 ps of slew against the kit's
+# 320 ps, and the tree's pins near the macros are too late to feed them (cts-5a, runs/cts.rst).
 proc tree_nets {root} {
     set nets {}
     set queue [list $root]
     while {[llength $queue]} {
         set current [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        set last 0
         foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]
-            } else {
-                set last 1
             }
         }
-        lappend nets $current $last
+        lappend nets $current
     }
     return $nets
+}
+
+proc pin_arrivals {net} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise] $x $y
+    }
+    return $arrivals
+}
+
+# A segment of the feed, a BUFx12 and the wire that it drives, takes about 20 ps plus 0.5 ps a micron at
+# SS, as measured on 15 feeds of one to four segments of 51 to 96 um (cts-5b).
+proc feed_delay {length} {
+    global feed_span
+    set segments [expr {max(1, int(ceil($length / $feed_span)))}]
+    list $segments [expr {20.0 * $segments + 0.5 * $length}]
 }
 
 proc driver_arrival {net} {
@@ -82,45 +99,79 @@ proc driver_arrival {net} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set feed_span 100.0
+set target [mean_clock_arrival clk slow]
+set tap_arrivals {}
 set feeds {}
 set macro_index 0
 foreach {iterm net_name} $macro_clocks {
     set candidates {}
-    set last_inputs {}
-    foreach {net last} [tree_nets [$block findNet $net_name]] {
+    foreach net [tree_nets [$block findNet $net_name]] {
         lassign [driver_arrival $net] arrival x y
         lappend candidates $net $arrival $x $y
-        if {$last} { lappend last_inputs $arrival }
+        foreach {arrival x y} [pin_arrivals $net] { lappend candidates $net $arrival $x $y }
     }
-    set target [expr {[tcl::mathop::+ {*}$last_inputs] / [llength $last_inputs]}]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best {}
     set best_error inf
     foreach {net arrival x y} $candidates {
         set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set wire [expr {0.5 * 19.3e-3 * 0.1716 * $length * $length + 0.2 * 0.1716 * $length}]
-        set error [expr {abs($arrival + $wire - $target)}]
+        lassign [feed_delay $length] segments delay
+        set error [expr {abs($arrival + $delay - $target)}]
         if {$error < $best_error} {
-            set best $net
+            set best [list $net $x $y $segments $arrival]
             set best_error $error
         }
     }
     lappend feeds $iterm $best $pin_x $pin_y
 }
+set repeaters 0
 foreach {iterm source pin_x pin_y} $feeds {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] macro_clock_$macro_index]
-    set net [odb::dbNet_create $block macro_clock_net_$macro_index]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
+    lassign $source net tap_x tap_y segments tap_arrival
+    # Repeaters stand evenly along the feed, across first and then up or down.
+    set span_x [expr {$pin_x - $tap_x}]
+    set span_y [expr {$pin_y - $tap_y}]
+    set total [expr {abs($span_x) + abs($span_y)}]
+    for {set step 1} {$step <= $segments} {incr step} {
+        if {$step == $segments} {
+            set name macro_clock_$macro_index
+            set x $pin_x
+            set y $pin_y
+        } else {
+            set name macro_clock_${macro_index}_repeater_$step
+            set run [expr {$total * $step / double($segments)}]
+            if {$run <= abs($span_x)} {
+                set x [expr {round($tap_x + ($span_x < 0 ? -$run : $run))}]
+                set y $tap_y
+            } else {
+                set x $pin_x
+                set y [expr {round($tap_y + ($span_y < 0 ? -1 : 1) * ($run - abs($span_x)))}]
+            }
+            incr repeaters
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
     $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
+    dict set tap_arrivals $macro_index [list $tap_arrival $segments $total]
     incr macro_index
 }
+puts "cts: $repeaters repeaters on the macro feeds"
 estimate_parasitics -placement
 foreach {iterm net_name} $macro_clocks {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     puts [format "cts: %s clocked at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+for {set index 0} {$index < $macro_index} {incr index} {
+    lassign [dict get $tap_arrivals $index] tap_arrival segments total
+    puts [format "cts: macro_clock_%d tap at %.1f ps, %.1f um, %d segments, input slew %.1f ps, output %.1f ps" $index \
+        $tap_arrival [expr {$total / double($dbu)}] $segments [get_property [get_pins macro_clock_$index/A] slew_max] \
+        [get_property [get_pins macro_clock_$index/Y] arrival_max_rise]]
 }
 puts [format "cts: registers of clk clocked at %.1f ps on average" [mean_clock_arrival clk slow]]
 

@@ -26,7 +26,10 @@ set_global_routing_layer_adjustment M5-$top_signal_layer 0.2
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
-# Hold was repaired in the stitch stage and is only reported here.
+# Hold was repaired in the stitch stage on placement estimates, and is repaired again here on the global
+# routes for what those estimates missed. Release-1 went into detailed routing with hold misses on the
+# global routes (-23.2 ps at FF), mostly at the macros' inputs, and its extraction missed at 69 endpoints
+# (-27.7 ps), which cost the ECO stage a whole router run.
 # The functional constraints hold the memory collars on their functional side. Their BIST side is repaired
 # in the same pass, so the case analysis on the BIST select is taken off.
 unset_case_analysis [get_pins u_mbist.bist_select*/QN]
@@ -38,6 +41,10 @@ foreach {from to} {clk pclk pclk clk} {
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# The margin covers 99% of the global routes' error against the extraction at the endpoints within 80 ps
+# of a hold miss on release-1, apart from the macros' inputs (14.6 ps at FF, calib-2, runs/route.rst). The
+# macros' inputs erred by up to 57.6 ps. Their clock pins hung on unbuffered feeds of up to 336 um.
+repair_hold_by_path 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
