@@ -34,15 +34,17 @@ signoff-early: $(FLOW)/3_place.odb
 
 # FULL SIGN-OFF
 # Hours of work, outside CI: the design to GDS and its ECO round, the hand-off views, every check in every
-# mode, and the project's own checks of the final netlist and layout. The own checks run beside the sign-off
-# run, not after it, with their output in build/own_checks.log; every part runs, and the target fails at the
+# mode, and the project's own checks of the final netlist and layout. The gate-level simulations and the
+# views' read-back run beside the sign-off run, with their output in build/own_checks.log. The layout check
+# follows it, because it reads the sign-off run's IR results. Every part runs, and the target fails at the
 # end if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final views picture
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j3 gate check-layout check-views > build/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory -k -j3 gate check-views > build/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$own || { status=1; echo "own checks failed: see build/own_checks.log"; }; \
-	tail -40 build/own_checks.log; \
+	$(MAKE) --no-print-directory check-layout >> build/own_checks.log 2>&1 || status=1; \
+	wait $$own || status=1; \
+	grep -h -e '^PASS' -e '^FAIL' -e '^chains:' -e 'failed' build/own_checks.log; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
