@@ -160,3 +160,33 @@ Hold buffers fell to less than a fifth, and none reaches a scan input and a func
 Scan hops got worse. The planner keeps each leaf's flops together and moves a flop to another leaf only for a hop over 40 um, so that legalisation and the BIST collars' flops, which sit on their own leaves beside the macros, left seven hops of 41.1 to 68.9 um (``build/flow/logs/stitch.log``). scan_hops stays open, with the planner's mend limit to be set below 40 um next.
 
 The mode reports of ``5_stitch`` (``make stitch``) showed hold at FF of -20.2 ps in func and shift. They were written with the clock wires estimated at M5, the old setting, in ``flow/views.tcl``, which now uses M7 like the stages. On ``6_grt`` with the M7 estimate, func hold at FF is +10.5 ps with no violating endpoint.
+
+Fifth build: macro clock feeds with repeaters (cts-5a to cts-5c)
+----------------------------------------------------------------
+
+Release-1 (``runs/signoff.rst``) kept the feed of cts-3. On its routed database the macro clock buffers hang on tree nets whose drivers stand 62 to 336 um away, and the slew at their inputs reaches 313 ps at SS (``macro_clock_3``, fed from ``clknet_4_7__leaf_clk`` across the die) against the kit's 320 ps. The macros were clocked 419 to 488 ps at the tree stage against a register mean of 429 ps. On the extraction, the macros' inputs also carry most of the hold misses that sent release-1 into its ECO (calib-2, ``runs/route.rst``).
+
+Three versions of the feed were tried on release-1's placed database (``3_place``), each a run of ``flow/cts.tcl`` on two threads in a scratch copy, with the clock wires estimated at M7:
+
+- cts-5a took only tree pins within 80 um of the macro, driver outputs and buffer inputs alike. The slew fell to 112 ps at most, but every pin that near is late: the macros came 478 to 522 ps against a mean of 424.5 ps.
+- cts-5b let any tree pin feed the macro through repeaters (BUFx12) every 100 um at most, and kept the old target. The slew stayed under 82 ps, and the macros came 478 to 558 ps. The one-segment feeds show why: their taps arrive at about the register mean, and the macro 50 ps later. The old target was the arrival at the outputs of the tree's last buffers, which is about the registers' own arrival, so every macro came one feed late. That is also why cts-3 and cts-4 clocked the macros late.
+- cts-5c aims at the registers' mean arrival itself and estimates a feed from cts-5b's 15 feeds: 20 ps plus 0.5 ps a micron for each segment, a BUFx12 and its wire.
+
+::
+
+    cts: 23 repeaters on the macro feeds
+    cts: macro_clock_9 tap at 153.8 ps, 378.3 um, 4 segments, input slew 76.4 ps, output 422.7 ps
+    cts: macro_clock_2 tap at 289.6 ps, 195.0 um, 2 segments, input slew 79.8 ps, output 450.7 ps
+    cts: registers of clk clocked at 438.3 ps on average
+
+=========================== ===================== ===================== ===================== =====================
+figure, SS, M7 estimate     release-1 (cts-3 feed) cts-5a (80 um reach) cts-5b (repeaters)    cts-5c (kept)
+=========================== ===================== ===================== ===================== =====================
+macro clock pins            419.2 to 488.2 ps     478.1 to 522.2 ps     478.1 to 558.4 ps     422.8 to 452.1 ps
+register mean               429.4 ps              424.5 ps              426.7 ps              438.3 ps
+macros against the mean     -10 to +59 ps         +54 to +98 ps         +51 to +132 ps        -16 to +14 ps
+worst feed input slew       313 ps (routed)       112 ps                82 ps                 80 ps
+feed buffers                15                    15                    33                    38
+=========================== ===================== ===================== ===================== =====================
+
+cts-5c is in ``flow/cts.tcl``. It was run twice with the same result, the second time from the committed file. The macros now lie within 16 ps of the register mean at the tree stage, so no offset is left to be named as useful skew. None of this has been routed yet: the next clean build shows the feeds' slew and the macros' arrival on the extraction.

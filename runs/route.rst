@@ -208,3 +208,53 @@ Global routing of cts-4 finished with no overflow on any layer (693,016 um, 63,0
     global_route: func and bist fast at global route, setup WNS 315.8 ps, hold WNS -42.0 ps
 
 Setup at SS is 48.5 ps better than route-6's +13.8 ps at the same stage. Hold on the global routes' estimate misses, at its worst on the write data from the group writer into GB0 (-30.0 ps at FF, 111 endpoints, ``report_checks`` in a session of its own). The same database estimated as in the stitch stage (M7 clock wires) gives +10.5 ps with no violating endpoint. calib-1 (``runs/cts.rst``) found the global routes' clock estimate 34 ps late on average at FF and the least faithful of the settings tried, so the extraction after detailed routing decides.
+
+Release-1: detailed route and the ECO stage
+-------------------------------------------
+
+Release-1 is the first ``make signoff`` from a clean checkout (``runs/signoff.rst``). Global routing had no overflow (702,269 um, 62,791 nets; M2 28.0% and M3 27.2% used), and the detailed router took 54.9 minutes on 14 threads at a peak of 38.3 GB, against route-7's 152 minutes and 39.4 GB on the machine of the earlier sessions. This machine is about three times faster on every stage (the tree stage took 288 s against cts-4's 947 s), so the time, not the netlist, explains most of the gain. The markers of the first iteration are the same as route-7's (14,975 against 14,990)::
+
+    [INFO DRT-0199]   Number of violations = 14975.      (iteration 0, 16.2 min)
+    [INFO DRT-0199]   Number of violations = 1444.       (iteration 1, 24.0 min)
+    [INFO DRT-0199]   Number of violations = 558.        (iteration 2, 9.8 min)
+    [INFO DRT-0199]   Number of violations = 2.          (iteration 3, 4.8 min)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 11:35:19, elapsed time = 00:54:53, memory = 32718.21 (MB), peak = 38260.62 (MB)
+
+The extracted routing (``6_route``) had setup +66.2 ps at SS, 42.7 ps better than route-7, and hold -23.4 ps at SS and -27.7 ps at FF on 69 endpoints: the write data and addresses into GB2, GB3 and WS2, and the first flops of three chains behind their scan inputs.
+
+The ECO stage repaired hold (279 nets changed) and, as written then, destroyed the wires of those nets only. The router still visited the whole block: its first two iterations took 21.1 and 20.8 minutes at a peak of 42.0 GB, as long as the full route's, and the third stopped on a pin of a net that the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_rans_coder.piece\[252\].entry\[15\]$_DFF_P_/SE does not have access point
+    eco: no access point for u_rans_coder.piece\[252\].entry\[15\]$_DFF_P_/SE, net net5862 is routed again (attempt 1)
+    eco: no access point for u_rans_coder.piece\[234\].entry\[10\]$_DFF_P_/D, net net4964 is routed again (attempt 2)
+
+Each restart repeats the whole first pass, so after 2 hours the stage was stopped in its third attempt. Routing only the changed nets saved no router time here and cost two restarts, so ``flow/eco.tcl`` now destroys every signal wire after the repair and routes the block again from its guides, as long as the detailed routing stage. Release-1 was then resumed from its ``7_final`` database with that change (commit 92462c4), and its ECO routed the whole block.
+
+Hold at global route against the extraction (calib-2)
+-----------------------------------------------------
+
+The cause of the ECO is hold that the global routes' estimate did not show. In a session of its own, release-1's ``6_grt`` was routed globally again with the stage's settings, and the hold slack of every endpoint within 80 ps of a miss was taken from the global routes' estimate and then from the extracted SPEF of ``7_final`` (the same netlist apart from fill), with the stage's repair constraints (the BIST select free and 108 ps between clk and pclk):
+
+============ ======== ============ ======== ========== ========== ==========
+corner       pins     endpoints    mean     1%         0.1%       worst
+============ ======== ============ ======== ========== ========== ==========
+SS           macros   27           -10.9    -24.5      -25.0      -25.1
+SS           others   15,777       -1.5     -8.9       -22.0      -51.6
+FF           macros   799          -7.7     -49.2      -56.9      -57.6
+FF           others   21,148       -1.0     -14.6      -39.6      -56.9
+============ ======== ============ ======== ========== ========== ==========
+
+The figures are the extracted slack less the estimated one, in ps. At FF 116 of the 121 extracted misses are macro inputs, whose clocks hung on long unbuffered feeds (``runs/cts.rst``, cts-5). The other endpoints are within 15 ps of the estimate in 99% of cases. ``flow/global_route.tcl`` now repairs hold again on the global routes with a 15 ps margin, and cts-5c feeds the macros through repeaters. Neither has been through detailed routing yet.
+
+Both changes were run once, on two threads in a scratch copy, from release-1's placed database through the tree (cts-5c), the stitch and global routing (grt-9). The stitch stage needed 2,507 hold buffers (release-1: 2,651) and left setup at +48.5 ps at SS (release-1: +20.3 ps). The hold repair on the global routes then added 269 buffers::
+
+    [INFO RSZ-0046] Found 326 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 220 hold buffers.
+    [INFO RSZ-0046] Found 47 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 49 hold buffers.
+    global_route: func and bist slow at global route, setup WNS 32.2 ps, hold WNS 35.1 ps
+    global_route: func and bist fast at global route, setup WNS 294.4 ps, hold WNS 15.1 ps
+    global_route: hold buffers on scan paths 1641, on functional paths 1465, on both 0; by cell BUFx2_ASAP7_75t_R 6, HB4xp67_ASAP7_75t_R 3100
+
+This database was not routed in detail. Whether the extraction then needs no ECO is for the next clean build to show.

@@ -62,3 +62,67 @@ The run ended after 2 hours 2 minutes on 10 jobs. routing passed 6 of 6 items an
     SIGNOFF FAIL pukaki_ans (not signed off): 24 passed; failed: lock, slack, electrical, record; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The lock failure is the copy's stale limits file, described above. So on this database slack and electrical are the only design misses, and both have pending rows.
+
+Release-1: ``make signoff`` from a clean checkout
+=================================================
+
+Release-1 ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in a fresh clone of commit 77dcada, with ``build/`` empty. Commits that changed no stage's inputs were pulled into the clone while it ran (the testbench's power window and the ``[power]`` window before the sign-off run, the views' read-back moved out of the views' recipe). The ECO stage ran for two hours and was stopped in its third router attempt (``runs/route.rst``). ``flow/eco.tcl`` was changed to route the whole block again after a repair (commit 92462c4), and ``make signoff`` was started again in the same clone. Every stage up to ``7_final`` was kept, because its inputs had not changed, and the run went on from the ECO.
+
+=================== ========= ============ =====================================================
+stage               minutes   peak GB      result
+=================== ========= ============ =====================================================
+synthesis           1.3                    58,492 cells by unit
+scan to placement   2.6                    53.08% over the L at the floorplan
+clock tree          4.8                    macros 419 to 488 ps, registers 429 ps mean (SS)
+stitch              2.7                    2,651 hold buffers, 0 on both kinds of path
+global route        2.1                    no overflow, setup +11.2 ps SS, hold -23.2 ps FF
+detailed route      54.9      38.3         0 markers
+route and finish    1.9                    setup +66.2 ps SS, hold -27.7 ps FF (extracted)
+ECO, stopped        about 95  42.0         two DRT-1231 restarts, see ``runs/route.rst``
+ECO                 66.8      42.1         279 nets changed, whole block routed, 0 markers
+views               5.2       2.1          every view, then mode timing of 8_eco
+=================== ========= ============ =====================================================
+
+Peak memory is the router's own figure or, from the ECO on, GNU time's (``build/flow/times.txt``). Without the stopped ECO attempt, the stages before the sign-off run took 2.4 hours, and detailed routing met its budget of 90 minutes. The final database meets timing in every mode and corner on its own extraction::
+
+    8_eco func      slow  setup 61.8  hold 23.1    fast  setup 292.4  hold 5.6
+    8_eco shift     slow  setup 2537.3  hold 33.2  fast  setup 2666.4  hold 5.6
+    8_eco capture   slow  setup 2537.3  hold 23.1  fast  setup 2666.4  hold 5.6
+    8_eco bist      slow  setup 61.8  hold 23.1    fast  setup 292.4  hold 7.8
+
+The sign-off run's worst paths for each mode and corner are in ``runs/signoff/release1_timing.txt``. Its checks, as printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  bench        15 of 15 items passed, 82 s
+    PASS  coverage     3 of 3 items passed, 122 s
+    PASS  equiv        6 of 6 items passed, 201 s
+    PASS  placement    4 of 4 items passed, 222 s
+    PASS  gatesim      20 of 20 items passed, 339 s
+    PASS  mutants      2 of 2 items passed, 526 s
+    FAIL  crossings    12 of 13 items passed, 562 s
+            fail synchroniser/u_apb_regs.req: ... stage 1 of 2 (u_config_bridge.u_sync.stage1[0]) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_2_0, u_config_bridge.u_sync.stage2[0]
+    PASS  lvs          7 of 7 items passed, 625 s
+    PASS  grid         7 of 7 items passed, 628 s
+    OPEN  rtl          4 of 6 items passed, 1252 s
+            fail registers: 445 of 15885 registers' next states differ from the RTL: u_ma_tree.g_level[1].in_valid, context_rdata, read_macro[0], u_at0.test_clear, u_at0.test_data and 440 more
+            fail macros: 96 of 879 macro inputs differ from the RTL: u_gb7.u_macro/addr_in[0], ...
+    PASS  drc          3 of 3 items passed, 1621 s
+    PASS  power        4 of 4 items passed, 2455 s
+    PASS  parasitics   3 of 3 items passed, 2590 s
+    OPEN  electrical   24 of 25 items passed, 2590 s
+            fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+    FAIL  slack        78 of 79 items passed, 2595 s
+            fail pending/*: nothing fails under the pending row pukaki_ans:slack: remove the row
+    PASS  corners      17 of 17 items passed, 2595 s
+
+What the run shows:
+
+- **Timing and slew close.** Setup and hold pass in all four modes at both corners. The only slack item that fails is the stale pending row of route-7's hold misses, which is now removed. The slew misses of route-7 are gone: electrical passes all its slew, capacitance and fanout items.
+- **crossings fails, a new miss.** Chain 2 changes from clk to pclk right after the first stage of a synchronizer, so that stage also drives the lockup latch. Ordering the chains by the tree's leaf nets (cts-4) put the clk-to-pclk join there. ``scripts/scan_chains.py`` now keeps first stages off both sides of a join, which no stitch has run yet.
+- **port_buffers fails, a new miss.** Each scan_out port is driven straight by the AND gate that holds it low in mission mode.
+- **rtl stays open.** The count is the same as on the cts-1 netlist, 445 registers and 96 macro inputs, although the predictor's delay line is now a plain register. So the delay line was not the cause, and the cause is still not traced. equiv and gatesim pass.
+
+The own checks ran beside the run (``build/own_checks.log``). gate-scan, gate-bist and gate-reset pass on the final netlist. BIST reports status 0x7fff, 14 of 14 macros pass, with done 20,912 clk cycles after Update-IR (limit 30,000), so exit criterion 2 holds on this database. The simulation has no delays, and tck runs at exactly 32 clk periods, so it shows neither timing nor the crossings at other phases. The views' read-back fails on the Liberty arcs (``runs/views.rst``). The layout check failed on the 5 scan hops and, because it ran beside the sign-off run in this version of the Makefile, on the IR results that did not exist yet. The Makefile now runs it after the sign-off run.

@@ -61,3 +61,19 @@ chain_order_swapped positions 10 and 11 of chain 3 swapped             ``differs
 =================== ================================================== ==========================================================
 
 The clean gate runs took 393 s (scan), about 400 s (BIST) and 16 s (reset). The chain entry lifts the hop limit to 70 um, because the clean database has the known long hops (scan_hops in ``signoff/pending``). ``scripts/ir_arm.py`` has no entry, because its input comes from the sign-off run that judges the faults. By hand, on a copy of final7's node voltages with one southeast pin set to 0.680 V, it failed with ``VDD drop 2.86% ... limit 2.40%``, and the clean copy passed. The floorplan check was not tried as a fault entry. Its make target refuses a rotated ``u_gb0`` on every run.
+
+Release-1: views from the ECO database
+--------------------------------------
+
+``make views`` built every view from release-1's ``8_eco`` in 5.2 minutes, one session for the abstract, one a corner for the Liberty and one a mode for the SDC. ``make check-views`` ran beside the sign-off run. The LEF, the GDS, the SDC of every mode and the chain description pass their read-back, as on route-7 (16 chains, 15,779 flops, 2 lockup latches). The Liberty views' pins match the netlist's 221 ports at every corner, and their arcs fail:
+
+=========== ======================== ======================== ==========================
+corner      outputs whose hold       hold, model less block   reset inputs (setup)
+            differs by over 5 ps
+=========== ======================== ======================== ==========================
+SS          112                      +8.9 to +18.3 ps         up to 19.8 ns
+TT          112                      +6.0 to +13.1 ps         up to 19.9 ns
+FF          110                      +5.1 to +9.9 ps          up to 19.9 ns
+=========== ======================== ======================== ==========================
+
+Input setup and hold, and output setup apart from the resets, agree within 5 ps. The model's output hold is longer than the block's at every corner, which would hide hold misses at the chip, and the gap grows with the corner's delays, about 2 to 4% of the block's 300 to 520 ps. The resets are timed in the block with ``set_max_delay -ignore_clock_latency``. Neither gap has been traced, and both stay listed (``signoff/pending``, views_liberty).

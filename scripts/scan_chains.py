@@ -194,6 +194,15 @@ def plan(args):
             after = np.vstack([points[path], np.full((1, 2), np.nan)])
             joins = np.fmax(np.nan_to_num(manhattan(before, head), nan=0.0),
                             np.nan_to_num(manhattan(tail[None, :], after), nan=0.0))
+            # A lockup latch goes in at each join, and a synchronizer's first stage must feed nothing but
+            # its second. A chain may be reversed later, so no first stage stands on either side of a join.
+            staged = np.array([first_stage[m] for m in path])
+            joins[1:][staged] = np.inf
+            joins[:-1][staged] = np.inf
+            if first_stage[piece[0]]:
+                joins[1:] = np.inf
+            if first_stage[piece[-1]]:
+                joins[:-1] = np.inf
             k = int(np.argmin(joins))
             if best is None or joins[k] < best[0]:
                 best = (joins[k], k, piece)

@@ -35,3 +35,8 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | views-1 | 2026-12-22 | hand-off views from route-7's 7_final, each read back: LEF, GDS, SDC, chains pass; Liberty arcs optimistic by up to 20.2 ps | | | | | | | | | [views.rst](views.rst) |
 | route-8 | 2026-12-22 | global route of cts-4 (no overflow); detailed route stopped by the session's end at 80% of its first iteration (7,692 markers, 26.5 min) | +62.3 (SS, at global route) | | -42.0 (FF, global-route estimate) | 0 | | | 5 (global route) | 33.2 (router, at 80%) | [route.rst](route.rst) |
 | function-2 | 2026-12-22 | lock, design, bench, coverage and mutants after the APB and delay-line changes: all pass, 3 mutants survive | | | | | | | | | [bench.rst](bench.rst) |
+| scan-hops-2 | 2026-12-22 | chain planner on release-1's flops with the mend limit at 30 um, offline: 9 hops over 40 um, as many as an offline run at 40 um (the stage's own run gave 5), longest 65.7 um; not kept | | | | | | | 12.5 (planner) | | [scan_hops.rst](scan_hops.rst) |
+| calib-2 | 2026-12-22 | hold at global route against release-1's extraction: macro inputs up to 57.6 ps worse, other endpoints within 14.6 ps in 99% at FF | | | | | | | | | [route.rst](route.rst) |
+| cts-5a to cts-5c | 2026-12-22 | macro clock feeds on release-1's placement: 80 um reach, repeaters, then repeaters aimed at the register mean (kept): macros -16 to +14 ps about the mean, feed slew at most 80 ps | +4.3 (SS, cts-5c, tree stage) | 0 | | | | | | | [cts.rst](cts.rst) |
+| grt-9 | 2026-12-22 | cts-5c through stitch and global route with a second hold repair (15 ps): 269 more hold buffers | +32.2 (SS, at global route) | 0 | +15.1 (FF, global-route estimate) | 0 | | | | | [route.rst](route.rst) |
+| release-1 | 2026-12-22 | `make signoff` from a clean checkout: GDS, views and every sign-off check; ECO stage stopped once and rerun routing the whole block; crossings, port_buffers and rtl fail or stay open | +61.8 (SS, extracted, 8_eco) | 0 | +5.6 (FF, extracted, 8_eco) | 0 | 0 (router), drc pass | 11,314 | 54.9 (detailed route), 66.8 (ECO) | 38.3 (detailed route), 42.1 (ECO) | [signoff.rst](signoff.rst), [route.rst](route.rst) |
