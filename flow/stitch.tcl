@@ -62,6 +62,7 @@ exec python3 scripts/scan_chains.py $build/scan_flops.tsv $build/scan_ports.tsv 
 set test_mode [[$block findBTerm test_mode] getNet]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set released_nets [dict create]
 
 proc place_between {inst a b} {
@@ -93,7 +94,8 @@ foreach line $chains {
     lassign [split $line] first second third
     if {$first eq "chain"} {
         if {$chain >= 0} {
-            # Scan outputs stay low in mission mode, so each is gated by test_mode.
+            # Scan outputs stay low in mission mode, so each is gated by test_mode. A buffer stands between
+            # the gate and the port, which sign-off's port check wants for every output (release-1).
             set bterm [$block findBTerm $port_out]
             set old [$bterm getNet]
             if {$old ne "NULL"} {
@@ -104,12 +106,17 @@ foreach line $chains {
             set out_net [odb::dbNet_create $block $port_out]
             $bterm connect $out_net
             set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+            set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
             [$gate findITerm A] connect $net
             [$gate findITerm B] connect $test_mode
-            [$gate findITerm Y] connect $out_net
+            [$gate findITerm Y] connect $gated_net
+            set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+            [$buffer findITerm A] connect $gated_net
+            [$buffer findITerm Y] connect $out_net
             set box [$bterm getBBox]
             set port_xy [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
             place_between $gate $port_xy $port_xy
+            place_between $buffer $port_xy $port_xy
         }
         if {$second eq "end"} break
         incr chain
