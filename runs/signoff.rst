@@ -125,4 +125,14 @@ What the run shows:
 - **port_buffers fails, a new miss.** Each scan_out port is driven straight by the AND gate that holds it low in mission mode.
 - **rtl stays open.** The count is the same as on the cts-1 netlist, 445 registers and 96 macro inputs, although the predictor's delay line is now a plain register. So the delay line was not the cause, and the cause is still not traced. equiv and gatesim pass.
 
+Static IR passes with power taken over the workload run's window in which both buffer halves work (117,790 to 138,270 ns, ``runs/bench.rst``)::
+
+    PASS  ir           2 of 2 items passed, 3915 s
+    VDD  Worstcase IR drop: 1.58e-02 V   Percentage drop  : 2.25 %
+    VSS  Worstcase IR drop: 9.05e-03 V   Percentage drop  : 1.29 %
+    PASS   ir_arm       VDD drop 0.69% (4.8 mV) at (342.5, 92.0) u_gb7.u_macro/VDD, limit 2.40%; 0.86% at 1.25 times the power, limit 3.00%; 145804 of 1372699 pins in the arm, 2.25% worst over the die
+    PASS   ir_arm       VSS rise 0.72% (5.0 mV) at (184.5, 173.3) FILLER_633_3376/VSS, limit 2.40%; 0.89% at 1.25 times the power, limit 3.00%; 145804 of 1372699 pins in the arm, 1.29% worst over the die
+
+The worst VDD drop over the die rose from 2.13% on route-7, whose power was averaged over the whole workload run, to 2.25% with the window, against the limit of 2.4%. The whole run's power of this netlist was not measured separately, so the two powers are not compared here. The ``ir_arm`` lines come from ``make check-layout`` run by hand in the release clone after the ir check had written its results, because the Makefile of this run started the layout check too early.
+
 The own checks ran beside the run (``build/own_checks.log``). gate-scan, gate-bist and gate-reset pass on the final netlist. BIST reports status 0x7fff, 14 of 14 macros pass, with done 20,912 clk cycles after Update-IR (limit 30,000), so exit criterion 2 holds on this database. The simulation has no delays, and tck runs at exactly 32 clk periods, so it shows neither timing nor the crossings at other phases. The views' read-back fails on the Liberty arcs (``runs/views.rst``). The layout check failed on the 5 scan hops and, because it ran beside the sign-off run in this version of the Makefile, on the IR results that did not exist yet. The Makefile now runs it after the sign-off run.

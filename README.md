@@ -23,7 +23,7 @@ The figures below are from release-1 unless another run is named.
 | hold at FF, all four modes | closed | +5.6 ps on the extracted final database, after an ECO of 279 nets | release-1 |
 | shift hold never on a functional path | none | 0 of 2,651 hold buffers reach both kinds of pin | release-1 |
 | SLVT share | at most 32% | 9.69% | release-1, `make check-layout` |
-| static IR drop | 2.4% at the peak workload | see `runs/signoff.rst` | release-1 |
+| static IR drop | 2.4% at the peak workload | 2.25% over the die (VDD), 1.29% (VSS), with power taken over the window in which both buffer halves work; 0.69% and 0.72% in the southeast arm | release-1, ir and `make check-layout` |
 | scan chains | 16, within two flops, hops under 40 um | 16 of 986 or 987 flops, 2 lockup latches; 5 hops over 40 um, longest 65.7 um | release-1 (`runs/scan_hops.rst`) |
 | scan shift, BIST and reset on the netlist | pass | pass on the final netlist | release-1 (`runs/gate.rst`) |
 | coverage of lines and branches | 90% | passes | release-1 |
