@@ -118,6 +118,23 @@ The sign-off run's worst paths for each mode and corner are in ``runs/signoff/re
             fail pending/*: nothing fails under the pending row pukaki_ans:slack: remove the row
     PASS  corners      17 of 17 items passed, 2595 s
 
+The rest of the run and its verdict::
+
+    PASS  power        4 of 4 items passed, 2455 s
+    PASS  constrained  33 of 33 items passed, 3422 s
+    PASS  clocks       44 of 44 items passed, 3422 s
+    PASS  sdc          40 of 40 items passed, 3422 s
+    PASS  macros       15 of 15 items passed, 3627 s
+    PASS  ir           2 of 2 items passed, 3915 s
+    PASS  routing      6 of 6 items passed, 4400 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 478 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_group_cycles=84881 ... power_mw=99.378 period_ns=1.25 setup_slack_ns=0.062247 hold_slack_ns=0.005613 ...
+    SIGNOFF FAIL pukaki_ans (not signed off): 25 passed; failed: crossings, slack; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+The sign-off run took 80 minutes on 8 jobs. ``runs/signoff.csv`` holds its 17 figures. The power over the window is 99.4 mW.
+
 What the run shows:
 
 - **Timing and slew close.** Setup and hold pass in all four modes at both corners. The only slack item that fails is the stale pending row of route-7's hold misses, which is now removed. The slew misses of route-7 are gone: electrical passes all its slew, capacitance and fanout items.

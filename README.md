@@ -6,7 +6,7 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 The picture is drawn from release-1's handed-off DEF by `scripts/layout_picture.py` (`make picture`): the L-shaped outline, the standard-cell rows in grey, the 14 macros by kind, and the pins by interface on their edges. The routed layout of the same run is in `runs/signoff/layout.png`.
 
-**Status: not signed off.** Release-1 is the first `make signoff` from a clean checkout (started at commit 77dcada and resumed at 92462c4 after its ECO stage was changed; `runs/signoff.rst`). It reached GDS and the hand-off views in 2.4 hours of stage time, not counting a stopped ECO attempt, with detailed routing in 55 minutes, and then ran every sign-off check. Its misses are listed in `signoff/pending` with their figures. Release 1.0 has not been made, because closure has not reached SIGNOFF PASS.
+**Status: not signed off.** Release-1 is the first `make signoff` from a clean checkout (started at commit 77dcada and resumed at 92462c4 after its ECO stage was changed; `runs/signoff.rst`). It reached GDS and the hand-off views in 2.4 hours of stage time, not counting a stopped ECO attempt, with detailed routing in 55 minutes, and then ran every sign-off check. Its verdict is SIGNOFF FAIL at `pukaki_ans`: 25 checks pass, crossings fails on a scan lockup latch behind a synchronizer's first stage, slack fails only on a stale pending row (timing itself closes), and rtl and electrical (scan_out port buffers) stay open. The misses are listed in `signoff/pending` with their figures, and fixes for crossings and the port buffers are committed for the next run. Release 1.0 has not been made, because closure has not reached SIGNOFF PASS.
 
 RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. Two were made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`), and commit 77dcada ends the APB handshake's release state at once, for the wait-state check of the testbench, and makes the predictor's delay line a plain register, for the rtl check (`runs/bench.rst`).
 
