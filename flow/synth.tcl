@@ -16,11 +16,14 @@ hierarchy -check -top $design
 # BIST BROADCAST
 # The BIST engine repeats its broadcast registers for each arm, and each collar registers the broadcast
 # again. Such registers are equal by design, and synthesis would merge each set into one flop that
-# drives the whole die, so they are split to single bits and kept.
+# drives the whole die, so they are mapped to single-bit flops and kept. splitcells leaves flops whole:
+# with it, release-1's netlist had one bist_valid, bist_clear, bist_write and bist_data flop (and one of
+# each stage) for all three arms, and the rtl check found the collars of arms 1 and 2 without partners.
 set broadcast {mbist/t:$*dff* sram_2048x39/t:$*dff* sram_256x64/t:$*dff* regfile_128x64/t:$*dff*}
 procs
-splitcells {*}$broadcast
-setattr -set keep 1 {*}$broadcast
+opt_clean
+techmap {*}$broadcast
+setattr -set keep 1 {mbist/t:$_*DFF*} {sram_2048x39/t:$_*DFF*} {sram_256x64/t:$_*DFF*} {regfile_128x64/t:$_*DFF*}
 
 # GENERIC
 # Skip the generic ABC pass and the kit's adder map, so that the delay-driven mapping below sees plain gates.
