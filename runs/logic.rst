@@ -28,3 +28,20 @@ Register names (after route-5)
 The checker's list of unproved points from logic-1 (``rtl/points.txt``) has 2 differing, 5 undecided and 443 unmatched registers, 212 RTL registers with no partner in the netlist and 3 netlist registers with none in the RTL. Among the 212, 48 are words of the predictor's delay line (``delay_data``), which Yosys infers as a memory, and 24 are ``q1_w`` and ``q1_n``, which it feeds. About 200 of the unmatched registers are the predictor's later pipeline stages (``q1_*``, ``q2_*``), whose next states depend on those. The rest lie behind the configuration read data, the tree's property registers and the coder's ``product_sum``.
 
 The synthesis script's ``renames -wire`` is not a Yosys command, and Tcl's own ``rename`` takes the place of Yosys's in the script. A scratch synthesis with ``splitnets`` and ``yosys rename -wire t:*DFF*`` before flop mapping gave the same 15,869 flop names as the flow's netlist but six: the two stages of each synchroniser gain a bit index (``stage1[0]``), which would break the constraints' and crossings' names. So name-keeping is not the cause, and the line stays as it is until the synthesis changes. A second scratch synthesis with ``synth -nordff``, which keeps flops out of memory read ports, wrote a netlist that OpenSTA could not read (an escaped vector name of the delay line), so its effect on the rtl check is not known.
+
+Broadcast registers kept whole (logic-2)
+----------------------------------------
+
+The points of release-1's rtl check (the same 2 differing, 5 undecided and 443 unmatched registers) centre on the BIST arms. The collars of GB4 to GB7 and WS0 to WS2 (``u_gb4.test_data`` and the like) have no partner, and so do the address and enable inputs of those seven macros, while the collars of the first arm match. In release-1's synthesised netlist the engine has one ``bist_valid``, ``bist_clear``, ``bist_write`` and ``bist_data`` flop and one of each stage, where the RTL has one a arm::
+
+    DFFHQNx1_ASAP7_75t_L \u_mbist.bist_valid[0]$_SDFF_PP0_     (no [1] or [2])
+
+The synthesis script split the broadcast registers with ``splitcells`` and then marked them keep. ``splitcells`` works only on logic cells such as ``$and`` and ``$mux`` and leaves flops whole, so each three-bit register stayed one cell, its equal bits were merged, and one flop drove all three arms. The placement fix of place-1 had therefore held only for the address bits, whose stages are written differently. The script now maps those registers to single-bit flops (``techmap``) before it sets keep, and a scratch synthesis keeps three of each.
+
+We ran the rtl check alone on that scratch netlist after the scan stage (``1_scan.odb``, a copy of the configuration that names it)::
+
+    PASS  rtl          7 of 7 items passed, 346 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: not a full proof: 1 of 49050 compare points rest on 20000 random cycles (u_rans_coder.check_sum[13])
+
+So the merged broadcast was the cause of all 445 registers and 96 macro inputs, and the register names were not. The netlist gains 14 flops (15,883 against 15,869 before mapping). The routed netlist of release-2 is the first to carry the change.
