@@ -6,6 +6,10 @@ set block [ord::get_db_block]
 use_block $block
 read_libs SS
 read_constraints func
+# The functional constraints hold the BIST select, so its mux selects would go unrepaired. In release-2's
+# first tree stage the select net had 396 loads on one OR2, and the stage ended 97.5 ps short on the macro
+# addresses. Later stages take the case analysis off too.
+unset_case_analysis [get_pins u_mbist.bist_select*/QN]
 
 # PARASITICS
 # Clock wires are estimated on M5, whose resistance is a third of the platform's clock default.
