@@ -8,7 +8,8 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift capture bist
 VIEW_FILES := $(FLOW)/views/pukaki_ans.gds $(FLOW)/views/pukaki_ans.lef $(FLOW)/views/pukaki_ans.v \
 	$(FLOW)/views/pukaki_ans.chains.txt \
-	$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/pukaki_ans_$(corner).lib $(FLOW)/views/pukaki_ans_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/pukaki_ans_$(corner).lib $(FLOW)/views/pukaki_ans_$(corner)_min.lib \
+		$(FLOW)/views/pukaki_ans_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(FLOW)/views/pukaki_ans_$(mode).sdc)
 
 .PHONY: stitch cts global-route detail-route route finish eco views check-views final picture

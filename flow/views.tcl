@@ -106,6 +106,73 @@ if {$view eq "liberty"} {
     }
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+    # EARLY LIBRARY
+    # write_timing_model takes every clock-to-output arc from the late arrivals alone, while the early
+    # analysis loads each net with the low end of the kit's pin capacitance ranges, so the block's early
+    # clock-to-output is shorter and hold through the model would be optimistic. The early library, read
+    # with read_liberty -min, moves each such arc by the early less the late arrival of its port, clock
+    # edge and transition, found as the model was found, with no port load and no derate.
+    unset_timing_derate
+    set_load 0 [all_outputs]
+    worst_slack -max    ;# brings the arrivals up to date
+    set clock_ports [dict create]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { dict set clock_ports [get_full_name $source] [get_name $clock] }
+    }
+    set shifts [dict create]
+    foreach port [all_outputs] {
+        set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+        foreach rf {rise fall} {
+            set arrivals [dict create]
+            foreach side {min max} {
+                set paths [$vertex path_iterator $rf $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) clk_src } [$path tag] -> clock edge]} continue
+                    set time [sta::time_sta_ui [$path arrival]]
+                    set key [list $clock $edge $side]
+                    if {[dict exists $arrivals $key]} { set time [tcl::mathfunc::$side $time [dict get $arrivals $key]] }
+                    dict set arrivals $key $time
+                }
+                $paths finish
+            }
+            dict for {key late} $arrivals {
+                lassign $key clock edge side
+                if {$side ne "max" || ![dict exists $arrivals [list $clock $edge min]]} continue
+                dict set shifts [get_full_name $port] $clock $edge $rf [expr {[dict get $arrivals [list $clock $edge min]] - $late}]
+            }
+        }
+    }
+
+    set channel [open $views/${design}_$corner.lib]
+    set lines [split [read $channel] \n]
+    close $channel
+    set early {}
+    set moved {}
+    lassign {} pin related type table
+    foreach line $lines {
+        regsub {^library \(\S+\)} $line "library (${design}_${corner}_min)" line
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {^\s*timing\(\)} $line]} { lassign {} related type table }
+        regexp {related_pin : "([^"]+)"} $line -> related
+        regexp {timing_type : (\w+)} $line -> type
+        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+        if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+                && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+            set key [list $pin [dict get $clock_ports $related] [expr {$type eq "rising_edge" ? "^" : "v"}] [string range $table 5 end]]
+            if {![dict exists $shifts {*}$key]} { error "no early arrival at $pin from $related $type" }
+            set shift [dict get $shifts {*}$key]
+            lappend moved $shift
+            set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
+        }
+        lappend early $line
+    }
+    set channel [open $views/${design}_${corner}_min.lib w]
+    puts -nonewline $channel [join $early \n]
+    close $channel
+    puts [format "early library: %d clock-to-output tables moved by %.1f to %.1f ps" [llength $moved] \
+        [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved]]
     exit
 }
 

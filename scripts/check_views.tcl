@@ -249,6 +249,9 @@ if {$item eq "flat"} {
         rename ::$command {}
         rename ::kept_$command ::$command
     }
+    # A Liberty arc can't hold a bound that ignores the clock's latency, so the model times each reset as a
+    # clocked input, and the chip takes the reset bounds from the SDC views. The block is compared likewise.
+    unset_path_exceptions -setup -from [get_ports {rst_n presetn trst_n}]
     set_clock_latency -source 0 [all_clocks]
     unset_timing_derate
     port_constraints
@@ -259,13 +262,15 @@ if {$item eq "flat"} {
 }
 
 # LIBERTY
-# OpenSTA reads the view, a wrapper of the netlist's ports links to its cell, and each port's worst setup
-# and hold slack through the model must equal the routed block's within the tolerance.
+# OpenSTA reads the view and its early library, a wrapper of the netlist's ports links to its cell, and each
+# port's worst setup and hold slack through the model must equal the routed block's within the tolerance.
 if {$item eq "liberty"} {
     set corner [setting CORNER SS]
     set lib [setting LIB $views/${design}_$corner.lib]
+    set early_lib [setting MIN_LIB $views/${design}_${corner}_min.lib]
     set tolerance [setting TOLERANCE 5.0]    ;# ps
     if {[catch { read_liberty $lib } message]} { verdict FAIL "OpenSTA can't read $lib: $message"; finish }
+    if {[catch { read_liberty -min $early_lib } message]} { verdict FAIL "OpenSTA can't read $early_lib: $message"; finish }
     set cell [lindex [get_lib_cells -quiet */$design] 0]
     if {$cell eq ""} { verdict FAIL "$lib has no cell $design"; finish }
 
