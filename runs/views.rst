@@ -77,3 +77,36 @@ FF          110                      +5.1 to +9.9 ps          up to 19.9 ns
 =========== ======================== ======================== ==========================
 
 Input setup and hold, and output setup apart from the resets, agree within 5 ps. The model's output hold is longer than the block's at every corner, which would hide hold misses at the chip, and the gap grows with the corner's delays, about 2 to 4% of the block's 300 to 520 ps. The resets are timed in the block with ``set_max_delay -ignore_clock_latency``. Neither gap has been traced, and both stay listed (``signoff/pending``, views_liberty).
+
+Early library (views-2)
+-----------------------
+
+We traced release-1's output hold gap on its ``8_eco`` at SS, reading each path at the check's load:
+
+================== ============================ ============================ ============ ==========
+port               block early, clock at flop   block late, clock at flop    model arc    early arc
+                   and at port (ps)             and at port (ps)             (ps)         (ps)
+================== ============================ ============================ ============ ==========
+m_axis_tdata[0]    382.9, 525.0                 394.9, 541.0                 539.8        523.8
+prdata[0]          411.1, 522.4                 419.9, 535.1                 534.2        521.7
+irq                409.0, 509.2                 417.2, 521.2                 521.0        509.6
+================== ============================ ============================ ============ ==========
+
+``write_timing_model`` builds every clock-to-output arc from the late arrivals alone, and OpenSTA uses the one table for setup and hold. The block's early arrivals are shorter because the kit's input pins carry capacitance ranges (BUFx12 A: 0.869 to 1.162 fF), and early analysis loads each net with the low end. With the ranges taken out of scratch copies of the SS libraries, early and late arrivals came out equal to the old late ones, which confirms the cause. About three quarters of the gap lies in the clock tree (12.0 of 16.0 ps for ``m_axis_tdata[0]``). Derates, clock slew, CRPR and the source latency play no part, and the table interpolation is within 1.6 ps.
+
+``flow/views.tcl`` now writes a second library a corner, ``pukaki_ans_CORNER_min.lib``, to be read with ``read_liberty -min``. It is the same model with each clock-to-output table moved by the block's early less late arrival of that port, clock edge and transition, measured as the model is built (no port load, no derate). The session stops if an arc has no early arrival. The shifts were -24.4 to -8.9 ps at SS, -16.7 to -6.1 at TT and -13.1 to -4.3 at FF. The main library is unchanged.
+
+A Liberty arc can't hold a bound that ignores the clock's latency, so the model times each reset as a clocked input. With the reset bounds taken off the block, the model's reset slacks equal the block's within 0.1 ps at every corner (``rst_n`` 1,591.9 ps, ``presetn`` 10,370.9 ps, ``trst_n`` 19,955.6 ps at SS). The chip takes the reset bounds from the SDC views. ``scripts/check_views.tcl`` now reads the early library and compares the resets that way.
+
+On release-1's database, the read-back then gives:
+
+=========== =================== ============================ ===================
+corner      outputs whose hold  hold, model less block       other differences
+            differs by over 5 ps                             over 5 ps
+=========== =================== ============================ ===================
+SS          1                   -6.9 to +1.0 ps              s_axis_tready setup
+TT          1                   -7.3 to +0.6 ps              s_axis_tready setup
+FF          1                   -7.8 to +0.4 ps              s_axis_tready setup
+=========== =================== ============================ ===================
+
+``s_axis_tready`` is the one port left. Its model arc is about 7 ps short on both sides (setup +6.8, +7.2 and +7.6 ps optimistic, hold about 7 ps pessimistic). Its last buffer drives 22.8 fF over a long wire, 31.1 ps at SS, and we read OpenSTA's model writer as scaling only the driver's delay with the load, not the wire's. That reading was not confirmed by a run. A buffer at the port would leave the long wire inside the block, and that is not tried yet. The early library's transition tables are the late ones, and its arcs were checked only at the check's load of 5 fF.

@@ -41,3 +41,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | grt-9 | 2026-12-22 | cts-5c through stitch and global route with a second hold repair (15 ps): 269 more hold buffers | +32.2 (SS, at global route) | 0 | +15.1 (FF, global-route estimate) | 0 | | | | | [route.rst](route.rst) |
 | release-1 | 2026-12-22 | `make signoff` from a clean checkout: GDS, views and every sign-off check; ECO stage stopped once and rerun routing the whole block; crossings, port_buffers and rtl fail or stay open | +61.8 (SS, extracted, 8_eco) | 0 | +5.6 (FF, extracted, 8_eco) | 0 | 0 (router), drc pass | 11,314 | 54.9 (detailed route), 66.8 (ECO) | 38.3 (detailed route), 42.1 (ECO) | [signoff.rst](signoff.rst), [route.rst](route.rst) |
 | logic-2 | 2026-12-23 | rtl check alone on a scratch scan netlist with the BIST broadcast kept one flop an arm: pass, 7 of 7 items | | | | | | | | | [logic.rst](logic.rst) |
+| views-2 | 2026-12-23 | release-1's output hold gap traced to late-only arcs and the kit's capacitance ranges; early library per corner: output hold within 1 ps but s_axis_tready (7 ps), resets compared as clocked inputs | | | | | | | | | [views.rst](views.rst) |
