@@ -62,3 +62,33 @@ by leaf, limit 30, offline    9             65.7          3
 So the target is missed after three planners (scan-hops-1, cts-4 and scan-hops-2), with five hops over 40 um and the longest 65.7 um in release-1. The cause is the collars' isolated flops. Two further fixes follow from it and were not tried: end chains on the flops that have no second neighbour within 40 um, which the equal cuts allow only if the path is built to put them there, or place each arm's collar registers as one group near the logic.
 
 The crossings check of release-1 found a synchronizer's first stage driving a lockup latch (``runs/signoff.rst``). The planner now keeps first stages off both sides of every join between clock domains. Run offline on release-1's table, it put both clock changes between ordinary flops (``u_config_bridge.irq_level`` to ``u_apb_regs.prdata[7]``, and ``u_apb_regs.reset_ack`` to ``u_config_bridge.access_addr[0]``), with chains of 986 and 987 flops. No stitch stage has run it yet.
+
+Chain ends on the collar flops (scan-hops-3)
+--------------------------------------------
+
+Release-2's stitch stage, with the planner above, left 7 hops over 40 um (longest 75.1 um, ``u_ws2.compare_data`` to ``u_gb6.compare_data``) and spent 13.4 minutes in the planner. Two causes were found in the planner itself:
+
+- The mend took rounding noise for a gain. It judged moving a flop by the difference of two whole-path sums, which carries about 1e-9 of noise, so it went on making moves that gained nothing. The flow's interpreter (``/usr/bin/python3`` with NumPy 2.2.4, which OpenROAD's path puts first) and the shell's (NumPy 2.4.6) round differently, so they split at the mend's 11th move. That is why offline runs gave 9 hops where the stage gave 5 (scan-hops-2). The mend now takes the saving from the flop's own hops alone.
+- The equal cuts put chain ends where the counts fall.
+
+``scripts/scan_chains.py`` now peels off each flop with fewer than two others within 40 um, working inwards, and hangs it beside its nearest flop, so that it can only lie at a chain end. A group out of reach of all other flops is hung over the hop that the placement forces. The tour through the leaf clusters is closed, and each hop still over 40 um is taken onto a chain boundary by reversing a stretch of the path, which keeps the lengths within two flops, every hop inside a chain within 40 um and on one clock, and the domain joins as they were. The plan is the same under both interpreters.
+
+We ran it offline on both stitch tables and then through a scratch stitch stage on release-2's tree database (4 threads):
+
+=============================== ============= ============= ============= ============== ========
+table, planner                  hops > 40 um  longest (um)  chain lengths shared leaf    planner
+=============================== ============= ============= ============= ============== ========
+release-1, before               5             65.7          986 to 987    88.3%          12 s
+release-1, now (offline)        3             66.6          986 to 987    88.3%          18 s
+release-2, before (stage)       7             75.1          987 to 988    88.3%          13.4 min
+release-2, now (scratch stage)  4             70.6          987 to 988    88.3%          23 s
+=============================== ============= ============= ============= ============== ========
+
+The scratch stage took 204 s in all, with 2 lockup latches, 2,650 hold buffers (2,647 in release-2's own stage), setup +55.1 ps at SS and hold +21.1 ps at SS and +14.2 ps at FF. Its four long hops::
+
+    scan_in[10]: hop of 70.6 um from u_gb0.test_addr[0] to u_gb2.test_data
+    scan_in[10]: hop of 48.4 um from u_gb1.compare_data to u_line_buffer.s1_width[0]
+    scan_in[10]: hop of 40.3 um from u_gb4.test_data to u_gb4.compare_data
+    scan_in[13]: hop of 45.4 um from u_gb0.compare_data to u_ingest.cur_row[12]
+
+Three of them are forced by release-2's placement, each at the shortest length that it allows. The 44 ``test_addr`` flops of ``u_gb0`` to ``u_gb3`` are 70.6 um from any other scan flop, ``u_gb0.compare_data`` 45.4 um, and ``u_gb4`` to ``u_gb7.compare_data`` 40.3 um. The 48.4 um hop is not forced, and the cut placement found no free place for it. So the planner can't meet the 40 um rule on this placement. The collar registers must be placed within reach of the arm's logic, which is not tried yet. The new planner is committed for the next clean run; release-2 carries the one before it.

@@ -85,8 +85,18 @@ def improve(path, points, fixed_end=False, window=None, power=3, passes=50):
     return list(path)
 
 
-def hop_cost(path, points, power):
-    return float(np.sum(manhattan(points[path[:-1]], points[path[1:]]) ** power))
+def removal_gain(path, k, points, power):
+    """Cost saved by taking node k out of the path and joining its neighbours.
+
+    Taken from the node's own hops only. The difference of two whole-path sums carries rounding noise of
+    about 1e-9 that differs between numpy versions, and the mend took such noise for a gain and churned.
+    """
+    node = points[path[k]]
+    ends = [points[path[j]] for j in (k - 1, k + 1) if 0 <= j < len(path)]
+    saved = sum(manhattan(node, end) ** power for end in ends)
+    if len(ends) == 2:
+        saved -= manhattan(ends[0], ends[1]) ** power
+    return saved
 
 
 def mend(path, points, limit, power=3):
@@ -104,7 +114,7 @@ def mend(path, points, limit, power=3):
             if hops[i] <= limit:
                 break
             a, b = points[path[i]], points[path[i + 1]]
-            js = np.array([j for j in range(count - 1) if abs(j - i) > 1])
+            js = np.flatnonzero(np.abs(np.arange(count - 1) - i) > 1)
             if len(js):
                 c, d = points[path[js]], points[path[js + 1]]
                 # Reversing the stretch between the two hops joins a to c and b to d.
@@ -119,7 +129,7 @@ def mend(path, points, limit, power=3):
             for k in (i, i + 1):
                 rest = np.delete(path, k)
                 node = points[path[k]]
-                before = hop_cost(path, points, power) - hop_cost(rest, points, power)
+                before = removal_gain(path, k, points, power)
                 a, b = points[rest[:-1]], points[rest[1:]]
                 added = manhattan(a, node) ** power + manhattan(node, b) ** power - manhattan(a, b) ** power
                 ends = [manhattan(node, points[rest[0]]) ** power, manhattan(points[rest[-1]], node) ** power]
@@ -149,12 +159,14 @@ def domain_path(members, points, size, leaves=None, limit=20.0):
         names = sorted({leaves[m] for m in members})
         groups = [np.array([m for m in members if leaves[m] == name]) for name in names]
     centres = np.array([points[group].mean(axis=0) for group in groups])
-    tour = improve([int(k) for k in serpentine(centres, 4.0 * size ** 0.5)], centres, power=1)
+    # The tour comes back to its start, so that the chains' cuts can go anywhere along it
+    tour = [int(k) for k in serpentine(centres, 4.0 * size ** 0.5)]
+    tour = improve(tour + tour[:1], centres, fixed_end=True, power=1)[:-1]
     path = []
     for step, k in enumerate(tour):
         group = groups[k]
         entry = points[path[-1]] if path else centres[k]
-        exit_point = centres[tour[step + 1]] if step + 1 < len(tour) else centres[k]
+        exit_point = centres[tour[(step + 1) % len(tour)]]
         extended = np.vstack([points[group], entry[None, :], exit_point[None, :]])
         local = len(group)
         first = int(np.argmin(manhattan(points[group], entry)))
@@ -166,25 +178,112 @@ def domain_path(members, points, size, leaves=None, limit=20.0):
     return mend(path, points, limit)
 
 
-def plan(args):
-    flops = read_table(args.flops)
-    ports = read_table(args.ports)
-    names = [row[0] for row in flops]
-    points = np.array([[float(row[1]), float(row[2])] for row in flops])
-    clocks = [row[3] for row in flops]
-    first_stage = [row[4] == "1" for row in flops]
-    leaves = [row[5] for row in flops] if args.by_leaf else None
-    scan_in = {row[1]: np.array([float(row[2]), float(row[3])]) for row in ports if row[0] == "in"}
-    chains = args.chains
-    if len(scan_in) != chains:
-        sys.exit(f"scan_chains: {len(scan_in)} scan inputs for {chains} chains")
+def near_lists(coords, limit):
+    """For each point, the others within limit."""
+    lists = []
+    for start in range(0, len(coords), 512):
+        close = manhattan(coords[start:start + 512, None, :], coords[None, :, :]) <= limit
+        close[np.arange(len(close)), np.arange(start, start + len(close))] = False
+        lists += [np.flatnonzero(row) for row in close]
+    return lists
 
-    # One path through each clock's flops; the smaller ones are set into the largest where the two joins are shortest.
-    paths = []
-    for clock in sorted(set(clocks)):
-        members = [m for m in range(len(names)) if clocks[m] == clock]
-        paths.append(domain_path(members, points, args.cluster, leaves, args.max_hop if args.by_leaf else 20.0))
-    paths.sort(key=len, reverse=True)
+
+def components(near):
+    label = np.full(len(near), -1)
+    for seed in range(len(near)):
+        if label[seed] >= 0:
+            continue
+        label[seed] = seed
+        frontier = np.array([seed])
+        while len(frontier):
+            reached = np.unique(np.concatenate([near[m] for m in frontier]))
+            frontier = reached[label[reached] < 0]
+            label[frontier] = seed
+    return label
+
+
+def pendants(members, points, limit):
+    """Flops that can only lie at a chain end, as sequences each hung from one flop of the body.
+
+    A flop with fewer than two others within limit is peeled off and hung from its nearest, and so on
+    inwards until each flop left has two. A flop carries one sequence at most, because it must still
+    lead on into the chain, and the flop whose next choice is farther chooses first. A group out of
+    reach of the rest is hung last, over a hop that the placement forces, from the nearest free flop.
+    """
+    members = np.array(members)
+    coords = points[members]
+    near = near_lists(coords, limit)
+    label = components(near)
+    main = np.bincount(label).argmax()
+    alive = label == main
+    degree = np.array([np.sum(alive[row]) for row in near])
+    taken = np.zeros(len(members), dtype=bool)
+    stuck = np.zeros(len(members), dtype=bool)
+    parent = {}
+
+    def choose(loose):
+        free = np.flatnonzero(alive & ~taken)
+        distances = manhattan(coords[loose, None, :], coords[None, free, :])
+        ranked = np.sort(np.hstack([distances, np.full((len(loose), 2), np.inf)]), axis=1)
+        regret = np.nan_to_num(ranked[:, 1] - ranked[:, 0], nan=0.0, posinf=np.inf)
+        for k in np.argsort(-regret, kind="stable"):
+            options = [j for j in np.argsort(distances[k], kind="stable") if not taken[free[j]]]
+            if options:
+                parent[int(loose[k])] = int(free[options[0]])
+                taken[free[options[0]]] = True
+            else:
+                stuck[loose[k]] = alive[loose[k]] = True
+
+    while True:
+        loose = np.flatnonzero(alive & (degree < 2) & ~stuck)
+        if len(loose) == 0:
+            break
+        alive[loose] = False
+        for m in loose:
+            degree[near[m]] -= 1
+        choose(loose)
+
+    # Groups out of reach, each an open path from the flop nearest the body
+    hung = {}
+    for seed in np.unique(label[label != main]):
+        group = np.flatnonzero(label == seed)
+        free = np.flatnonzero(alive & ~taken)
+        if len(free) == 0:
+            break
+        distances = manhattan(coords[group, None, :], coords[None, free, :])
+        gate, anchor = np.unravel_index(np.argmin(distances), distances.shape)
+        inner = [int(gate)] + [m for m in serpentine(coords[group], 8.0) if m != gate]
+        order = improve(inner, coords[group])
+        hung[int(members[free[anchor]])] = [int(members[group[m]]) for m in order]
+        taken[free[anchor]] = True
+
+    child = {anchor: loose for loose, anchor in parent.items()}
+    for anchor in np.flatnonzero(alive):
+        if anchor in child:
+            sequence = [child[anchor]]
+            while sequence[-1] in child:
+                sequence.append(child[sequence[-1]])
+            hung[int(members[anchor])] = [int(members[m]) for m in sequence]
+    return [int(m) for m in members[alive]], hung
+
+
+def hang(path, hung, points):
+    """Each sequence beside its anchor, on the side of the anchor's longer hop."""
+    path = list(path)
+    for anchor, sequence in hung.items():
+        i = path.index(anchor)
+        before = manhattan(points[path[i - 1]], points[anchor]) if i > 0 else np.inf
+        after = manhattan(points[anchor], points[path[i + 1]]) if i + 1 < len(path) else np.inf
+        if after >= before:
+            path[i + 1:i + 1] = sequence
+        else:
+            path[i:i] = sequence[::-1]
+    return path
+
+
+def join_domains(paths, points, first_stage):
+    """The smaller clocks' paths set into the largest, each where its two joins are shortest."""
+    paths = sorted(paths, key=len, reverse=True)
     path = paths[0]
     for other in paths[1:]:
         best = None
@@ -208,10 +307,206 @@ def plan(args):
                 best = (joins[k], k, piece)
         _, k, piece = best
         path = path[:k] + list(piece) + path[k:]
+    return path
 
-    # Equal cuts, each chain taking the port nearest to its flops along the edge
-    bounds = [round(k * len(path) / chains) for k in range(chains + 1)]
+
+def windows(fixed, count, chains):
+    """Least and most flops ahead of each cut, given the cuts already fixed, for each shortest length."""
+    steps = np.arange(chains + 1)
+    result = []
+    for low in (count // chains - 1, count // chains):
+        high = low + 2
+        lower = np.maximum(steps * low, count - (chains - steps) * high)
+        upper = np.minimum(steps * high, count - (chains - steps) * low)
+        for k, ahead in fixed.items():
+            step = steps - k
+            lower = np.maximum(lower, ahead + np.where(step > 0, step * low, step * high))
+            upper = np.minimum(upper, ahead + np.where(step > 0, step * high, step * low))
+        if np.all(lower <= upper):
+            result.append((lower, upper))
+    return result
+
+
+def open_cuts(fixed, count, chains):
+    """For each count of flops ahead, the cut not yet fixed that could fall there, or -1."""
+    targets = np.full(count + 1, -1)
+    for lower, upper in windows(fixed, count, chains):
+        for k in range(1, chains):
+            if k not in fixed:
+                targets[lower[k]:upper[k] + 1] = k
+    return targets
+
+
+def best_reversal(path, points, clocks, leaves, t, targets, cuts, guarded, limit, power):
+    """The cheapest reversals that take hop t (path[t] to path[t + 1]) to a cut, as (cost, first, last, ahead)
+    by the flops ahead of the cut.
+
+    The stretch either holds the hop, which moves with it, or ends at the hop, so that the hop is broken
+    and the new one at the stretch's other end becomes the cut. A hop that stays inside a chain must be
+    within limit and between flops of one clock. Cuts already placed stay where they are, and a hop
+    beside a spur is never broken.
+    """
+    count = len(path)
+    xy = points[path]
+    clock = clocks[path]
+    leaf = leaves[path]
+    old = manhattan(xy[:-1], xy[1:]) ** power - (limit / 4) ** power * (leaf[:-1] == leaf[1:])
+    placed = np.concatenate([[0], np.cumsum(cuts)])
+
+    def clear(first, last):
+        return placed[last + 1] - placed[first] == 0
+
+    def new(a, b):
+        return (manhattan(xy[a], xy[b]) ** power - (limit / 4) ** power * (leaf[a] == leaf[b]),
+                (manhattan(xy[a], xy[b]) <= limit) & (clock[a] == clock[b]))
+
+    candidates = []
+    # Stretch ends at the hop: path[t] goes to the cut at a - 1
+    a = np.arange(0, t)
+    cost, ok = new(a, np.full_like(a, t + 1))
+    inside = a > 0
+    ok &= clear(np.maximum(a - 1, 0), np.full_like(a, t))
+    ok[inside] &= ~guarded[a[inside] - 1] & (targets[a[inside]] >= 0)
+    cost = cost - np.where(inside, old[np.maximum(a - 1, 0)], 0.0)
+    for j in np.flatnonzero(ok):
+        candidates.append((float(cost[j]), int(a[j]), t, int(a[j])))
+    # Stretch starts after the hop: path[t + 1] goes to the cut at b
+    b = np.arange(t + 2, count)
+    cost, ok = new(np.full_like(b, t), b)
+    inside = b < count - 1
+    ok &= clear(np.full_like(b, t), np.minimum(b, count - 2))
+    ok[inside] &= ~guarded[b[inside]] & (targets[b[inside] + 1] >= 0)
+    cost = cost - np.where(inside, old[np.minimum(b, count - 2)], 0.0)
+    for j in np.flatnonzero(ok):
+        candidates.append((float(cost[j]), t + 1, int(b[j]), int(b[j]) + 1))
+    # Stretch holds the hop, which lands at ahead = a + b - t
+    for ahead in np.flatnonzero(targets >= 0):
+        a = np.arange(max(1, ahead + t - count + 2), min(t, ahead - 1) + 1)
+        b = ahead + t - a
+        if len(a) == 0:
+            continue
+        left, left_ok = new(a - 1, b)
+        right, right_ok = new(a, b + 1)
+        ok = left_ok & right_ok & ~guarded[a - 1] & ~guarded[b] & clear(a - 1, b)
+        cost = left + right - old[a - 1] - old[b]
+        for j in np.flatnonzero(ok):
+            candidates.append((float(cost[j]), int(a[j]), int(b[j]), int(ahead)))
+    best = {}
+    for candidate in sorted(candidates, reverse=True):
+        best[candidate[3]] = candidate
+    return best
+
+
+def place_cuts(path, points, clocks, leaves, ends, forced, chains, limit, first=(), power=3):
+    """Cut an open path into chains whose lengths differ by two at most, moving stretches of the path so
+    that every hop over limit falls between two chains. Returns the chains, the hops over limit left
+    in them (count and total) and the hops that found no place."""
+    count = len(path)
+    fixed = {}
+    skipped = set(forced)
+    while True:
+        hops = manhattan(points[path[:-1]], points[path[1:]])
+        cuts = np.zeros(count - 1, dtype=bool)
+        cuts[[ahead - 1 for ahead in fixed.values()]] = True
+        pairs = [frozenset((path[t], path[t + 1])) for t in range(count - 1)]
+        long_hops = [int(t) for t in np.argsort(-hops, kind="stable")
+                     if hops[t] > limit and not cuts[t] and pairs[t] not in skipped]
+        if not long_hops:
+            break
+        targets = open_cuts(fixed, count, chains)
+        ready = [t for t in long_hops if targets[t + 1] >= 0]
+        if ready:
+            fixed[int(targets[ready[0] + 1])] = ready[0] + 1
+            continue
+
+        # The hop with the fewest places goes first, after any that found none on an earlier try. Each
+        # cut placed narrows the others' windows, so it goes where it leaves them the most room, and
+        # the cheapest reversal only breaks a tie.
+        spur = np.array([m in ends for m in path])
+        guarded = spur[:-1] | spur[1:]
+        moves = {t: best_reversal(path, points, clocks, leaves, t, targets, cuts, guarded, limit, power)
+                 for t in long_hops}
+        skipped.update(pairs[t] for t, found in moves.items() if not found)
+        moves = {t: found for t, found in moves.items() if found}
+        if not moves:
+            break
+        found = moves[min(moves, key=lambda t: (pairs[t] not in first, len(moves[t])))]
+        room = {ahead: np.sum(open_cuts({**fixed, int(targets[ahead]): ahead}, count, chains) >= 0)
+                if 0 < ahead < count else count for ahead in found}
+        _, start, stop, ahead = min(found.values(), key=lambda move: (-room[move[3]], move[0]))
+        path[start:stop + 1] = path[start:stop + 1][::-1].copy()
+        if 0 < ahead < count:
+            fixed[int(targets[ahead])] = ahead
+
+    known = [(0, 0)] + sorted(fixed.items()) + [(chains, count)]
+    bounds = []
+    for (k0, ahead0), (k1, ahead1) in zip(known, known[1:]):
+        bounds += [ahead0 + round((k - k0) * (ahead1 - ahead0) / (k1 - k0)) for k in range(k0, k1)]
+    bounds.append(count)
     segments = [path[bounds[k]:bounds[k + 1]] for k in range(chains)]
+    left = np.concatenate([manhattan(points[segment[:-1]], points[segment[1:]]) for segment in segments])
+    score = (int(np.sum(left > limit)), float(np.sum(left[left > limit])))
+    return [list(segment) for segment in segments], score, skipped - set(forced)
+
+
+def cut(path, points, clocks, leaves, ends, forced, chains, limit, tries=3):
+    """Close the path into a loop and open it at each hop over limit in turn, keeping the chains with
+    the fewest and shortest hops over limit. The opening is a cut that needs no move, so a long hop
+    near either end of the path is no harder to place than one in the middle. A hop that finds no
+    place goes first on the next try."""
+    path = np.array(path)
+    forced = {frozenset(pair) for pair in forced}
+    hops = manhattan(points[path], points[np.roll(path, -1)])
+    openings = [int(t) for t in np.argsort(-hops, kind="stable")
+                if hops[t] > limit and frozenset((path[t], path[(t + 1) % len(path)])) not in forced]
+    best = None
+    for t in openings[:chains] or [len(path) - 1]:
+        first = []
+        for _ in range(tries):
+            segments, score, missed = place_cuts(np.roll(path, -(t + 1)), points, clocks, leaves, ends, forced,
+                                                 chains, limit, first)
+            if best is None or score < best[1]:
+                best = (segments, score)
+            if not missed or missed <= set(first):
+                break
+            first += [pair for pair in missed if pair not in first]
+    return best[0]
+
+
+def plan(args):
+    flops = read_table(args.flops)
+    ports = read_table(args.ports)
+    names = [row[0] for row in flops]
+    points = np.array([[float(row[1]), float(row[2])] for row in flops])
+    clocks = [row[3] for row in flops]
+    first_stage = [row[4] == "1" for row in flops]
+    leaves = [row[5] for row in flops] if args.by_leaf else None
+    scan_in = {row[1]: np.array([float(row[2]), float(row[3])]) for row in ports if row[0] == "in"}
+    chains = args.chains
+    if len(scan_in) != chains:
+        sys.exit(f"scan_chains: {len(scan_in)} scan inputs for {chains} chains")
+
+    # One path through each clock's flops, with the flops that can only be chain ends hung on last
+    paths = []
+    ends = set()
+    forced = set()
+    for clock in sorted(set(clocks)):
+        members = [m for m in range(len(names)) if clocks[m] == clock]
+        body, hung = pendants(members, points, args.max_hop)
+        path = domain_path(body, points, args.cluster, leaves, args.max_hop if args.by_leaf else 20.0)
+        paths.append(hang(path, hung, points))
+        for anchor, sequence in hung.items():
+            ends.update(sequence)
+            if manhattan(points[anchor], points[sequence[0]]) > args.max_hop:
+                forced.add((anchor, sequence[0]))
+
+    # The smaller clocks set into the largest once, then cuts at every hop over the limit
+    path = join_domains(paths, points, first_stage)
+    clock_ids = np.unique(clocks, return_inverse=True)[1]
+    leaf_ids = np.unique(leaves, return_inverse=True)[1] if leaves else np.arange(len(names))
+    segments = cut(path, points, clock_ids, leaf_ids, ends, forced, chains, args.max_hop)
+
+    # Each chain takes the port nearest to its flops along the edge
     inputs = np.array([scan_in[name] for name in scan_in])
     edge_axis = 0 if np.ptp(inputs[:, 0]) > np.ptp(inputs[:, 1]) else 1
     port_order = sorted(scan_in, key=lambda name: scan_in[name][edge_axis])
@@ -219,14 +514,13 @@ def plan(args):
 
     with open(args.plan, "w") as out:
         for port_in, k in zip(port_order, segment_order):
-            order = segments[k]
             start = scan_in[port_in]
-            if manhattan(points[order[-1]], start) < manhattan(points[order[0]], start):
-                order = order[::-1]
-            # The scan ports are timed on their own clock, so a chain that crosses starts on that side.
-            if clocks[order[0]] != args.port_clock and clocks[order[-1]] == args.port_clock:
-                order = order[::-1]
-            # A chain must not end on a synchronizer's first stage.
+            crosses = len({clocks[m] for m in segments[k]}) > 1
+            # The scan ports are timed on their own clock, so a chain that crosses starts on that side, and
+            # a chain must not end on a synchronizer's first stage. Either end of a chain can take a spur.
+            order = min((segments[k], segments[k][::-1]),
+                        key=lambda order: (crosses and clocks[order[0]] != args.port_clock, first_stage[order[-1]],
+                                           float(manhattan(points[order[0]], start))))
             tail = len(order) - 1
             while tail > 0 and first_stage[order[tail]]:
                 tail -= 1
