@@ -92,3 +92,24 @@ The scratch stage took 204 s in all, with 2 lockup latches, 2,650 hold buffers (
     scan_in[13]: hop of 45.4 um from u_gb0.compare_data to u_ingest.cur_row[12]
 
 Three of them are forced by release-2's placement, each at the shortest length that it allows. The 44 ``test_addr`` flops of ``u_gb0`` to ``u_gb3`` are 70.6 um from any other scan flop, ``u_gb0.compare_data`` 45.4 um, and ``u_gb4`` to ``u_gb7.compare_data`` 40.3 um. The 48.4 um hop is not forced, and the cut placement found no free place for it. So the planner can't meet the 40 um rule on this placement. The collar registers must be placed within reach of the arm's logic, which is not tried yet. The new planner is committed for the next clean run; release-2 carries the one before it.
+
+Collar groups moved within reach (scan-hops-4)
+----------------------------------------------
+
+Three of scan-hops-3's four hops are set by the placement, so the placement stage now moves such groups. After legalization, ``scripts/scan_reach.py`` groups the scan flops by 36 um reach, and each group apart from the largest moves as one piece toward its nearest flop of the rest, to within 32.4 um (0.9 times the reach). The cells are legalized again. We ran placement, the tree and the stitch stage in scratch from release-2's ``2_pdn`` with this and the new planner (4 threads):
+
+    scan_reach: 49 flops moved in 3 groups, largest move 38.2 um
+    stitch: 16 chains, 2 lockup latches
+    stitch: func and bist slow, setup WNS 52.5 ps, hold WNS 20.3 ps
+    stitch: func and bist fast, setup WNS 304.4 ps, hold WNS 10.3 ps
+    stitch: scan_in[10]: hop of 48.5 um from u_gb7.test_data$_DFF_P_ to u_gb7.compare_data$_DFF_P_
+
+=================================== ============= ============= ==================== ==================
+placement, planner                  hops > 40 um  longest (um)  setup SS, tree (ps)  hold buffers, stitch
+=================================== ============= ============= ==================== ==================
+release-2, planner before           7             75.1          +114.2               2,647
+release-2, new planner              4             70.6          +114.2               2,650
+groups moved, new planner           1             48.5          +85.5                2,486
+=================================== ============= ============= ==================== ==================
+
+The 44 ``test_addr`` flops of GB0 to GB3 moved 38.1 um down their channels, the four ``compare_data`` flops of GB4 to GB7 7.9 um and ``u_gb0.compare_data`` 11.9 um. The one hop left is not set by reach. ``u_gb6.compare_data`` and ``u_gb7.compare_data`` lie 3.3 um apart, and their only other neighbour within 40 um is ``u_gb5.compare_data``, so the three form a dead end with one way out, which a chain can enter only at its end. Neither the planner's rule (fewer than two neighbours) nor the reach rule finds such a group, and it is left open. Setup after the tree fell from +114.2 to +85.5 ps at SS. We did not trace whether that comes from the moved collar flops or from the second legalization. None of this has been routed.
