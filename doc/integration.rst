@@ -3,7 +3,7 @@ Pukaki-ANS integration notes
 
 Pukaki-ANS is delivered as one flat hard block, ``pukaki_ans``, in ASAP7. The processor carries two instances, and each codes its own share of the groups of every frame. The block's function, ports and registers are specified in *Pukaki-ANS interface*, and its architecture and budgets in *Pukaki-ANS plan*. These notes give what the chip needs around the block.
 
-The block is routed but not signed off. Every figure here that depends on the layout was measured on the database of run route-7 (``7_final``), before its ECO round, and is marked with that run. The scripts in `Regenerating the figures`_ print them again from the next closure run's database. The hand-off views (GDS, LEF abstract, Liberty, netlist, chain description, SPEF and SDC) are not built yet.
+The block is routed but not signed off. Every figure here that depends on the layout was measured on the final database of run release-2 (``8_eco``, a clean ``make signoff``, ``runs/signoff.rst``), and is marked with that run. The scripts in `Regenerating the figures`_ print them again from a later database. `Hand-off views`_ lists the views that ``make views`` builds and how each was read back.
 
 Outline and keep-outs
 ---------------------
@@ -78,18 +78,18 @@ clock     func      shift     capture   bist      use
 
 In shift and capture, clk and pclk come in phase from one 100 MHz test clock, and the constraints time them as related.
 
-The insertion delay is the arrival of the clock edge at a register's clock pin after the edge at the block's pin, taken midway between early and late arrival. We measured it with ``scripts/integration_figures.tcl`` on route-7 (database ``7_final``, its extracted SPEF, func constraints), each corner in its own session.
+The insertion delay is the arrival of the clock edge at a register's clock pin after the edge at the block's pin, taken midway between early and late arrival. We measured it with ``scripts/integration_figures.tcl`` on release-2 (database ``8_eco``, its extracted SPEF, func constraints), each corner in its own session.
 
 ======== ======================= ===================================== =====================================
 clock    sinks                   SS 0.63 V 100 C, min / mean / max ps  FF 0.77 V 0 C, min / mean / max ps
 ======== ======================= ===================================== =====================================
-clk      15,698 registers        368.9 / 427.4 / 484.5                 217.0 / 253.6 / 313.6
-clk      15 macro clock pins     406.4 / 442.8 / 484.5                 268.7 / 281.1 / 313.6
-pclk     97 registers            445.7 / 448.5 / 527.0                 268.1 / 269.7 / 279.1
-tck      90 registers            222.2 / 238.8 / 242.2                 131.3 / 136.9 / 139.5
+clk      15,712 registers        334.5 / 415.5 / 474.7                 211.0 / 246.1 / 300.4
+clk      15 macro clock pins     334.5 / 389.0 / 450.6                 211.0 / 237.7 / 277.6
+pclk     97 registers            421.8 / 424.3 / 500.2                 253.3 / 254.8 / 265.0
+tck      90 registers            189.1 / 198.0 / 201.9                 115.0 / 121.4 / 124.5
 ======== ======================= ===================================== =====================================
 
-The mean over the registers is the reference of every port budget (see `Port budgets`_). The chip's clock tree should therefore treat each of the block's clock pins as a sink that is clocked that mean later than the pin, so that the chip's registers at the other end of a port path and the block's registers see the same edge. The Liberty views will carry these delays in the block's timing arcs.
+The mean over the registers is the reference of every port budget (see `Port budgets`_). The chip's clock tree should therefore treat each of the block's clock pins as a sink that is clocked that mean later than the pin, so that the chip's registers at the other end of a port path and the block's registers see the same edge. The Liberty views carry these delays in the block's timing arcs.
 
 Modes
 -----
@@ -132,17 +132,17 @@ Each reset is active low and can be asserted at any time and for any length. ``r
 Scan test
 ---------
 
-The block has 16 scan chains, one for each channel of the SoC test controller, from ``scan_in[k]`` to ``scan_out[k]``. The TAP's flops are on no chain. Chain 15 crosses into the pclk domain and back, with a lockup latch at each crossing. In route-7's chain description (``7_final.chains.txt``) 13 chains have 986 flops and chains 7, 11 and 14 have 987, so a load takes 987 shift cycles, 9.87 us at 100 MHz. Every hop of a chain inverts, so the chain description gives for each cell its inversions from ``scan_in`` modulo 2. The description that ships with the final netlist is the one the test program must be generated from.
+The block has 16 scan chains, one for each channel of the SoC test controller, from ``scan_in[k]`` to ``scan_out[k]``. The TAP's flops are on no chain. Chain 12 crosses into the pclk domain and back, with a lockup latch at each crossing. In release-2's chain description (``pukaki_ans.chains.txt``) 15 chains have 987 flops and chain 15 has 988, so a load takes 988 shift cycles, 9.88 us at 100 MHz. Every hop of a chain inverts, so the chain description gives for each cell its inversions from ``scan_in`` modulo 2. The description that ships with the final netlist is the one the test program must be generated from.
 
 A scan test goes as follows:
 
 1. Raise ``test_mode`` and keep it high for the whole test. The TAP is held in Test-Logic-Reset, the macros stay on their functional path, and tck has no effect.
-2. Raise ``scan_en`` and shift 987 cycles of clk and pclk, in phase from the 100 MHz test clock.
+2. Raise ``scan_en`` and shift 988 cycles of clk and pclk, in phase from the 100 MHz test clock.
 3. Lower ``scan_en`` and give the capture pulses, following the rule below.
 4. Raise ``scan_en`` and shift the response out while the next pattern shifts in.
 5. After the last pattern, lower ``scan_en`` and ``test_mode`` and reset every domain before mission mode.
 
-In each capture cycle the test controller must either pulse only one of clk and pclk, or keep the skew between the two pins under 100 ps. The capture constraints allow exactly that 100 ps of hold uncertainty between the two clocks, on top of the 8 ps of every clock, and a larger skew can break hold on the paths between the two domains. Note that route-7 still misses hold in capture by 14.8 ps at FF on such a path (``u_config_bridge.ack_rdata[18]`` to ``u_apb_regs.prdata[18]``), which the ECO round repairs. Until an ECO database passes, the test program should pulse only one of the two clocks in each capture cycle.
+In each capture cycle the test controller must either pulse only one of clk and pclk, or keep the skew between the two pins under 100 ps. The capture constraints allow exactly that 100 ps of hold uncertainty between the two clocks, on top of the 8 ps of every clock, and a larger skew can break hold on the paths between the two domains. Release-2 meets hold in capture with 5.9 ps to spare at FF, so either way serves on that database.
 
 TAP and BIST
 ------------
@@ -177,12 +177,12 @@ A BIST run goes as follows, with clk at 800 MHz:
 4. The tester takes the TAP through Test-Logic-Reset (five tck cycles with tms high), which returns every macro to its functional path.
 5. Firmware loads the alias tables again, because BIST leaves every macro filled with zeros.
 
-On route-7's netlist the block's own gate-level check read done in the 33rd status capture, 20,912 clk cycles after Update-IR, with all 14 macros passing (run gate-3, ``runs/gate.rst``).
+On release-2's final netlist the block's own gate-level check read done in the 33rd status capture, 20,912 clk cycles after Update-IR, with all 14 macros passing (``make gate-bist``, ``runs/signoff.rst``).
 
 Port budgets
 ------------
 
-Both streams are registered at the pins. Each budget below is the time that ``constraints/pukaki_ans.sdc`` leaves outside the block, counted from the clock edge at the block's registers, which comes the mean insertion delay of `Clocks`_ after the edge at the pin. Each minimum delay is 0. The slack columns give what the block has left inside on route-7 in func, at SS for setup and at FF for hold.
+Both streams are registered at the pins. Each budget below is the time that ``constraints/pukaki_ans.sdc`` leaves outside the block, counted from the clock edge at the block's registers, which comes the mean insertion delay of `Clocks`_ after the edge at the pin. Each minimum delay is 0. The slack columns give what the block has left inside on release-2 in func, at SS for setup and at FF for hold (``runs/signoff/release2_ports.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -200,36 +200,36 @@ Both streams are registered at the pins. Each budget below is the time that ``co
      - clk
      - 500 ps
      - 5 ns
-     - 365.9 ps
-     - 26.1 ps
+     - 289.3 ps
+     - 51.3 ps
    * - pixel ready
      - ``s_axis_tready``
      - clk
      - 500 ps
      - 5 ns
-     - 545.9 ps
-     - 87.4 ps
+     - 529.8 ps
+     - 87.1 ps
    * - stream ready
      - ``m_axis_tready``
      - clk
      - 625 ps
      - 5 ns
-     - 24.8 ps
-     - 42.9 ps
+     - 15.9 ps
+     - 49.4 ps
    * - stream out
      - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tvalid``
      - clk
      - 625 ps
      - 5 ns
-     - 401.5 ps
-     - 44.2 ps
+     - 392.5 ps
+     - 52.8 ps
    * - scan in
      - ``test_mode``, ``scan_en``, ``scan_in``
      - clk
      - 625 ps
      - 5 ns
-     - 300.3 ps
-     - 8.6 ps
+     - 214.9 ps
+     - 18.3 ps
    * - scan out
      - ``scan_out``
      - clk
@@ -242,38 +242,38 @@ Both streams are registered at the pins. Each budget below is the time that ``co
      - pclk
      - 5 ns
      - 5 ns
-     - 4,179.9 ps
-     - 9.2 ps
+     - 4,223.9 ps
+     - 22.2 ps
    * - APB out
      - ``prdata``, ``pready``, ``pslverr``, ``irq``
      - pclk
      - 5 ns
      - 5 ns
-     - 4,543.8 ps
-     - 42.5 ps
+     - 4,557.4 ps
+     - 41.9 ps
    * - TAP in
      - ``tms``, ``tdi``
      - tck
      - 16 ns
      - 16 ns
-     - 22,496.3 ps
-     - 27.5 ps
+     - 22,502.9 ps
+     - 29.5 ps
    * - TAP out
      - ``tdo``
      - tck
      - 16 ns
      - 16 ns
-     - 2,592.1 ps
-     - 20,087.8 ps
+     - 2,549.4 ps
+     - 20,104.3 ps
 
-In capture every clk and pclk group keeps more than 4.1 ns of setup slack and the same hold slack as in func, and ``scan_out`` has 4,401.0 ps of setup slack at SS and 83.5 ps of hold slack at FF (route-7).
+In capture every clk and pclk group keeps more than 4.1 ns of setup slack and the same hold slack as in func, and ``scan_out`` has 4,315.7 ps of setup slack at SS and 75.8 ps of hold slack at FF (release-2).
 
 For the chip top this means:
 
 - The chip's path into an input must arrive within the budget after the edge reaches the block's registers. Every picosecond by which the chip's launching register is clocked later than that comes off the chip's share.
 - The chip's path from an output must reach its capturing register's setup within the budget, counted the same way.
-- No input may change before the edge reaches the block's registers. The hold slack column is all the block has against a chip register that is clocked earlier, and it is below 10 ps on the APB and scan inputs.
-- ``m_axis_tready`` is the tightest port. It feeds the enables of the stream's output registers, and that path has only 24.8 ps of slack at SS, so the 625 ps outside can't be stretched.
+- No input may change before the edge reaches the block's registers. The hold slack column is all the block has against a chip register that is clocked earlier, and it is below 25 ps on the APB and scan inputs.
+- ``m_axis_tready`` is the tightest port. It feeds the enables of the stream's output registers, and that path has only 15.9 ps of slack at SS, so the 625 ps outside can't be stretched.
 - ``tdo`` is launched on the falling edge of tck, half a period before the rising edge that samples it, and its 16 ns are counted within that half period.
 
 The resets carry a bound from the pin and no hold or removal check, because each is asserted asynchronously.
@@ -286,7 +286,7 @@ reset       clock   input delay, maximum     bound from the pin
 ``trst_n``  tck     20 ns                    40 ns
 =========== ======= ======================== ==========================
 
-The worst of them in func is ``rst_n`` into its synchronizer, with 113.8 ps of slack at SS and 325.7 ps at FF (route-7).
+The worst of them in func is ``rst_n`` into its synchronizer, with 130.2 ps of slack at SS and 335.9 ps at FF (release-2). A Liberty arc can't carry a bound that ignores the clock's latency, so the Liberty views time each reset as a clocked input, and the chip takes these bounds from the SDC views.
 
 Firmware duties
 ---------------
@@ -305,51 +305,49 @@ The front end sends each instance only its own groups, each in raster order, wit
 Hand-off views
 --------------
 
-The Makefile builds every view from the ECO round's database (``make views``). None is built yet.
+``make views`` builds every view from the final database (``8_eco``), each Liberty corner and each SDC mode in an OpenROAD session of its own, and ``make check-views`` reads each one back. On release-2 the views took 5.4 minutes.
 
-===================== ============================================================== ==============
-view                  content                                                        state
-===================== ============================================================== ==============
-GDS                   the full layout                                                not built yet
-LEF                   abstract of the L, pins, M9 supply pins, obstructions          not built yet
-Liberty               timing model at SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C  not built yet
-netlist               final Verilog netlist with scan inserted                       not built yet
-chain description     the 16 chains, in order, with each cell's inversion            not built yet
-SPEF                  extracted parasitics, one set of rules for every corner        not built yet
-SDC                   one file for each of func, shift, capture and bist             not built yet
-===================== ============================================================== ==============
+=================== =========================================================== ===============================
+view                content                                                     read back on release-2
+=================== =========================================================== ===============================
+GDS                 the full layout, ``pukaki_ans.gds``                          pass: one top cell, die box, 221 pin labels
+LEF                 abstract of the L, pins, M8 and M9 supply pins, keep-outs   pass: size, L obstructions, 223 pins
+Liberty             ``pukaki_ans_CORNER.lib`` at SS 0.63 V 100 C, TT 0.7 V       pins pass, arcs fail at one port
+                    25 C and FF 0.77 V 0 C, with ``pukaki_ans_CORNER_min.lib``
+netlist             final Verilog netlist with scan inserted                    simulated by ``make gate``
+chain description   the 16 chains, in order, with each cell's inversion         pass: 15,793 flops, 2 lockup latches
+SPEF                extracted parasitics, one set of rules for every corner     read by the sign-off run
+SDC                 one file for each of func, shift, capture and bist          pass: every object matched
+=================== =========================================================== ===============================
+
+The chip must read each corner's ``_min`` library with ``read_liberty -min`` beside the main one. OpenROAD's model writer takes every clock-to-output arc from late arrivals, while the block's early arrivals are up to 24.4 ps shorter at SS, because early analysis loads each net with the low end of the kit's pin capacitance ranges. The ``_min`` library carries the early arcs, so that hold at the chip is not judged optimistically. With it, every port slack through the model agrees with the block's within 1.8 ps at every corner but those of ``s_axis_tready``, whose arcs are 5.6 to 6.5 ps short on both setup and hold (release-2). Its last buffer drives a long wire to the pin, which the model does not scale with load. The chip should keep 7 ps of margin on that port (``runs/views.rst``).
 
 The kit's macro views are typical only. Timing at SS and FF carries a 10% derate on the macros, so the Liberty views and every timing figure that involves the macros are estimates.
 
 Regenerating the figures
 ------------------------
 
-The pins are placed by the floorplan stage and do not move in later stages, so `Pin coordinates`_ holds for every later run until the floorplan changes. The tables there were printed by ``scripts/pin_table.py`` from the DEF of run route-7::
+The pins are placed by the floorplan stage and do not move in later stages, so `Pin coordinates`_ holds for every later run until the floorplan changes. The tables there were printed by ``scripts/pin_table.py`` from the DEF of run release-2 (the same as route-7's but for the run's name)::
 
-    python3 scripts/pin_table.py build/flow/7_final.def --run route-7
+    python3 scripts/pin_table.py build/flow/8_eco.def --run release-2
 
 The script stops with an error when the DEF has no PINS section, when a pin has no placement, or when a pin lies on no edge of the L.
 
-The insertion delays and the slacks of `Port budgets`_ were printed by ``scripts/integration_figures.tcl``, one session a corner, in func and in capture::
+The insertion delays and the slacks of `Port budgets`_ were printed by ``scripts/integration_figures.tcl``, one session a corner, in func and in capture, and are kept in ``runs/signoff/release2_ports.txt``::
 
-    CORNER=SS THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
-    CORNER=FF THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
-    MODE=capture CORNER=SS THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
+    CORNER=SS CHECKPOINT=8_eco THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
+    CORNER=FF CHECKPOINT=8_eco THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
+    MODE=capture CORNER=SS CHECKPOINT=8_eco THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
+    MODE=capture CORNER=FF CHECKPOINT=8_eco THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
 
-It reads ``build/flow/CHECKPOINT.odb`` and its SPEF (``CHECKPOINT=7_final`` by default, ``8_eco`` after the ECO round) with the project's ``read_constraints``. It stops with an error when either file is missing or a register has no clock arrival. In shift it stops for that reason at 11,062 of route-7's register clock pins, which we have not traced, so shift is not measured.
+It reads ``build/flow/CHECKPOINT.odb`` and its SPEF with the project's ``read_constraints``. It stops with an error when either file is missing or a register has no clock arrival. In shift it stops for that reason at 11,062 of route-7's register clock pins, which we have not traced, so shift is not measured.
 
-The following figures came from route-7 and will change with the next closure run:
-
-- the clock insertion delays and every slack in `Port budgets`_,
-- the capture hold miss in `Scan test`_,
-- the chain lengths and the lockup latches of chain 15,
-- the BIST cycle count of gate-3,
-- the IR drops of final7.
+The chain lengths come from the chain description of ``make views``, the BIST cycle count from ``make gate-bist`` on the final netlist, and the IR drops from the sign-off run's ir check, all of release-2.
 
 Pin coordinates
 ---------------
 
-.. Generated by scripts/pin_table.py from the DEF of run route-7. Do not edit by hand.
+.. Generated by scripts/pin_table.py from the DEF of run release-2. Do not edit by hand.
 
 ========== ==== ===== ====================== ==========
 edge       pins layer span (um)              pitch (um)

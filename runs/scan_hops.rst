@@ -112,4 +112,4 @@ release-2, new planner              4             70.6          +114.2          
 groups moved, new planner           1             48.5          +85.5                2,486
 =================================== ============= ============= ==================== ==================
 
-The 44 ``test_addr`` flops of GB0 to GB3 moved 38.1 um down their channels, the four ``compare_data`` flops of GB4 to GB7 7.9 um and ``u_gb0.compare_data`` 11.9 um. The one hop left is not set by reach. ``u_gb6.compare_data`` and ``u_gb7.compare_data`` lie 3.3 um apart, and their only other neighbour within 40 um is ``u_gb5.compare_data``, so the three form a dead end with one way out, which a chain can enter only at its end. Neither the planner's rule (fewer than two neighbours) nor the reach rule finds such a group, and it is left open. Setup after the tree fell from +114.2 to +85.5 ps at SS. We did not trace whether that comes from the moved collar flops or from the second legalization. None of this has been routed.
+The 44 ``test_addr`` flops of GB0 to GB3 moved 38.1 um down their channels, the four ``compare_data`` flops of GB4 to GB7 7.9 um up, and ``u_gb0.compare_data`` 11.8 um down and 1.2 um across. The one hop left is not set by reach. ``u_gb6.compare_data`` and ``u_gb7.compare_data`` lie 3.3 um apart, and their only other neighbour within 40 um is ``u_gb5.compare_data``, so the three form a dead end with one way out, which a chain can enter only at its end. Neither the planner's rule (fewer than two neighbours) nor the reach rule finds such a group, and it is left open. Setup after the tree fell from +114.2 to +85.5 ps at SS. We did not trace whether that comes from the moved collar flops or from the second legalization. None of this has been routed.
