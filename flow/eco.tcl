@@ -27,9 +27,40 @@ foreach {from to} {clk pclk pclk clk} {
     set_clock_uncertainty -hold 108 -from [get_clocks $from] -to [get_clocks $to]
 }
 
+# SLEW
+# Routing can leave a pin just over the library's slew limit: release-2's sign-off found place4095/A at
+# 320.8 ps for 320 at SS. The driver of each pin within 5% of the limit takes the next faster threshold of
+# the same cell, whose footprint and pins are the same, so no wire changes.
+set_max_transition 304 [current_design]
+set swapped 0
+for {set round 1} {1} {incr round} {
+    set text ""
+    tee -variable text { report_check_types -max_slew -violators }
+    set drivers {}
+    foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set found [get_pins -quiet $pin_name]
+        if {![llength $found]} { error "eco: slew report names $pin_name, which is not found" }
+        set net [get_nets -of_objects $found]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+    if {![llength $drivers]} break
+    if {$round > 2} { error "eco: slew still over 304 ps at [llength [lsort -unique $drivers]] drivers after two rounds" }
+    foreach name [lsort -unique $drivers] {
+        set master [get_property [get_cells $name] ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} { error "eco: slew at a driver of $master, $name, with no faster threshold" }
+        replace_cell [get_cells $name] $stem[dict get {R L L SL} $vt]
+        puts "eco: $name from $master to $stem[dict get {R L L SL} $vt] for slew"
+        incr swapped
+    }
+}
+puts "eco: $swapped drivers moved to a faster threshold for slew"
+
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: extracted setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
+
 
 # Each net's pins and their places, to find the nets that the repair touches
 proc net_signature {net} {
