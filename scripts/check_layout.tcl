@@ -1,4 +1,4 @@
-# Usage: [CHECKPOINT=8_eco] [CORNER=SS] [ITEMS="slvt utilization clocks ports chains"] openroad -exit scripts/check_layout.tcl
+# Usage: [CHECKPOINT=8_eco] [CORNER=SS] [ITEMS="slvt utilization clocks ports chains chain_description"] openroad -exit scripts/check_layout.tcl
 # ODB, SPEF, PLACED and CHAINS name other files than the checkpoint's. SLVT_LIMIT, MAX_HOP and MAX_SPREAD
 # tighten the limits, which must then fail.
 source flow/common.tcl
@@ -13,7 +13,7 @@ set database [setting ODB $build/$checkpoint.odb]
 set parasitics [setting SPEF [file rootname $database].spef]
 set placed [setting PLACED $build/3_place.odb]
 set corner [setting CORNER SS]
-set items [setting ITEMS {slvt utilization clocks ports chains}]
+set items [setting ITEMS {slvt utilization clocks ports chains chain_description}]
 set name [file rootname [file tail $database]]
 set output $reports/layout_checks
 file mkdir $output
@@ -319,15 +319,20 @@ proc check_ports {} {
 
 # SCAN CHAINS
 # Every hop is listed by the trace, so the longest one can be reported when none is over the limit.
+proc trace_once {} {
+    global block output name traced_chains
+    if {![info exists traced_chains]} {
+        set traced_chains [trace_scan_chains $block $output/$name.chains.txt 16 0.0 [setting MAX_SPREAD 2]]
+    }
+    return $traced_chains
+}
+
 proc check_chains {} {
-    global block output name build
+    global output name
     set max_hop [setting MAX_HOP 40.0]
     set max_spread [setting MAX_SPREAD 2]
-    set descriptions {8_eco chains.txt 7_final 7_final.chains.txt}
-    set description [expr {[dict exists $descriptions $name] ? [dict get $descriptions $name] : "chains_stitch.txt"}]
-    set reference [setting CHAINS $build/$description]
     set traced $output/$name.chains.txt
-    lassign [trace_scan_chains $block $traced 16 0.0 $max_spread] faults hops
+    lassign [trace_once] faults hops
 
     set lengths {}
     set channel [open $traced]
@@ -348,10 +353,18 @@ proc check_chains {} {
     verdict [expr {[llength $faults] || [llength $long_hops] ? "FAIL" : "PASS"}] chains $text
     foreach fault [lrange $faults 0 9] { verdict FAIL chains $fault }
     foreach hop [lrange [lsort -real -decreasing -index 0 $long_hops] 0 9] { verdict FAIL chains [lindex $hop 1] }
+}
 
-    # The description that the flow ships must be the one traced here.
+# The description that the flow ships must be the one traced here.
+proc check_chain_description {} {
+    global output name build
+    set descriptions {8_eco chains.txt 7_final 7_final.chains.txt}
+    set description [expr {[dict exists $descriptions $name] ? [dict get $descriptions $name] : "chains_stitch.txt"}]
+    set reference [setting CHAINS $build/$description]
+    set traced $output/$name.chains.txt
+    trace_once
     if {![file exists $reference]} {
-        verdict FAIL chains "no chain description at $reference"
+        verdict FAIL chain_description "no chain description at $reference"
         return
     }
     set channel [open $reference]
@@ -362,11 +375,11 @@ proc check_chains {} {
     close $channel
     for {set line 0} {$line < max([llength $expected], [llength $found])} {incr line} {
         if {[lindex $expected $line] ne [lindex $found $line]} {
-            verdict FAIL chains "$reference differs from the traced chains at line [expr {$line + 1}]: '[string trim [lindex $expected $line]]', traced '[string trim [lindex $found $line]]'"
+            verdict FAIL chain_description "$reference differs from the traced chains at line [expr {$line + 1}]: '[string trim [lindex $expected $line]]', traced '[string trim [lindex $found $line]]'"
             return
         }
     }
-    verdict PASS chains "$reference matches the traced chains"
+    verdict PASS chain_description "$reference matches the traced chains"
 }
 
 # ITEMS
@@ -379,7 +392,7 @@ if {[lsearch -regexp $items {clocks|ports}] >= 0} {
         set items [lsearch -all -inline -not -regexp $items {clocks|ports}]
     }
 }
-set commands {slvt check_slvt_share utilization check_utilization clocks check_clocks ports check_ports chains check_chains}
+set commands {slvt check_slvt_share utilization check_utilization clocks check_clocks ports check_ports chains check_chains chain_description check_chain_description}
 foreach item $items {
     if {![dict exists $commands $item]} {
         verdict FAIL $item "no such item, only [join [dict keys $commands] {, }]"

@@ -131,8 +131,6 @@ needs = ["build/flow/views/pukaki_ans.v"]
 [[fault]]
 name = "chain_order_swapped"
 build = '''python3 -c 'import sys; p="build/flow/chains.txt"; lines=open(p).read().split("\n"); h=lines.index(next(l for l in lines if l.startswith("chain 3 "))); a,b=lines[h+11].split(),lines[h+12].split(); lines[h+11]=lines[h+11].replace(a[1],b[1]); lines[h+12]=lines[h+12].replace(b[1],a[1]); open(p,"w").write("\n".join(lines))' '''
-# The hop limit is lifted here because hops over it are a known miss (signoff/pending, scan_hops), which
-# make check-layout still judges.
-command = "CHECKPOINT=8_eco ITEMS=chains MAX_HOP=70 THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/check_layout.tcl"
+command = "CHECKPOINT=8_eco ITEMS=chain_description THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/check_layout.tcl"
 says = "differs from the traced chains"
 needs = ["build/flow/8_eco.odb", "build/flow/chains.txt"]
