@@ -153,3 +153,55 @@ Static IR passes with power taken over the workload run's window in which both b
 The worst VDD drop over the die rose from 2.13% on route-7, whose power was averaged over the whole workload run, to 2.25% with the window, against the limit of 2.4%. The whole run's power of this netlist was not measured separately, so the two powers are not compared here. The ``ir_arm`` lines come from ``make check-layout`` run by hand in the release clone after the ir check had written its results, because the Makefile of this run started the layout check too early.
 
 The own checks ran beside the run (``build/own_checks.log``). gate-scan, gate-bist and gate-reset pass on the final netlist. BIST reports status 0x7fff, 14 of 14 macros pass, with done 20,912 clk cycles after Update-IR (limit 30,000), so exit criterion 2 holds on this database. The simulation has no delays, and tck runs at exactly 32 clk periods, so it shows neither timing nor the crossings at other phases. The views' read-back fails on the Liberty arcs (``runs/views.rst``). The layout check failed on the 5 scan hops and, because it ran beside the sign-off run in this version of the Makefile, on the IR results that did not exist yet. The Makefile now runs it after the sign-off run.
+
+Release-2: ``make signoff`` from a clean checkout
+=================================================
+
+Release-2 ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in a fresh clone of commit 3dc96c4, with ``build/`` empty. Its first tree stage failed legalization on two repair buffers and ended 97.5 ps short on the macro addresses, because the BIST select's 396-load mux select had never been repaired (the placement stage held it by case analysis). ``flow/place.tcl`` now takes that case analysis off (7cc987b), and the run went on from placement in the same clone. Two commits that change no earlier stage were pulled before the views (0d7cfd8, the early Liberty libraries) and before the sign-off run (70112d9, ``signoff/pending``).
+
+=================== ========= ============ =====================================================
+stage               minutes   peak GB      result
+=================== ========= ============ =====================================================
+synthesis           1.5                    58,194 cells by unit, 15,883 flops kept apart
+scan to placement   2.7                    53.05% over the L at the floorplan
+clock tree          5.0                    setup +114.2 ps SS, registers 431.5 ps mean (SS)
+stitch              16.2                   2,647 hold buffers, 7 hops over 40 um (planner 13.4 min)
+global route        5.0                    setup +17.3 ps SS, hold +15.0 ps FF, 259 hold buffers
+detailed route      57.1      36.7         iterations 14,766, 1,441, 683, 11, 0 markers
+route and finish    2.0                    setup +14.8 ps SS, hold +5.9 ps FF (extracted)
+ECO                 2.6       3.9          no repair needed, no router run
+views               5.4       2.1          every view, two Liberty libraries a corner
+=================== ========= ============ =====================================================
+
+Peak memory is the router's own figure, or GNU time's. The stages took 1.6 hours in all, against 2.4 hours for release-1, because no ECO routing was needed. Hold closes on the extraction with no ECO buffer: the second hold repair at global route (15 ps margin, calib-2) left +5.9 ps at FF. The final database meets timing in every mode and corner::
+
+    8_eco func      slow  setup 14.8  hold 20.7    fast  setup 278.2  hold 5.9
+    8_eco shift     slow  setup 2549.4  hold 35.3  fast  setup 2670.7  hold 9.0
+    8_eco capture   slow  setup 2549.4  hold 20.7  fast  setup 2670.7  hold 5.9
+    8_eco bist      slow  setup 14.8  hold 20.7    fast  setup 278.2  hold 7.4
+
+Setup at SS kept only 15.9 ps in the sign-off run (``m_axis_tready`` to ``u_packer.fifo_count[1]``), against 62.2 ps in release-1 and 23.5 ps on route-7. It passes, and the cause of the smaller margin was not traced. The worst paths of every mode and corner are in ``runs/signoff/release2_timing.txt``, and the insertion delays and port slacks in ``runs/signoff/release2_ports.txt``.
+
+The sign-off run took about 75 minutes on 8 jobs. Its checks, in short::
+
+    PASS  rtl          7 of 7 items passed, 628 s
+    PASS  crossings    13 of 13 items passed, 1010 s
+    PASS  drc          3 of 3 items passed, 1404 s
+    FAIL  electrical   21 of 25 items passed, 2212 s
+            fail slew/func/SS: 1 pins over; worst place4095/A 0.3208 ns (at most 0.32)
+    PASS  slack        78 of 78 items passed, 2214 s
+    PASS  ir           2 of 2 items passed, 3827 s
+    ERROR faults       3 of 4 items passed, 530 s
+            error chain_order_swapped: the command fails without the fault: ... build/flow/chains.txt matches the traced chains
+    figures: ... power_mw=99.309 period_ns=1.25 setup_slack_ns=0.015919 hold_slack_ns=0.005916 ...
+    SIGNOFF FAIL pukaki_ans (not signed off): 27 passed; failed: electrical, faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+What the run shows:
+
+- **rtl, crossings and port_buffers pass.** rtl passes because the BIST broadcast is kept one flop an arm (logic-2). The chain planner kept synchronizer first stages off the two domain joins, and every scan output has its buffer.
+- **One pin is 0.8 ps over the slew limit.** ``place4095/A`` sees 320.8 ps at SS, against 320. Nothing repaired slew after routing, and the ECO stage looked only at setup and hold. It now moves the driver of each pin within 5% of the limit to the next faster threshold of the same cell, which changes no wire. Tried on release-2's ``7_final`` in scratch, it changed 3 drivers (``_75461_`` OR3x1 from R to L, ``place4416`` and ``place5290`` from L to SL), with setup and hold unchanged.
+- **The chain-order fault's clean run failed.** Its command lifted the hop limit to 70 um, and release-2's longest hop is 75.1 um, so the clean database failed too. The description's match is now an item of its own (``chain_description``), which the fault runs alone with no limit lifted.
+
+Static IR passes at the peak-power window, 2.23% VDD and 1.28% VSS over the die, and the layout check gives 0.69% and 0.68% in the southeast arm. The power is 99.3 mW over the window (117,790 to 138,270 ns) and 95.8 mW over the whole workload run, the latter from a sign-off run of the power check alone on the same database with no window.
+
+The own checks ran beside the run. gate-scan, gate-bist and gate-reset pass on the final netlist: 16 chains of 987 or 988 flops shift clean, and BIST reports status 0x7fff, 14 of 14 macros pass, done 20,912 clk cycles after Update-IR. The views read back as before, with every Liberty arc within 5 ps but those of ``s_axis_tready`` (5.6 to 6.5 ps), and the early libraries closed the output hold gap (``runs/views.rst``). The layout check fails on 7 scan hops over 40 um (longest 75.1 um). SLVT is 8.63% and utilization 54.21% over the L.
