@@ -70,7 +70,7 @@ Bench runs are named by their ``+test`` value, and cases are the files in ``test
      - Seven macros in back-to-back pairs put a channel between two pairs that is closed at the top by the missing quarter, and its collar flops need a scan hop of about 45 um.
      - high
      - Every southeast macro faces west with its own channel of about 4 um, for a worst hop of about 25 um.
-     - hop target not met: 5 hops over 40 um in release-1, longest 65.7 um, from three collar flops with no second neighbour within 40 um (``runs/scan_hops.rst``, scan_hops in ``signoff/pending``). Orientation and channels: ``make check-floorplan``
+     - hop target not met: 7 hops over 40 um in release-2, longest 75.1 um, at collar flops that lie alone at their memory's pins. A scratch placement that moves such groups within reach, with the new chain planner, left 1 hop of 48.5 um (scan-hops-4), not yet routed (``runs/scan_hops.rst``, scan_hops in ``signoff/pending``). Orientation and channels: ``make check-floorplan``
    * - DR-12
      - 8,704 table flops with a hold mux each, the 4,900-cell mux and 544 staging flops reach about 22,800 cells, and cell area near 10,000 um2 makes the side about 351 um.
      - medium
@@ -85,7 +85,7 @@ Bench runs are named by their ``+test`` value, and cases are the files in ``test
      - Seven 4 mW macros at 1.25 times their power draw 1.19 W/mm2 in the southeast arm, 8.5 mA a VDD bump, which gives about 4.0% with one feed point a bump.
      - medium
      - An M9 strap through every bump site, feed points wherever M9 straps cross under a pad, and the arm's drop reported on its own.
-     - ir at the peak workload's window passes in release-1: 2.25% over the die, 0.69% in the southeast arm (``scripts/ir_arm.py``, ``runs/signoff.rst``)
+     - ir at the peak workload's window passes in release-2: 2.23% over the die, 0.69% in the southeast arm (``scripts/ir_arm.py``, ``runs/signoff.rst``)
    * - R2-1
      - With tck stopped, trst_n cannot reset a TAP whose flops have a synchronous reset, so BIST keeps the macros after trst_n.
      - high
@@ -105,7 +105,7 @@ Bench runs are named by their ``+test`` value, and cases are the files in ``test
      - In capture, clk and pclk come from one test clock, but skew between their pins can break hold on paths between the two domains, and the constraints carried no allowance.
      - medium
      - Integration rule of one clock pulsed per capture cycle or pin skew under 100 ps, and 100 ps of hold uncertainty between clk and pclk in the capture constraints.
-     - slack passes in every mode at both corners in release-1, capture hold included (``runs/signoff.rst``)
+     - slack passes in every mode at both corners in release-2, capture hold included, 5.9 ps at FF (``runs/signoff.rst``)
    * - R3-1
      - The BIST pass bits are loaded on the clk edge that sets done, and both cross into tck through one two-flop synchronizer. A MBIST_STATUS capture that catches done rising can hold the previous pass bits, so a good run can read as a failure.
      - medium

@@ -339,12 +339,15 @@ Every flop but the TAP's is a scan flop (SDFHx1), and every clock gate is an ICG
 
 The tree is built before the chains are stitched, and the chains are ordered by its leaf nets (``flow/stitch.tcl``, ``scripts/scan_chains.py``). Consecutive flops then share a leaf or a clock gate wherever they can, so a shift hop sees almost no skew. Ordered by placement alone, cts-3 needed 10,624 hold buffers on scan paths, and cts-4, the first build ordered by leaf, needed 1,522 (``runs/cts.rst``). The order is built as follows:
 
-- The flops of each leaf net form a group. The groups of a clock are toured in a serpentine by their centres, which 2-opt then shortens, and each group is ordered inside by 2-opt and single moves, with the cost of a hop taken to the third power.
+- The flops of each leaf net form a group. The groups of a clock are toured in a closed serpentine by their centres, which 2-opt then shortens, and each group is ordered inside by 2-opt and single moves, with the cost of a hop taken to the third power.
 - A flop moves to another group only to mend a hop over 40 um.
-- The pclk path is set into the clk path where its two joins are shortest, and the whole path is cut into 16 parts that differ by at most one flop. The parts take the scan inputs in order along the west edge, by the mean position of their flops, and each starts at the end nearer to its port.
+- A flop with fewer than two other flops within 40 um can only lie at a chain end. Such flops are peeled off, working inwards, and hung beside their nearest flop.
+- The pclk path is set into the clk path where its two joins are shortest, with no synchronizer's first stage on either side of a join. The path is cut into 16 parts that differ by at most two flops, and each hop still over 40 um is taken onto a cut by reversing a stretch of the path. The parts take the scan inputs in order along the west edge, by the mean position of their flops, and each starts at the end nearer to its port.
 - A chain that crosses clocks starts on the clk side, because the scan ports are timed on clk, and no chain ends on a synchronizer's first stage.
 
-A DLLx1 lockup latch, clocked by the previous flop's clock, is placed wherever a chain passes from one clock to the other. In release-1 chain 2 crosses into pclk and back, with two lockup latches (``build/flow/chains_stitch.txt``). Each hop runs from QN to SI and inverts, so the chain description gives each cell's parity. The scan outputs are ANDed with ``test_mode``, so they stay low in mission mode.
+A chain can't reach a group of flops that lies over 40 um from every other flop. The BIST collar registers sit at their memory's pins, and in release-2 the 44 ``test_addr`` flops of GB0 to GB3 lay 70.6 um from the rest. The placement stage therefore moves each group beyond 36 um of the rest toward it, to within 32.4 um, before the tree is built (``scripts/scan_reach.py``). That step and the planner above came after release-2 (scan-hops-3 and scan-hops-4 in ``runs/scan_hops.rst``).
+
+A DLLx1 lockup latch, clocked by the previous flop's clock, is placed wherever a chain passes from one clock to the other. In release-2 chain 12 crosses into pclk and back, with two lockup latches (``build/flow/chains_stitch.txt``). Each hop runs from QN to SI and inverts, so the chain description gives each cell's parity. The scan outputs are ANDed with ``test_mode``, so they stay low in mission mode.
 
 Shift hold is repaired on the scan inputs and the lockup latches only, never on a functional path. The stitch stage first repairs the functional endpoints with the hold checks of the scan endpoints set aside, and then the scan endpoints, whose buffers then drive the scan input alone. Release-1 has 1,541 hold buffers on scan paths, 1,110 on functional paths and none that reach both (``build/flow/logs/stitch.log``).
 
