@@ -205,3 +205,37 @@ What the run shows:
 Static IR passes at the peak-power window, 2.23% VDD and 1.28% VSS over the die, and the layout check gives 0.69% and 0.68% in the southeast arm. The power is 99.3 mW over the window (117,790 to 138,270 ns) and 95.8 mW over the whole workload run, the latter from a sign-off run of the power check alone on the same database with no window.
 
 The own checks ran beside the run. gate-scan, gate-bist and gate-reset pass on the final netlist: 16 chains of 987 or 988 flops shift clean, and BIST reports status 0x7fff, 14 of 14 macros pass, done 20,912 clk cycles after Update-IR. The views read back as before, with every Liberty arc within 5 ps but those of ``s_axis_tready`` (5.6 to 6.5 ps), and the early libraries closed the output hold gap (``runs/views.rst``). The layout check fails on 7 scan hops over 40 um (longest 75.1 um). SLVT is 8.63% and utilization 54.21% over the L.
+
+Release-2b: the ECO stage again, SIGNOFF PASS
+---------------------------------------------
+
+The two fixes were committed (69ff4be, e3595e6), and the same clone took them on a branch of its own from 70112d9, so that no earlier stage's inputs changed (branch release-2b at 224203f, merged into main as 56d5f59). ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` then kept every stage up to ``7_final`` and ran the ECO stage, the views and the sign-off run again::
+
+    eco: _75461_ from OR3x1_ASAP7_75t_R to OR3x1_ASAP7_75t_L for slew
+    eco: place4416 from BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL for slew
+    eco: place5290 from BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL for slew
+    eco: 3 drivers moved to a faster threshold for slew
+    eco: extracted setup WNS 14.8 ps, hold WNS 5.9 ps
+    eco: no net changed, the database is kept as it is with 0 markers
+
+No wire changed, and timing is as in release-2 in every mode. The sign-off run took about 80 minutes on 8 jobs, with a CI test run beside it for 9 of them::
+
+    PASS  electrical   25 of 25 items passed, 2904 s
+    PASS  slack        78 of 78 items passed, 2910 s
+    PASS  faults       4 of 4 items passed, 474 s
+    figures: ... power_mw=99.309 period_ns=1.25 setup_slack_ns=0.015919 hold_slack_ns=0.005916 ...
+    SIGNOFF PASS pukaki_ans: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+``runs/signoff.csv`` holds this run's 17 figures. Every sign-off check passes, and the pending list holds only the project's own items. The project's own checks do not all pass, so exit criterion 1 is not met:
+
+=================== ======== =====================================================================
+own check           result   figure
+=================== ======== =====================================================================
+gate-scan           pass     16 chains, 1,992 shift cycles at 100 MHz, 0 failing
+gate-bist           pass     status 0x7fff, 14 of 14 macros, 20,912 clk cycles (limit 30,000)
+gate-reset          pass     no control output unknown after reset
+check-views         fail     every view passes but the Liberty arcs of ``s_axis_tready`` (5.6 to 6.5 ps)
+check-layout        fail     7 scan hops over 40 um, longest 75.1 um; SLVT 8.63%, IR arm 0.69%, pass
+=================== ======== =====================================================================
+
+Exit criterion 2 holds on this database: gate-bist runs BIST on all 14 macros through the TAP with its IEEE 1149.1 instructions, each macro reports pass, and done is read 20,912 clk cycles after Update-IR. The simulation has no delays, and tck runs at exactly 32 clk periods, so it shows neither timing nor the crossings at other phases. The planner and placement changes of scan-hops-3 and scan-hops-4, which the next clean run carries, address the hops. Release 1.0 is not made, because the own checks still fail.

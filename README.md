@@ -4,31 +4,31 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 ![plan of the block](runs/signoff/plan.png)
 
-The picture is drawn from release-1's handed-off DEF by `scripts/layout_picture.py` (`make picture`): the L-shaped outline, the standard-cell rows in grey, the 14 macros by kind, and the pins by interface on their edges. The routed layout of the same run is in `runs/signoff/layout.png`.
+The picture is drawn from release-2's handed-off DEF by `scripts/layout_picture.py` (`make picture`): the L-shaped outline, the standard-cell rows in grey, the 14 macros by kind, and the pins by interface on their edges. The routed layout of the same run is in `runs/signoff/layout.png`.
 
-**Status: not signed off.** Release-1 is the first `make signoff` from a clean checkout (started at commit 77dcada and resumed at 92462c4 after its ECO stage was changed; `runs/signoff.rst`). It reached GDS and the hand-off views in 2.4 hours of stage time, not counting a stopped ECO attempt, with detailed routing in 55 minutes, and then ran every sign-off check. Its verdict is SIGNOFF FAIL at `pukaki_ans`: 25 checks pass, crossings fails on a scan lockup latch behind a synchronizer's first stage, slack fails only on a stale pending row (timing itself closes), and rtl and electrical (scan_out port buffers) stay open. The misses are listed in `signoff/pending` with their figures, and fixes for crossings and the port buffers are committed for the next run. Release 1.0 has not been made, because closure has not reached SIGNOFF PASS.
+**Status: SIGNOFF PASS at `pukaki_ans`, own checks open, release 1.0 not made.** Release-2 is a clean `make signoff` (`runs/signoff.rst`). Its first verdict was SIGNOFF FAIL with 27 checks passing, on one pin 0.8 ps over the slew limit and on the chain-order fault, whose clean run tripped over the known scan hops. Both were fixed in the ECO stage and the layout check, and the same clone ran again from the ECO stage on (release-2b, branch at 224203f): SIGNOFF PASS, 29 checks, with `runs/signoff.csv` from that run. Timing closes in every mode and corner with no ECO buffer, and detailed routing took 57 minutes. Two of the project's own checks still fail, so exit criterion 1 is not met: 7 scan hops are over 40 um (longest 75.1 um), and the Liberty arcs of `s_axis_tready` are 5.6 to 6.5 ps off the block's. Both are listed in `signoff/pending` with their causes. The chain planner and the placement step committed since (scan-hops-3 and scan-hops-4 in `runs/scan_hops.rst`) left 1 hop of 48.5 um in a scratch run, not yet routed. Exit criterion 2 holds on release-2's final netlist.
 
 RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. Two were made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`), and commit 77dcada ends the APB handshake's release state at once, for the wait-state check of the testbench, and makes the predictor's delay line a plain register, for the rtl check (`runs/bench.rst`).
 
-The figures below are from release-1 unless another run is named.
+The figures below are from release-2 unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| group time, full group | 90,000 cycles | 84,881 | bench run workload, in release-1's sign-off run |
-| BIST, start to done | 30,000 cycles | 20,688 (RTL); 20,912 to the status capture on the final netlist, 14 of 14 macros pass | bench run bist; gate-bist of release-1 |
+| group time, full group | 90,000 cycles | 84,881 | bench run workload, in release-2's sign-off run |
+| BIST, start to done | 30,000 cycles | 20,688 (RTL); 20,912 to the status capture on the final netlist, 14 of 14 macros pass | bench run bist; gate-bist of release-2 |
 | bit-exact output | djxl returns the samples | 6 of 6 cases exact | `make model` |
-| cells | about 50,000 (estimate) | 58,492 at synthesis, `TREE_NODES` = 31 | release-1 |
-| utilization | 53% over the L at the start | 53.08% at the floorplan; 54.22% on the final database | release-1 |
-| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | setup +61.8 ps on the extracted final database | release-1 (`runs/route.rst`) |
-| hold at FF, all four modes | closed | +5.6 ps on the extracted final database, after an ECO of 279 nets | release-1 |
-| shift hold never on a functional path | none | 0 of 2,651 hold buffers reach both kinds of pin | release-1 |
-| SLVT share | at most 32% | 9.69% | release-1, `make check-layout` |
-| static IR drop | 2.4% at the peak workload | 2.25% over the die (VDD), 1.29% (VSS), with power taken over the window in which both buffer halves work; 0.69% and 0.72% in the southeast arm | release-1, ir and `make check-layout` |
-| scan chains | 16, within two flops, hops under 40 um | 16 of 986 or 987 flops, 2 lockup latches; 5 hops over 40 um, longest 65.7 um | release-1 (`runs/scan_hops.rst`) |
-| scan shift, BIST and reset on the netlist | pass | pass on the final netlist | release-1 (`runs/gate.rst`) |
-| coverage of lines and branches | 90% | passes | release-1 |
-| mutants | 26 of 30, 14 of 20 in control | pass, three survivors | release-1 (`runs/bench.rst`) |
-| routing, DRC, LVS | clean | router 0 markers; drc and lvs pass | release-1 |
+| cells | about 50,000 (estimate) | 58,194 at synthesis, `TREE_NODES` = 31 | release-2 |
+| utilization | 53% over the L at the start | 53.05% at the floorplan; 54.21% on the final database | release-2 |
+| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | setup +15.9 ps in the sign-off run on the final database | release-2 (`runs/signoff.rst`) |
+| hold at FF, all four modes | closed | +5.9 ps on the extracted final database, with no ECO buffer | release-2 |
+| shift hold never on a functional path | none | 0 of 3,056 hold buffers reach both kinds of pin | release-2, global route |
+| SLVT share | at most 32% | 8.63% | release-2, `make check-layout` |
+| static IR drop | 2.4% at the peak workload | 2.23% over the die (VDD), 1.28% (VSS), with power taken over the window in which both buffer halves work (99.3 mW, 95.8 mW over the whole run); 0.69% and 0.68% in the southeast arm | release-2, ir and `make check-layout` |
+| scan chains | 16, within two flops, hops under 40 um | 16 of 987 or 988 flops, 2 lockup latches; 7 hops over 40 um, longest 75.1 um | release-2 (`runs/scan_hops.rst`) |
+| scan shift, BIST and reset on the netlist | pass | pass on the final netlist | release-2 |
+| coverage of lines and branches | 90% | passes | release-2 |
+| mutants | 26 of 30, 14 of 20 in control | pass, three survivors | release-2 (`runs/bench.rst`) |
+| routing, DRC, LVS | clean | router 0 markers; drc and lvs pass | release-2 |
 
 `runs/README.md` lists every run. `signoff/pending` lists every open item with its figure.
 
@@ -40,7 +40,7 @@ The test command is
 
 It runs the model's proofs and the djxl decode of every case, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
 
-`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the plan picture, and runs `signoff run signoff/pukaki_ans.toml` with every check. The gate-level simulations and the views' read-back run beside it, and the layout check after it, because it reads the IR results. It takes about four hours on this machine and is not part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` and runs again only when the content of its inputs changes. `make views` builds the hand-off views alone: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner), the netlist with its chain description, SPEF and one SDC a mode.
+`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the plan picture, and runs `signoff run signoff/pukaki_ans.toml` with every check. The gate-level simulations and the views' read-back run beside it, and the layout check after it, because it reads the IR results. It took 2.9 hours on this machine in release-2, and is not part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` and runs again only when the content of its inputs changes. `make views` builds the hand-off views alone: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode.
 
 The project's own checks cover what the sign-off command does not measure:
 
