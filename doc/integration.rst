@@ -3,7 +3,7 @@ Pukaki-ANS integration notes
 
 Pukaki-ANS is delivered as one flat hard block, ``pukaki_ans``, in ASAP7. The processor carries two instances, and each codes its own share of the groups of every frame. The block's function, ports and registers are specified in *Pukaki-ANS interface*, and its architecture and budgets in *Pukaki-ANS plan*. These notes give what the chip needs around the block.
 
-The block is routed but not signed off. Every figure here that depends on the layout was measured on the final database of run release-2 (``8_eco``, a clean ``make signoff``, ``runs/signoff.rst``), and is marked with that run. The scripts in `Regenerating the figures`_ print them again from a later database. `Hand-off views`_ lists the views that ``make views`` builds and how each was read back.
+The block passes the sign-off command (release-2b), while two of the project's own checks still fail (scan hops, and one port's Liberty arcs, see `Hand-off views`_). Every figure here that depends on the layout was measured on the final database of run release-2 (``8_eco``, a clean ``make signoff``, ``runs/signoff.rst``), and is marked with that run. The scripts in `Regenerating the figures`_ print them again from a later database. `Hand-off views`_ lists the views that ``make views`` builds and how each was read back.
 
 Outline and keep-outs
 ---------------------
@@ -61,7 +61,7 @@ x (um) y (um) net   feed points over the L
 325    175    VSS   2
 ====== ====== ===== ==========================
 
-``flow/pdn.tcl`` writes the 75 VDD and 72 VSS feed points into ``signoff/pukaki_ans.sources.toml``, which the IR analysis uses as its sources. The block's static IR drop is held to 2.4% of the supply at its peak workload, with 4 mW for each 2048x39 macro and 1.5 mW for each other macro. This is the block's share of 3% at 1.25 times the peak power, and the drop in the package, the bumps and the chip grid above the feed points is the chip's share. On route-7's database the sign-off IR check found 2.13% for VDD and 1.24% for VSS, worst over the die (run final7, ``runs/signoff.rst``).
+``flow/pdn.tcl`` writes the 75 VDD and 72 VSS feed points into ``signoff/pukaki_ans.sources.toml``, which the IR analysis uses as its sources. The block's static IR drop is held to 2.4% of the supply at its peak workload, with 4 mW for each 2048x39 macro and 1.5 mW for each other macro. This is the block's share of 3% at 1.25 times the peak power, and the drop in the package, the bumps and the chip grid above the feed points is the chip's share. On release-2's database the sign-off IR check found 2.23% for VDD and 1.28% for VSS, worst over the die, at 99.3 mW over the peak-power window, and 0.69% and 0.68% in the southeast arm (``runs/signoff.rst``).
 
 Clocks
 ------
