@@ -208,6 +208,33 @@ unset_case_analysis [get_pins u_mbist.bist_select*/QN]
 # Hold repair can't work on a net that a port drives, so every input gets a buffer first. Clock inputs
 # and those held by case analysis are left alone.
 buffer_ports -inputs
+# Each functional output is driven by a buffer of its own at its pin, so that any long wire lies between
+# two cells of the block, where the timing views' arcs include it. The timing model scales only the last
+# driver's delay with the load: on release-2, s_axis_tready's net ran 100 um from a placement repair
+# buffer, past an internal load, to the pin, and its Liberty arcs were 5.6 to 6.5 ps off the block's
+# (runs/views.rst). The buffers are kept out of repair's buffer removal. The scan outputs get theirs
+# when the chains are stitched (flow/stitch.tcl).
+set output_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set output_buffers {}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* $port]} continue
+    set internal [$bterm getNet]
+    if {$internal eq "NULL"} { error "cts: output $port has no net" }
+    $bterm disconnect
+    if {[$internal getName] eq $port} { $internal rename "${port}_internal" }
+    set port_net [odb::dbNet_create $block $port]
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block $output_buffer_master "output_buffer_[llength $output_buffers]"]
+    [$buffer findITerm A] connect $internal
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend output_buffers [$buffer getName]
+}
+set_dont_touch [get_cells $output_buffers]
+puts "cts: [llength $output_buffers] output buffers at their pins"
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
 repair_timing -setup -setup_margin 0 -repair_tns 100
