@@ -202,7 +202,66 @@ def components(near):
     return label
 
 
-def pendants(members, points, limit):
+def leaf_blocks(alive, near):
+    """Biconnected components of the graph on the alive flops that meet the rest at one cut vertex only.
+
+    Each is returned with that vertex. Tarjan's depth-first search, kept iterative for large domains.
+    """
+    count = len(near)
+    order = np.full(count, -1)
+    low = np.zeros(count, dtype=int)
+    blocks = []
+    clock = 0
+    for root in np.flatnonzero(alive):
+        if order[root] >= 0:
+            continue
+        order[root] = low[root] = clock
+        clock += 1
+        stack = [(int(root), -1, iter(near[root]))]
+        edges = []
+        while stack:
+            v, up, neighbours = stack[-1]
+            deeper = False
+            for w in neighbours:
+                w = int(w)
+                if not alive[w]:
+                    continue
+                if order[w] < 0:
+                    order[w] = low[w] = clock
+                    clock += 1
+                    edges.append((v, w))
+                    stack.append((w, v, iter(near[w])))
+                    deeper = True
+                    break
+                if w != up and order[w] < order[v]:
+                    low[v] = min(low[v], order[w])
+                    edges.append((v, w))
+            if deeper:
+                continue
+            stack.pop()
+            if up >= 0:
+                low[up] = min(low[up], low[v])
+                if low[v] >= order[up]:
+                    block = set()
+                    while True:
+                        edge = edges.pop()
+                        block.update(edge)
+                        if edge == (up, v):
+                            break
+                    blocks.append(block)
+    seen = {}
+    for block in blocks:
+        for m in block:
+            seen[m] = seen.get(m, 0) + 1
+    leaves = []
+    for block in blocks:
+        cut_points = [m for m in block if seen[m] > 1]
+        if len(cut_points) == 1:
+            leaves.append((block, cut_points[0]))
+    return leaves
+
+
+def pendants(members, points, limit, max_dead_end=16):
     """Flops that can only lie at a chain end, as sequences each hung from one flop of the body.
 
     A flop with fewer than two others within limit is peeled off and hung from its nearest, and so on
@@ -234,14 +293,49 @@ def pendants(members, points, limit):
             else:
                 stuck[loose[k]] = alive[loose[k]] = True
 
+    def peel():
+        while True:
+            loose = np.flatnonzero(alive & (degree < 2) & ~stuck)
+            if len(loose) == 0:
+                break
+            alive[loose] = False
+            for m in loose:
+                degree[near[m]] -= 1
+            choose(loose)
+
+    # A small group whose only way out is one flop of the body is a dead end too: a path that enters it
+    # through that flop can't leave it within reach. Release-2's reach step left such a group, two
+    # compare_data flops of u_gb6 and u_gb7 whose one neighbour in reach was u_gb5's. Such a group is hung
+    # from that flop as an open path, and the peeling goes on from what remains.
+    peel()
     while True:
-        loose = np.flatnonzero(alive & (degree < 2) & ~stuck)
-        if len(loose) == 0:
+        hung_any = False
+        for block, cut_point in leaf_blocks(alive, near):
+            group = np.array(sorted(block - {cut_point}))
+            if len(group) > max_dead_end or taken[cut_point] or taken[group].any():
+                continue
+            gate = int(np.argmin(manhattan(coords[group], coords[cut_point])))
+            inner = [gate] + [m for m in serpentine(coords[group], 8.0) if m != gate]
+            sequence = [int(group[m]) for m in improve(inner, coords[group])]
+            for previous, m in zip([cut_point] + sequence[:-1], sequence):
+                parent[m] = int(previous)
+                taken[previous] = True
+            alive[sequence] = False
+            for m in sequence:
+                degree[near[m]] -= 1
+            # A cut vertex left with two flops in reach, one of which has only two itself, sits in a
+            # corridor that the chain must walk to its end: it goes with the group, and the corridor's
+            # flop is peeled next.
+            inward = [int(w) for w in near[cut_point] if alive[w] and degree[w] == 2 and not taken[w]]
+            if degree[cut_point] == 2 and inward:
+                parent[int(cut_point)] = inward[0]
+                taken[inward[0]] = True
+                alive[cut_point] = False
+                degree[near[cut_point]] -= 1
+            hung_any = True
+        if not hung_any:
             break
-        alive[loose] = False
-        for m in loose:
-            degree[near[m]] -= 1
-        choose(loose)
+        peel()
 
     # Groups out of reach, each an open path from the flop nearest the body
     hung = {}
