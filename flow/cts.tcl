@@ -233,6 +233,8 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     lappend output_buffers [$buffer getName]
 }
+# Later global connections skip cells marked dont_touch, so the supplies are connected first.
+global_connect
 set_dont_touch [get_cells $output_buffers]
 puts "cts: [llength $output_buffers] output buffers at their pins"
 report_clock_skew > $reports/cts_skew.rpt
