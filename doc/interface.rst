@@ -262,7 +262,13 @@ code        instruction  length  data register
 others      BYPASS       1       bypass
 =========== ============ ======= ================================================================
 
-Macro numbers are GB0 to GB7 (0 to 7), WS0 to WS2 (8 to 10), AT0 and AT1 (11 and 12) and LB (13). Update-IR of MBIST_START puts every macro on its BIST path and starts March C- on all of them at once. The macros stay on the BIST path, and the status holds, until the TAP passes through Test-Logic-Reset or ``trst_n`` is asserted. BIST is run only while the encoder is stopped and idle. It leaves every macro filled with zeros. From Update-IR of MBIST_START to done takes at most 30,000 clk cycles. ``test_mode`` high holds the TAP in Test-Logic-Reset.
+Macro numbers are GB0 to GB7 (0 to 7), WS0 to WS2 (8 to 10), AT0 and AT1 (11 and 12) and LB (13). Update-IR of MBIST_START puts every macro on its BIST path and starts March C- on all of them at once. The macros stay on the BIST path, and the status holds, until the TAP passes through Test-Logic-Reset or ``trst_n`` is asserted. BIST is run only while the encoder is stopped and idle. It leaves every macro filled with zeros. ``test_mode`` high holds the TAP in Test-Logic-Reset.
+
+March C- walks N = 2048 addresses, the depth of the largest macros, and a smaller macro ignores the addresses beyond its depth. We count the first rising clk edge after the falling tck edge in Update-IR of MBIST_START as edge 1. done is set, and running cleared, on edge::
+
+    D = 2 + 2 + 10 N + 16 + 1 = 10 N + 21
+
+The terms are the start synchronizer, the engine's idle and clear states, ten operations on every word, the flush that lets the last compare reach the pass bits, and the done register. With N = 2048 this gives D = 20,501 clk cycles (25.6 us). A start bit that changes close to edge 1 may be taken one edge later. The status passes into tck through a two-flop synchronizer, so Capture-DR of MBIST_STATUS loads done and running as they were on the rising tck edge two edges earlier. A capture therefore shows done if that tck edge comes after clk edge D, and not done if it comes before.
 
 Scan
 ----

@@ -342,6 +342,7 @@ The tree is built before the chains are stitched, and the chains are ordered by 
 - The flops of each leaf net form a group. The groups of a clock are toured in a closed serpentine by their centres, which 2-opt then shortens, and each group is ordered inside by 2-opt and single moves, with the cost of a hop taken to the third power.
 - A flop moves to another group only to mend a hop over 40 um.
 - A flop with fewer than two other flops within 40 um can only lie at a chain end. Such flops are peeled off, working inwards, and hung beside their nearest flop.
+- A small group of flops (16 at most) that meets the rest within 40 um through a single flop is a dead end as well, since a chain that enters it can't leave it within reach. It is found as a leaf of the block tree of the 40 um neighbour graph, and hung from that flop as an open path. If that flop is then left in a corridor, with two flops in reach of which one has only two itself, it goes with the group, and the corridor is peeled further. On the placement of the reach step below, this turns ``u_gb6.compare_data`` and ``u_gb7.compare_data``, whose one way out was ``u_gb5.compare_data``, into the end of a chain that starts from ``u_gb4.test_data``.
 - The pclk path is set into the clk path where its two joins are shortest, with no synchronizer's first stage on either side of a join. The path is cut into 16 parts that differ by at most two flops, and each hop still over 40 um is taken onto a cut by reversing a stretch of the path. The parts take the scan inputs in order along the west edge, by the mean position of their flops, and each starts at the end nearer to its port.
 - A chain that crosses clocks starts on the clk side, because the scan ports are timed on clk, and no chain ends on a synchronizer's first stage.
 

@@ -108,3 +108,52 @@ The workload run now prints the window over which sign-off takes the peak power,
    figures: ... bench_both_busy_from_ns=1.1779e+05 ... bench_both_busy_to_ns=1.3827e+05 ...
 
 So the window is 117,790 to 138,270 ns, 16,384 clk cycles, one full group's ingest. The first 117.8 us are table loading over APB and the first group's ingest, with the back half idle; after the window the input is stalled and only the back half works.
+
+Survivors, continued
+--------------------
+
+We took up the three survivors of function-2 again. Each mutant was written into a copy of the RTL outside the repository, and the bench was built with Verilator against the copy with the tool's own options.
+
+*Pukaki-ANS interface* (section TAP) now gives the clk edge that sets done, D = 10 N + 21 = 20,501 after Update-IR of MBIST_START, and says that Capture-DR loads done as the status synchronizer took it on the rising tck edge two edges earlier. tck already runs at its 40 ns limit, so the bench places its edges by parking tck low in Run-Test/Idle and starting it again: the first rising edge of one status scan then falls half a clk period before or after edge D. The run ``bist`` now makes two BIST runs, the first sampled before edge D (running, not done) and the second after it (done, not running). ``bist_fault`` samples after edge D. Both hold on the RTL, which confirms D in simulation.
+
+On the copy with ``flush_count[3]`` stuck at 1, done is set 8 clk cycles early and ``bist`` fails:
+
+.. code-block:: text
+
+   [43692.2 ns] ERROR MBIST_STATUS 7fff sampled half a clk period after cycle 20500 from Update-IR, expected running and not done (done is set on cycle 20501)
+   CHECK BIST on 14 macros, status 7fff, not done after cycle 20500         FAILED
+   BENCH FAIL (1 errors in run bist)
+
+A copy with one more register between state DONE and done, which sets done one clk cycle late, fails both runs. The sample after edge D reads 7ffe in ``bist`` and 0000 in ``bist_fault``, since running has fallen and done is not yet set.
+
+``bench_bist_cycles`` has a new meaning. It was the clk cycle of the first one-bit capture that showed done, counted from Update-IR. It is now the number of clk edges from Update-IR to the tck edge on which the synchronizer took done set, in the second BIST run of ``bist``. That tck edge comes half a clk period after edge D, and the first run's came half a period before it and saw done clear, so the figure is D whenever the run passes. The goal of 30,000 is unchanged.
+
+=================================== ============ ============= ==================
+bench                               runs passing time of runs  bench_bist_cycles
+=================================== ============ ============= ==================
+as committed                        10 of 10     24.8 s        20,688
+done checked on both sides of D     10 of 10     23.0 s        20,501
+=================================== ============ ============= ==================
+
+Both rows are ``--only bench -j 2`` on this machine with the flow running beside it. ``bist`` now takes 120 us of simulated time (91 us before) and 2.3 s.
+
+No input sequence shows the mutant at ``pukaki_ans.v:481``. While half 0 is full, a GB3 read also writes the writer's data at the read address, and the macro model returns the old word, so the read itself is right. The word is lost only if it is read again before the writer writes it, and that can't happen:
+
+- ``group_reader`` reads each word of a full half once, from the top word down, in steps of five cycles that no input stalls. Backpressure on ``m_axis_tready`` only delays the stack's release, and the reader then waits before it starts the other half.
+- A half turns full on the write of its group's last word, and every word up to that one is written in the same fill, since a sample flagged first starts again at word 0.
+- A clk reset clears ``half_full`` and the reader together.
+
+To check this in simulation we bound a monitor into the copy. It marks a word of any GB macro when the word is read while its half is full, clears the mark when the writer writes the word, and counts reads of marked words. Over the ten runs, backpressure on both streams in ``stream`` and clk resets in ``rst_n`` included, it counted 41,720 reads (2,304 of GB3) and no read of a marked word. With the mutant in the copy all ten runs pass. A macro that returned the new word on a write would show the mutant, but the bench's macro models return the old one.
+
+The mutant at ``clock_gate.v:9`` can't be seen at the ports either. The entry loads on the falling clk edge of its write cycle instead of the rising edge that ends it. Address and data come from the bridge's registers and hold through that cycle, so the entry takes the same value half a cycle earlier. That shows only if the entry is used on the edge that ends its write cycle. The entries are used in two places, by a table read one cycle after ``cfg_re`` and by the coder's table load on ``load_valid``. A table read is an access of its own and passes through the bridge's IDLE, DECODE and APPLY states after a synchronized request, so it never meets a write's cycle. Tokens load only while coding, and table writes are accepted only while the block is idle with ``CTRL.enable`` clear. The same monitor counted the clk edges from each piece-table write to the next use of any entry: at least 8,311 over the ten runs. With the mutant in the copy all ten runs pass.
+
+Neither survivor was given a proof. Both stay, with a run and a monitor behind the earlier reasoning. ``--only mutants -j 2`` with the new bench (642 s, with the flow running beside it):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 642 s
+           note: all: set aside by rule, without proof, and redrawn: 8. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 17 (all): rtl/clock_gate.v:9: u_ma_tree.g_node[0].u_gate.clk inverted at pin CLK of u_rans_coder.piece[337].u_gate.u_icg
+           note: survivor 106 (control): rtl/pukaki_ans.v:481: gb_we[3] stuck at 1
+
+The draw catches 29 of 30 and 19 of 20, and ``mutants.csv`` gives mutant 90 as caught by the run ``bist``. Coverage and the gate-level runs were not repeated with the new bench.
