@@ -156,4 +156,4 @@ Neither survivor was given a proof. Both stay, with a run and a monitor behind t
            note: survivor 17 (all): rtl/clock_gate.v:9: u_ma_tree.g_node[0].u_gate.clk inverted at pin CLK of u_rans_coder.piece[337].u_gate.u_icg
            note: survivor 106 (control): rtl/pukaki_ans.v:481: gb_we[3] stuck at 1
 
-The draw catches 29 of 30 and 19 of 20, and ``mutants.csv`` gives mutant 90 as caught by the run ``bist``. Coverage and the gate-level runs were not repeated with the new bench.
+The draw catches 29 of 30 and 19 of 20, and ``mutants.csv`` gives mutant 90 as caught by the run ``bist``. ``--only gatesim -j 2`` with the new bench on release-2's synthesis and final netlists passes 20 of 20 items (605 s). Coverage was not repeated with the new bench before the release-3 sign-off run.

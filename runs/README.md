@@ -46,3 +46,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | scan-hops-4 | 2026-12-23 | collar groups out of scan reach moved at placement, scratch place, tree and stitch from release-2's grid database: 1 hop over 40 um (48.5 um) | +52.5 (SS, after stitching, placement estimate) | | +10.3 (FF, after stitching) | | | | 1.8 (place), 5.6 (tree), 3.0 (stitch) | | [scan_hops.rst](scan_hops.rst) |
 | release-2 | 2026-12-23 | `make signoff` from a clean checkout, restarted once at placement: no ECO needed; electrical (one pin 0.8 ps over the slew limit) and the chain-order fault's clean run fail, rtl and crossings now pass | +14.8 (SS, extracted, 8_eco) | 0 | +5.9 (FF, extracted, 8_eco) | 0 | 0 (router), drc pass | 11,306 | 57.1 (detailed route), 2.6 (ECO) | 36.7 (detailed route) | [signoff.rst](signoff.rst) |
 | release-2b | 2026-12-23 | release-2's clone from the ECO stage on, with the slew step and the chain-description item: SIGNOFF PASS, 29 checks; own checks fail on 7 scan hops and s_axis_tready's Liberty arcs | +15.9 (SS, sign-off run) | 0 | +5.9 (FF, extracted, 8_eco) | 0 | 0 (router), drc pass | 11,306 | 2.6 (ECO) | | [signoff.rst](signoff.rst) |
+| mutants-6 | 2026-12-23 | bench checks BIST done on both sides of its stated clk edge: mutants 29 of 30, 19 of 20; survivors 17 and 106 shown unobservable by a monitor over the ten runs; gatesim 20 of 20 on release-2 with the new bench | | | | | | | | | [bench.rst](bench.rst) |
