@@ -27,42 +27,7 @@ foreach {from to} {clk pclk pclk clk} {
     set_clock_uncertainty -hold 108 -from [get_clocks $from] -to [get_clocks $to]
 }
 
-# SLEW
-# Routing can leave a pin just over the library's slew limit: release-2's sign-off found place4095/A at
-# 320.8 ps for 320 at SS. The driver of each pin within 5% of the limit takes the next faster threshold of
-# the same cell, whose footprint and pins are the same, so no wire changes.
-set_max_transition 304 [current_design]
-set swapped 0
-for {set round 1} {1} {incr round} {
-    set text ""
-    tee -variable text { report_check_types -max_slew -violators }
-    set drivers {}
-    foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-        set found [get_pins -quiet $pin_name]
-        if {![llength $found]} { error "eco: slew report names $pin_name, which is not found" }
-        set net [get_nets -of_objects $found]
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            lappend drivers [get_full_name [get_cells -of_objects $pin]]
-        }
-    }
-    if {![llength $drivers]} break
-    if {$round > 2} { error "eco: slew still over 304 ps at [llength [lsort -unique $drivers]] drivers after two rounds" }
-    foreach name [lsort -unique $drivers] {
-        set master [get_property [get_cells $name] ref_name]
-        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} { error "eco: slew at a driver of $master, $name, with no faster threshold" }
-        replace_cell [get_cells $name] $stem[dict get {R L L SL} $vt]
-        puts "eco: $name from $master to $stem[dict get {R L L SL} $vt] for slew"
-        incr swapped
-    }
-}
-puts "eco: $swapped drivers moved to a faster threshold for slew"
-
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: extracted setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
-
-
-# Each net's pins and their places, to find the nets that the repair touches
+# Each net's pins and their places, to find the nets that an edit touches
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -70,6 +35,79 @@ proc net_signature {net} {
     }
     return [lsort $pins]
 }
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set signatures [$net getName] [net_signature $net] }
+    }
+    return $signatures
+}
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set incremental 0
+
+# SLEW
+# Routing can leave a pin just over the library's slew limit: release-2's sign-off found place4095/A at
+# 320.8 ps for 320 at SS. The driver of each pin within 5% of the limit takes the next faster threshold of
+# the same cell, whose footprint and pins are the same, so no wire changes. A buffer that is already on
+# the fastest threshold takes the next size instead, and only the nets at its pins are routed again:
+# release-3's place4416 drives 184 um of wire, which left 339 ps at its load on SLVT.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+set_max_transition 304 [current_design]
+set swapped 0
+set sized {}
+for {set round 1} {1} {incr round} {
+    set text ""
+    tee -variable text { report_check_types -max_slew -violators }
+    set drivers [dict create]
+    foreach {line pin_name slew} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set found [get_pins -quiet $pin_name]
+        if {![llength $found]} { error "eco: slew report names $pin_name, which is not found" }
+        set net [get_nets -of_objects $found]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} { dict set drivers $name $slew }
+        }
+    }
+    set edits 0
+    foreach name [lsort [dict keys $drivers]] {
+        set master [get_property [get_cells $name] ref_name]
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+            set new_master $stem[dict get {R L L SL} $vt]
+            replace_cell [get_cells $name] $new_master
+            puts "eco: $name from $master to $new_master for slew"
+            incr swapped
+            incr edits
+            continue
+        }
+        set size [expr {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_SL$} $master -> family] ? [lsearch $buffer_sizes $family] : -1}]
+        if {$size >= 0 && $size + 1 < [llength $buffer_sizes]} {
+            if {!$incremental} {
+                remove_fillers
+                global_route -start_incremental
+                set incremental 1
+            }
+            set new_master [lindex $buffer_sizes [expr {$size + 1}]]_ASAP7_75t_SL
+            replace_cell [get_cells $name] $new_master
+            puts "eco: $name from $master to $new_master for slew"
+            lappend sized $name
+            incr edits
+        } elseif {[dict get $drivers $name] > 320} {
+            error "eco: slew [dict get $drivers $name] ps at a load of $master $name, which has no faster threshold or size"
+        } else {
+            puts "eco: $name ($master) leaves [dict get $drivers $name] ps, within the library's 320 ps"
+        }
+    }
+    if {!$edits} break
+    if {$round > 6} { error "eco: slew still over 304 ps at [dict size $drivers] drivers after six rounds" }
+}
+puts "eco: $swapped drivers moved to a faster threshold and [llength $sized] buffers sized up for slew"
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: extracted setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
+
 
 set channel [open $reports/route_markers.txt]
 set route_markers [string trim [read $channel]]
@@ -77,16 +115,11 @@ close $channel
 puts "eco: $route_markers markers left by the routing stage"
 
 if {$setup_wns < 0 || $hold_wns < 0} {
-    set before [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} { dict set before [$net getName] [net_signature $net] }
-    }
-
     # REPAIR
-    remove_fillers
-    set masters [dict create]
-    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-    global_route -start_incremental
+    if {!$incremental} {
+        remove_fillers
+        global_route -start_incremental
+    }
     if {$setup_wns < 0} { repair_timing -setup -setup_margin 0 -repair_tns 100 }
     repair_hold_by_path 10
     # Only new and resized cells are legalized. Unlocked, the legalizer moved cells all over a trial
@@ -120,6 +153,29 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
+    set route_markers -1
+} elseif {$incremental} {
+    # SIZED BUFFERS
+    # Only the sized buffers are legalized, and only the nets whose pins changed or moved lose their wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $sized || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+        lappend changed $name
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [llength $changed] nets changed and routed again: [join $changed {, }]"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
     set route_markers -1
 }
 
