@@ -182,7 +182,7 @@ On release-2's final netlist the block's own gate-level check read done in the 3
 Port budgets
 ------------
 
-Both streams are registered at the pins. Each budget below is the time that ``constraints/pukaki_ans.sdc`` leaves outside the block, counted from the clock edge at the block's registers, which comes the mean insertion delay of `Clocks`_ after the edge at the pin. Each minimum delay is 0. The slack columns give what the block has left inside on release-2 in func, at SS for setup and at FF for hold (``runs/signoff/release2_ports.txt``).
+Both streams are registered at the pins, and every output is driven by a BUFx2 of its own at its pin (a scan output by one behind its ``test_mode`` gate), so the wire to each output pin is short and the Liberty arcs include the block's long wires. Each budget below is the time that ``constraints/pukaki_ans.sdc`` leaves outside the block, counted from the clock edge at the block's registers, which comes the mean insertion delay of `Clocks`_ after the edge at the pin. Each minimum delay is 0. The slack columns give what the block has left inside on release-2 in func, at SS for setup and at FF for hold (``runs/signoff/release2_ports.txt``).
 
 .. list-table::
    :header-rows: 1

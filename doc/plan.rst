@@ -288,7 +288,7 @@ Timing budget
 
 The clk period at SS, 0.63 V, 100 C is 1,250 ps. Less 37.5 ps of setup uncertainty and a 5% derate on cells and nets, a register-to-register path has about 1,155 ps of nominal delay. A macro read costs 218 ps, or 240 ps with the 10% derate that we put on the typical-only macro views, which leaves about 925 ps for the logic behind it. The units are pipelined to about 20 to 25 logic levels a cycle, and the recurrence, the tree levels and the piece search each have a stage of their own.
 
-The clock tree enters this budget through the arrivals of each path's two registers, and the insertion delay itself cancels. Release-1's tree at SS, on the placement estimate after stitching (``build/flow/logs/stitch.log``, ``build/flow/logs/cts.log``, ``build/flow/reports/cts_skew.rpt``):
+The clock tree enters this budget through the arrivals of each path's two registers, and the insertion delay itself cancels. Release-3's tree at SS, on the placement estimate after stitching (``build/flow/logs/stitch.log``, ``build/flow/logs/cts.log``, ``build/flow/reports/cts_skew.rpt``):
 
 ======================================================================= ==============
 item                                                                    ps
@@ -297,23 +297,23 @@ clk period                                                              1,250
 setup uncertainty, 3%                                                   37.5
 left for a register-to-register path                                    1,212.5
 nominal delay under the 5% late derate, 1,212.5 / 1.05                  about 1,155
-mean insertion delay of the registers                                   431.3
-spread of the register arrivals, 467.8 - 360.8                          107.0
-clock derate below the common point, at most 0.1 x 431                  about 43
-latest register after the mean, 467.8 - 431.3                           36.5
-earliest register before the mean, 431.3 - 360.8                        70.5
-latest macro clock pin after the register mean, 488.2 - 429.4           58.8
-clock gate pin before the register that launches its enable             269.6
-worst setup slack, func and bist                                        +20.3
+mean insertion delay of the registers                                   421.1
+spread of the register arrivals, 507.5 - 374.9                          132.6
+clock derate below the common point, at most 0.1 x 421                  about 42
+latest register after the mean, 507.5 - 421.1                           86.4
+earliest register before the mean, 421.1 - 374.9                        46.2
+latest macro clock pin after the register mean, 433.1 - 419.9           13.2
+clock gate pin before the register that launches its enable             264.8
+worst setup slack, func and bist                                        +47.0
 ======================================================================= ==============
 
-A register-to-register path loses at most the spread between its two registers, 107 ps, and the derate on the parts of its two clock paths below their common point, at most about 43 ps for registers whose clock paths part at the root. Port budgets count from the register mean (*Pukaki-ANS integration notes*, section Port budgets), so a pin register may be clocked up to 70.5 ps before or 36.5 ps after the reference of its budget. A macro clocked 58.8 ps after the register mean leaves about 866 ps instead of 925 ps for the logic behind its read, for a capturing register at the mean.
+A register-to-register path loses at most the spread between its two registers, 133 ps, and the derate on the parts of its two clock paths below their common point, at most about 42 ps for registers whose clock paths part at the root. Port budgets count from the register mean (*Pukaki-ANS integration notes*, section Port budgets), so a pin register may be clocked up to 46.2 ps before or 86.4 ps after the reference of its budget. A macro clocked 13.2 ps after the register mean leaves about 912 ps instead of 925 ps for the logic behind its read, for a capturing register at the mean.
 
-The clock gates are sinks of a tree of their own, with a small tree below each of them, so a gate is clocked well before the registers that launch its enable. The worst gate in release-1 is clocked at 189.7 ps against 459.3 ps at its launching register (``u_rans_coder.u_load_gate``), so its enable path has about 270 ps less than a register-to-register path. With these arrivals release-1 meets setup with +20.3 ps at SS in func and bist after stitching.
+The clock gates are sinks of a tree of their own, with a small tree below each of them, so a gate is clocked well before the registers that launch its enable. The worst gate in release-3 is clocked at 209.7 ps against 474.5 ps at its launching register (``u_rans_coder.u_load_gate``), so its enable path has about 265 ps less than a register-to-register path. With these arrivals release-3 meets setup with +47.0 ps at SS in func and bist after stitching. Its mode reports of ``5_stitch`` give +12.6 ps in func and bist, on paths from ``m_axis_tready`` to the packer's output registers, and the difference was not traced.
 
 Hold has 8 ps of uncertainty at SS and at FF, and its repair adds a margin of 15 ps to that (``flow/stitch.tcl``). The margin covers the error of the clock estimate before routing. Against route-7's extraction, the arrivals estimated with M7's values put the skew between consecutive flops of a chain off by 2.2 ps (one sigma) at FF, and by up to 14.8 ps in 999 of 1,000 pairs (calib-1, ``runs/cts.rst``). The margin is that 99.9th percentile rounded up, so about one hop in a thousand is left for the ECO. The 10 ps margin of cts-1 to cts-3 had no such figure behind it.
 
-Hold is repaired once, in the stitch stage, at both corners, with the kit's hold cells HB1xp67 to HB4xp67 allowed for that repair only. The crossings between clk and pclk, which the functional constraints leave without a hold check, are repaired with the 108 ps of the capture constraints. Release-1 inserted 2,651 hold buffers, 2,647 of them HB4xp67, and ends the stage at +15.0 ps at FF and +22.3 ps at SS. Its mode reports of ``5_stitch`` give +9.0 ps at FF in func, on pixel and scan inputs that the stage's own session puts at 15 ps or more. The difference was not traced.
+Hold is repaired in the stitch stage at both corners, and again at global route with the same margin for what the placement estimate missed (``flow/global_route.tcl``). The kit's hold cells HB1xp67 to HB4xp67 are allowed for these repairs only. The crossings between clk and pclk, which the functional constraints leave without a hold check, are repaired with the 108 ps of the capture constraints. Release-3 inserted 2,483 hold buffers in the stitch stage, 2,476 of them HB4xp67, and ends the stage at +15.0 ps at FF and +17.2 ps at SS. Its mode reports of ``5_stitch`` give the same +15.0 ps at FF. Global route added 347, which makes 2,830 (2,822 of them HB4xp67), and leaves +15.1 ps at FF and +28.2 ps at SS on the global routes (``build/flow/logs/global_route.log``).
 
 Each fakeram input needs about 50 ps of hold at every corner, so up to about five hold buffers an input, which is why each macro has a channel at its pin edge.
 
@@ -335,36 +335,24 @@ Test
 Scan
 ~~~~
 
-Every flop but the TAP's is a scan flop (SDFHx1), and every clock gate is an ICGx1 with its test enable on ``scan_en``. Release-1 has 15,779 scan flops, 5,751 um2 of SDFHx1 at 0.3645 um2 each, against about 15,500 flops and 5,650 um2 in the estimate. Sixteen chains of 15,779 / 16 = 986.2 flops give 13 chains of 986 and three of 987, so a load takes 987 shift cycles, 9.87 us at 100 MHz.
+Every flop but the TAP's is a scan flop (SDFHx1), and every clock gate is an ICGx1 with its test enable on ``scan_en``. Release-3 has 15,793 scan flops (``build/flow/logs/stitch.log``), 5,757 um2 of SDFHx1 at 0.3645 um2 each, against about 15,500 flops and 5,650 um2 in the estimate. Sixteen chains of 15,793 / 16 = 987.1 flops come out as one chain of 986, thirteen of 987 and two of 988 (``build/flow/chains_stitch.txt``), so a load takes 988 shift cycles, 9.88 us at 100 MHz.
 
 The tree is built before the chains are stitched, and the chains are ordered by its leaf nets (``flow/stitch.tcl``, ``scripts/scan_chains.py``). Consecutive flops then share a leaf or a clock gate wherever they can, so a shift hop sees almost no skew. Ordered by placement alone, cts-3 needed 10,624 hold buffers on scan paths, and cts-4, the first build ordered by leaf, needed 1,522 (``runs/cts.rst``). The order is built as follows:
 
 - The flops of each leaf net form a group. The groups of a clock are toured in a closed serpentine by their centres, which 2-opt then shortens, and each group is ordered inside by 2-opt and single moves, with the cost of a hop taken to the third power.
 - A flop moves to another group only to mend a hop over 40 um.
 - A flop with fewer than two other flops within 40 um can only lie at a chain end. Such flops are peeled off, working inwards, and hung beside their nearest flop.
-- A small group of flops (16 at most) that meets the rest within 40 um through a single flop is a dead end as well, since a chain that enters it can't leave it within reach. It is found as a leaf of the block tree of the 40 um neighbour graph, and hung from that flop as an open path. If that flop is then left in a corridor, with two flops in reach of which one has only two itself, it goes with the group, and the corridor is peeled further. On the placement of the reach step below, this turns ``u_gb6.compare_data`` and ``u_gb7.compare_data``, whose one way out was ``u_gb5.compare_data``, into the end of a chain that starts from ``u_gb4.test_data``.
+- A small group of flops (16 at most) that meets the rest within 40 um through a single flop is a dead end as well, since a chain that enters it can't leave it within reach. It is found as a leaf of the block tree of the 40 um neighbour graph, and hung from that flop as an open path. If that flop is then left in a corridor, with two flops in reach of which one has only two itself, it goes with the group, and the corridor is peeled further. In release-3 this makes ``u_gb7.compare_data`` and ``u_gb6.compare_data``, whose one way out is ``u_gb5.compare_data``, the last cells of chain 11, after ``u_gb4.test_data``.
 - The pclk path is set into the clk path where its two joins are shortest, with no synchronizer's first stage on either side of a join. The path is cut into 16 parts that differ by at most two flops, and each hop still over 40 um is taken onto a cut by reversing a stretch of the path. The parts take the scan inputs in order along the west edge, by the mean position of their flops, and each starts at the end nearer to its port.
 - A chain that crosses clocks starts on the clk side, because the scan ports are timed on clk, and no chain ends on a synchronizer's first stage.
 
-A chain can't reach a group of flops that lies over 40 um from every other flop. The BIST collar registers sit at their memory's pins, and in release-2 the 44 ``test_addr`` flops of GB0 to GB3 lay 70.6 um from the rest. The placement stage therefore moves each group beyond 36 um of the rest toward it, to within 32.4 um, before the tree is built (``scripts/scan_reach.py``). That step and the planner above came after release-2 (scan-hops-3 and scan-hops-4 in ``runs/scan_hops.rst``).
+A chain can't reach a group of flops that lies over 40 um from every other flop. The BIST collar registers sit at their memory's pins, and in release-2 the 44 ``test_addr`` flops of GB0 to GB3 lay 70.6 um from the rest. The placement stage therefore moves each group beyond 36 um of the rest toward it, to within 32.4 um, before the tree is built (``scripts/scan_reach.py``). That step and the planner above came after release-2 (scan-hops-3 and scan-hops-4 in ``runs/scan_hops.rst``). In release-3 the step moved 49 flops in three groups, at most 38.2 um, among them the 44 ``test_addr`` flops (``build/flow/logs/place.log``, ``build/flow/scan_reach_moves.txt``).
 
-A DLLx1 lockup latch, clocked by the previous flop's clock, is placed wherever a chain passes from one clock to the other. In release-2 chain 12 crosses into pclk and back, with two lockup latches (``build/flow/chains_stitch.txt``). Each hop runs from QN to SI and inverts, so the chain description gives each cell's parity. The scan outputs are ANDed with ``test_mode``, so they stay low in mission mode.
+A DLLx1 lockup latch, clocked by the previous flop's clock, is placed wherever a chain passes from one clock to the other. In release-3 chain 12 crosses into pclk and back, with two lockup latches (``build/flow/chains_stitch.txt``). Each hop runs from QN to SI and inverts, so the chain description gives each cell's parity. The scan outputs are ANDed with ``test_mode``, so they stay low in mission mode.
 
-Shift hold is repaired on the scan inputs and the lockup latches only, never on a functional path. The stitch stage first repairs the functional endpoints with the hold checks of the scan endpoints set aside, and then the scan endpoints, whose buffers then drive the scan input alone. Release-1 has 1,541 hold buffers on scan paths, 1,110 on functional paths and none that reach both (``build/flow/logs/stitch.log``).
+Shift hold is repaired on the scan inputs and the lockup latches only, never on a functional path. The stitch stage first repairs the functional endpoints with the hold checks of the scan endpoints set aside, and then the scan endpoints, whose buffers then drive the scan input alone. The repair at global route works the same way. Release-3 has 1,558 hold buffers on scan paths, 925 on functional paths and none that reach both after the stitch stage, and 1,618, 1,212 and none after global route (``build/flow/logs/stitch.log``, ``build/flow/logs/global_route.log``).
 
-No hop may be longer than 40 um. The stitch stage lists every longer hop without stopping (``build/flow/reports/stitch_scan_hops.rpt``). Release-1 has five, all between BIST collar registers beside the macros of the arms, which sit on leaves of their own:
-
-======= ================================================== ==========
-chain   from, to                                           hop (um)
-======= ================================================== ==========
-5       ``u_ws0.compare_data``, ``u_ws2.compare_data``     49.8
-10      ``u_gb0.compare_data``, ``u_gb1.compare_data``     47.2
-10      ``u_gb0.test_data``, ``u_gb2.test_data``           48.8
-10      ``u_gb2.test_data``, ``u_gb2.test_addr[0]``        65.7
-14      ``u_gb4.test_addr[8]``, ``u_ws1.test_addr[8]``     49.2
-======= ================================================== ==========
-
-cts-3, ordered by placement, had two such hops and cts-4 seven (41.1 to 68.9 um). The limit is still missed, and the item stays open (scan_hops). The chain description is written by the flow with the final netlist.
+No hop may be longer than 40 um. The stitch and finish stages list every longer hop without stopping (``build/flow/reports/stitch_scan_hops.rpt``, ``build/flow/reports/finish_scan_hops.rpt``). In release-3, with the planner's dead-end rule and the placement's reach step above, both lists are empty. Release-1 had five such hops, up to 65.7 um and all between BIST collar registers of the arms, and release-2 had seven, up to 75.1 um. The layout check (``make check-layout``) has not been run on release-3 yet, because its ECO stage is still routing, and the item stays open until it has (scan_hops). The chain description is written by the flow with the final netlist.
 
 BIST
 ~~~~
@@ -408,27 +396,27 @@ L at 53%                                              about 92,300
 S = sqrt(4/3 x 92,300)                                about 351 um
 ===================================================== ===================
 
-In release-1 (commit b5c9fd3) the flat synthesis has 56,019 standard cells with 8,873 um2 of Liberty area (``build/flow/reports/synth_stat.txt``). The scan stage replaces 15,779 flops by SDFHx1, each 0.0729 um2 larger (1,150 um2 in all), and removes the 3,552 buffers that ABC inserted, which leaves 52,467 cells. The floorplan stage counts them at their LEF size (``build/flow/logs/floorplan.log``):
+In release-3 (synthesis at commit 8b58676, whose synthesis inputs later commits left unchanged) the flat synthesis has 55,800 standard cells with 8,844 um2 of Liberty area (``build/flow/reports/synth_stat.txt``). The scan stage replaces 15,793 flops by SDFHx1, each 0.0729 um2 larger (1,151 um2 in all), and removes the 3,562 buffers that ABC inserted, which leaves 52,238 cells. The floorplan stage counts them at their LEF size (``build/flow/logs/floorplan.log``):
 
 ===================================================== ===================
-item (release-1)                                      value
+item (release-3)                                      value
 ===================================================== ===================
-cells after scan                                      9,747 um2
+cells after scan                                      9,723 um2
 macros                                                38,942 um2
-C = sqrt(48,689 / (0.75 x 0.526))                     351.31 um
+C = sqrt(48,665 / (0.75 x 0.526))                     351.22 um
 C rounded up to 651 pairs of 0.27 um rows             351.54 um
 die side S = 351.54 + 2 x 2.16                        355.86 um
 core area of the L, 0.75 x 351.54^2                   92,685 um2
 die area of the L, 0.75 x 355.86^2                    94,977 um2
 taps and row-end caps                                 507 um2
-cells, macros and taps                                49,196 um2
-utilization over the L, 49,196 / 92,685               53.08%
+cells, macros and taps                                49,172 um2
+utilization over the L, 49,172 / 92,685               53.05%
 macros' share of the L's core area                    42.0%
 macros' share of the placed area                      79.2%
 least S for the macros alone                          342.06 um
 ===================================================== ===================
 
-The taps take 0.55% of the L against the 0.4% allowed for, and rounding C up gives back 0.07 points, so utilization ends 0.08 points above 53%. The tap area was summed from release-1's ``2_floorplan`` database.
+The taps take 0.55% of the L against the 0.4% allowed for, and rounding C up gives back 0.10 points, so utilization ends 0.05 points above 53%. The tap area was summed from release-3's ``2_floorplan`` database.
 
 The RTL was frozen at commit c3bdd64. Any later RTL change needs a reason from a report, a review finding or a failing test, and is listed with it in ``runs/``. Changes since the freeze:
 
@@ -440,14 +428,14 @@ commit     change                                                        reason
 77dcada    ``predictor``: delay line kept as one plain register           rtl check, 48 delay-line words without a partner (``runs/logic.rst``)
 ========== ============================================================= ===================================================
 
-Every netlist since the freeze has given the same S of 355.86 um: the trial netlist at 53.05% (place-2), the R3-1 netlist at 53.04% (route-5) and release-1 at 53.08%. The outline stands.
+Every netlist since the freeze has given the same S of 355.86 um: the trial netlist at 53.05% (place-2), the R3-1 netlist at 53.04% (route-5), release-1 at 53.08% and release-3 at 53.05% (``build/flow/reports/floorplan.txt``). The outline stands.
 
 Two dimensions constrain S from below:
 
 - The southeast arm's core is 175.77 um tall, from the 2.16 um inset up to the notch at S/2 = 177.93 um. Its 166.6 um macros stand from y = 8.64 to 175.24 um, which leaves their 1 um halos, 5.5 um of rows below them and 1.7 um up to the notch.
 - The arm is also 175.77 um wide. Its seven macros stand on a pitch of 24.354 um (20.33 um of macro and a 4.02 um channel, on the site grid), so they take 7 x 24.354 = 170.48 um with the easternmost one halo from the core edge, and 4.3 um remain at the arm's west end. This is the tightest dimension of the floorplan, and wider channels would need a larger S.
 
-Outside the macros the cells and taps fill 19% of the L's core (10,254 of 53,743 um2 in release-1), which leaves room for hold buffers and repair.
+Outside the macros the cells and taps fill 19% of the L's core (10,230 of 53,743 um2 in release-3), which leaves room for hold buffers and repair.
 
 Placement
 ~~~~~~~~~
@@ -478,42 +466,42 @@ west                                             tck, trst_n, tms, tdi, tdo     
 west                                             clk, rst_n, pclk, presetn                    4
 ================================================ ============================================ =====
 
-The pixel pins start 2 um above the inner corner, 1.008 um apart. The west and south stretches run from 10 um past the core inset to the free corner. The pin placer keeps the pins at least two tracks apart and packs them toward the inner corner, so on route-7 the 129 west pins took about 12 um of the west edge. *Pukaki-ANS integration notes* gives each pin's position.
+The pixel pins start 2 um above the inner corner, 1.008 um apart. The west and south stretches run from 10 um past the core inset to the free corner. The pin placer keeps the pins at least two tracks apart and packs them toward the inner corner, so in release-3 the 129 west pins take 12.3 um of the west edge (``build/flow/3_place.def``). *Pukaki-ANS integration notes* gives each pin's position.
 
 Clock tree
 ----------
 
 The tree is built on the placed netlist, before the scan chains are stitched (``flow/cts.tcl``). The tree and stitch stages estimate the clock wires with M7's values, which came nearest to route-7's extraction in the mean and in the skew between chain neighbours (calib-1, ``runs/cts.rst``).
 
-Every macro's clock pin (15 pins, since LB has two) is taken off the clock net before the tree builder runs. The builder would otherwise give the macros a tree of their own that runs far ahead of their flops, and hold repair then runs out of buffers. The builder uses BUFx12 at the root and at every level, and places no dummy loads. On clk it builds a tree for the 599 clock gates (five buffers deep), a tree for the free-running registers (eight or nine) and a small tree below each gate (mostly two). pclk with 96 sinks and tck with 85 get two levels each. The builder then balances latency itself, with 34 delay buffers on clk and 6 on tck in release-1 (``build/flow/logs/cts.log``).
+Every macro's clock pin (15 pins, since LB has two) is taken off the clock net before the tree builder runs. The builder would otherwise give the macros a tree of their own that runs far ahead of their flops, and hold repair then runs out of buffers. The builder uses BUFx12 at the root and at every level, and places no dummy loads. On clk it builds a tree for the 599 clock gates (five buffers deep), a tree for the free-running registers (eight or nine) and a small tree below each gate (mostly two). pclk with 96 sinks and tck with 85 get two levels each. The builder then balances latency itself, with 27 delay buffers on clk and 6 on tck in release-3 (``build/flow/logs/cts.log``).
 
-Once the tree exists, the constraints are read again, so that the port budgets count from the mean clock arrival, and each macro gets a BUFx12 beside its clock pin. That buffer is fed from the net of the register tree whose arrival, plus an Elmore estimate of the wire to the macro on M5, comes nearest to the mean arrival at the inputs of the tree's last buffers.
+Once the tree exists, the constraints are read again, so that the port budgets count from the mean clock arrival, and each macro gets a BUFx12 beside its clock pin. That buffer is fed from the pin of the register tree whose arrival, plus the estimated delay of the feed, comes nearest to the registers' mean arrival at SS. A feed longer than 100 um gets BUFx12 repeaters spread evenly along it, and each segment is taken as 20 ps plus 0.5 ps a micron (cts-5c, ``runs/cts.rst``). Release-3 has 15 feeds of 96 to 296 um with 19 repeaters, and at most 81.6 ps of slew at the macro buffers' inputs.
 
-In shift and capture, clk and pclk come from one test clock, and pclk's small tree would run far ahead of clk's. Buffers are added at the pclk root until its mean arrival is within 10 ps of clk's at SS, or within half the last buffer's step. Release-1 took 16, which leave clk 8.7 ps behind pclk at SS and 1.2 ps ahead of it at FF.
+In shift and capture, clk and pclk come from one test clock, and pclk's small tree would run far ahead of clk's. Buffers are added at the pclk root until its mean arrival is within 10 ps of clk's at SS, or within half the last buffer's step. Release-3 took 15, which leave clk 19.9 ps behind pclk at SS and 5.4 ps behind it at FF.
 
-The tree stage also buffers every input port (70 buffers in release-1), because hold repair can't work on a net that a port drives, and it repairs setup only. Hold is repaired once, after the chains are stitched (see `Timing budget`_).
+The tree stage also buffers every input port, because hold repair can't work on a net that a port drives. Each of the 112 functional outputs gets a BUFx2 of its own at its pin as well, so that a long output wire lies inside the block, where the timing views include it. Release-2b had none, and its Liberty arcs of ``s_axis_tready`` were 5.6 to 6.5 ps off (``runs/signoff.rst``). The output buffers are kept out of buffer removal, and the scan outputs get theirs in the stitch stage. Release-3 has 70 input and 112 output buffers from the tree stage. The stage repairs setup only. Hold is repaired after the chains are stitched and again at global route (see `Timing budget`_).
 
-Release-1's arrivals are below, with the registers from the stitch stage and the macro clock pins from the tree stage, on the placement estimate:
+Release-3's arrivals are below, with the registers from the stitch stage and the macro clock pins from the tree stage, on the placement estimate:
 
 ================================ ============================ ============================
 sinks                            SS, min to max (mean), ps    FF, min to max (mean), ps
 ================================ ============================ ============================
-clk, all 15,698 registers        360.8 to 467.8 (431.3)       210.5 to 281.5 (253.6)
-clk, 11,062 behind a gate        360.8 to 467.8 (428.3)       210.5 to 270.9 (249.8)
-clk, 4,636 free-running          395.3 to 463.7 (438.6)       247.3 to 281.5 (262.6)
-clk, 15 macro clock pins         419.2 to 488.2               not reported
+clk, all 15,712 registers        374.9 to 507.5 (421.1)       218.1 to 324.3 (246.8)
+clk, 11,062 behind a gate        374.9 to 441.0 (416.4)       218.1 to 259.3 (242.1)
+clk, 4,650 free-running          378.0 to 507.5 (432.5)       230.7 to 324.3 (258.1)
+clk, 15 macro clock pins         401.9 to 433.1               not reported
 ================================ ============================ ============================
 
-The register spread is 107.0 ps at SS and 71.0 ps at FF. The means of the gated and the free registers lie 10.3 ps apart at SS, so the spread comes from within the branches and not from the gates. The macro clock pins arrive 10.2 ps before to 58.8 ps after the register mean of 429.4 ps that the tree stage printed with them, against 24 ps before to 64 ps after in cts-4.
+The register spread is 132.6 ps at SS and 106.2 ps at FF. The means of the gated and the free registers lie 16.1 ps apart at SS, so the spread comes from within the branches and not from the gates. The free-running registers alone span 129.5 ps. The macro clock pins arrive 18.0 ps before to 13.2 ps after the register mean of 419.9 ps that the tree stage printed with them, against 10.2 ps before to 58.8 ps after in release-1.
 
 Power grid
 ----------
 
 The block's grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um, M7 straps at 10.8 um, and M8 and M9 straps of each net every 10 um. M8 and M9 cover the whole L and join the chip grid, and the macros connect from their M4 supply bars to the M5 straps. Signals stay on M1 to M7, routed on M2 to M7 with the clocks on M4 to M7. *Pukaki-ANS integration notes* gives the widths and offsets of every layer.
 
-Power comes from package bumps at 50 um pitch, centred at (25 + 50i, 25 + 50j) um, with VDD and VSS in a checkerboard, so each net has one bump per 5,000 um2. The M8 and M9 straps are placed so that every 16 um pad covers two straps of its own net on each layer, and each bump feeds the grid at the four points where they cross under its pad. 40 bump sites touch the L, 20 of each net. 33 lie wholly over it, and the seven whose pads straddle the notch's edges feed at the two or three crossings under the part of the pad over the L. Release-1's grid has 75 VDD and 72 VSS feed points (``build/flow/logs/pdn.log``). The flow writes them as the sources of the IR analysis.
+Power comes from package bumps at 50 um pitch, centred at (25 + 50i, 25 + 50j) um, with VDD and VSS in a checkerboard, so each net has one bump per 5,000 um2. The M8 and M9 straps are placed so that every 16 um pad covers two straps of its own net on each layer, and each bump feeds the grid at the four points where they cross under its pad. 40 bump sites touch the L, 20 of each net. 33 lie wholly over it, and the seven whose pads straddle the notch's edges feed at the two or three crossings under the part of the pad over the L. Release-3's grid has 75 VDD and 72 VSS feed points (``build/flow/logs/pdn.log``). The flow writes them as the sources of the IR analysis.
 
-Release-1's grid stage could not place 272 of the M4-to-M5 vias, all on the M5 strap that runs along the west edge of AT1 (VSS) and of WS0 (VDD). The other straps over those macros connect, and the grid check finds every shape of both nets connected.
+Release-3's grid stage could not place 272 of the M4-to-M5 vias, as in release-1, all on the M5 strap that runs along the west edge of AT1 (55 on VSS) and of WS0 (217 on VDD). The other straps over those macros connect, and the grid check finds every shape of both nets connected.
 
 The limit is 3% of the supply at 1.25 times the peak workload's power, so 2.4% at the peak workload, which is full-gain sensor noise with both buffer halves busy. Each 2048x39 macro counts 4 mW and each other macro 1.5 mW. The southeast arm is the worst place. Its seven 4 mW macros at 1.25 times their power draw about 1.19 W/mm2 over the area they cover, or 8.5 mA a VDD bump at 0.7 V, which gives about 4.0% with one feed point a bump. Feeding each bump at several points under its pad brings this within the limit, and the arm's drop is reported on its own.
 
@@ -532,22 +520,22 @@ ingest, residual, tokenizer, buffer, stack, packer, APB, TAP      15,000
 total before repair                                               about 50,000
 ================================================================= ===================
 
-Release-1's hierarchical synthesis counts 58,492 cells by unit (``build/flow/cells_by_unit.txt``), 8,492 or 17.0% over the estimate:
+Release-3's hierarchical synthesis counts 58,194 cells by unit (``build/flow/cells_by_unit.txt``), 8,194 or 16.4% over the estimate:
 
 =================================== ============= ====================================================
-estimate                            cells         release-1 units and cells
+estimate                            cells         release-3 units and cells
 =================================== ============= ====================================================
-piece tables and coder datapath     19,700        ``rans_coder`` 28,648
-predictor                           6,000         ``predictor`` 4,155
+piece tables and coder datapath     19,700        ``rans_coder`` 28,287
+predictor                           6,000         ``predictor`` 4,189
 tree, 63 nodes                      5,000         ``ma_tree`` at 31 nodes 6,038
-BIST engine and collars             4,000         ``mbist`` 477 and the 14 macro wrappers 2,114, in all 2,591
-everything else                     15,000        ``packer`` 4,362, ``ingest`` 2,503, ``word_stack`` 1,925, ``tokenizer`` 1,744, ``residual`` 1,510, ``line_buffer`` 1,478, ``config_bridge`` 1,347, ``group_writer`` 537, ``group_reader`` 441, ``apb_regs`` 372, ``tap`` 289, top level 538 and the reset synchronizers 14, in all 17,060
-total                               about 50,000  58,492
+BIST engine and collars             4,000         ``mbist`` 543 and the 14 macro wrappers 2,116, in all 2,659
+everything else                     15,000        ``packer`` 4,308, ``ingest`` 2,503, ``word_stack`` 1,940, ``tokenizer`` 1,744, ``residual`` 1,510, ``line_buffer`` 1,478, ``config_bridge`` 1,347, ``group_writer`` 537, ``group_reader`` 441, ``apb_regs`` 372, ``tap`` 289, top level 538 and the reset synchronizers 14, in all 17,021
+total                               about 50,000  58,194
 =================================== ============= ====================================================
 
-The coder accounts for the whole excess, 8,948 cells over its 19,700, and the other units together come to 456 under their estimates. Its 544-bit piece-table mux maps to AND2 cells and an OR tree, because ASAP7 has no wide mux cell (``runs/synthesis.rst``). The four largest units, ``rans_coder``, ``ma_tree``, ``packer`` and ``predictor``, hold 74% of the cells. The flat synthesis that the flow builds on has 56,019 cells. Cell area is over the estimate by much less than the count, because the excess is mostly small cells. With scan flops and taps the floorplan counts 10,254 um2 in release-1 against the estimate's 10,000 (see `Outline`_).
+The coder accounts for the whole excess, 8,587 cells over its 19,700, and the other units together come to 393 under their estimates. Its 544-bit piece-table mux maps to AND2 cells and an OR tree, because ASAP7 has no wide mux cell (``runs/synthesis.rst``). The four largest units, ``rans_coder``, ``ma_tree``, ``packer`` and ``predictor``, hold 74% of the cells. The flat synthesis that the flow builds on has 55,800 standard cells. Cell area is over the estimate by much less than the count, because the excess is mostly small cells. With scan flops and taps the floorplan counts 10,230 um2 in release-3 against the estimate's 10,000 (see `Outline`_).
 
-Repair adds cells on top. In release-1 the tree stage added 70 port buffers and 13 buffers for setup. The stitch stage added 1,665 buffers in 28 nets, once the case analysis on ``scan_en``, ``test_mode`` and the BIST select is lifted so that those nets get buffer trees, and 2,651 hold buffers. ``TREE_NODES`` moves the size most after the piece tables.
+Repair adds cells on top. In release-3 the tree stage added 70 input and 112 output buffers and found no setup to repair. The stitch stage added 1,623 buffers in 21 nets, once the case analysis on ``scan_en``, ``test_mode`` and the BIST select is lifted so that those nets get buffer trees, and 2,483 hold buffers. Global route added 7 buffers for slew and 347 hold buffers. ``TREE_NODES`` moves the size most after the piece tables.
 
 Verification
 ------------

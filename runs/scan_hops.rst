@@ -113,3 +113,24 @@ groups moved, new planner           1             48.5          +85.5           
 =================================== ============= ============= ==================== ==================
 
 The 44 ``test_addr`` flops of GB0 to GB3 moved 38.1 um down their channels, the four ``compare_data`` flops of GB4 to GB7 7.9 um up, and ``u_gb0.compare_data`` 11.8 um down and 1.2 um across. The one hop left is not set by reach. ``u_gb6.compare_data`` and ``u_gb7.compare_data`` lie 3.3 um apart, and their only other neighbour within 40 um is ``u_gb5.compare_data``, so the three form a dead end with one way out, which a chain can enter only at its end. Neither the planner's rule (fewer than two neighbours) nor the reach rule finds such a group, and it is left open. Setup after the tree fell from +114.2 to +85.5 ps at SS. We did not trace whether that comes from the moved collar flops or from the second legalization. None of this has been routed.
+
+Dead ends hung as chain ends, in a clean run (scan-hops-5)
+---------------------------------------------------------
+
+The planner now also finds a small group that meets the rest within 40 um through a single flop. It builds the 40 um neighbour graph of each clock's flops, takes each leaf of its block tree with at most 16 flops besides the cut vertex, and hangs the group from that vertex as an open path, which must then lie at a chain end. If the cut vertex is left with two flops in reach, one of which has only two itself, the vertex is in a corridor that the chain must walk to its end, so it goes with the group and peeling goes on from there. Offline on scan-hops-4's tables (``/usr/bin/python3``, NumPy 2.2.4), the first rule alone moved the hop elsewhere (53.7 um from ``u_ws2.compare_data`` to ``u_gb4.compare_data``), because ``u_gb5.compare_data`` then carried the group and sat next to ``u_ws1.compare_data``'s chain end. With the corridor rule the group became one sequence from ``u_gb4.test_data``::
+
+    hung u_gb4.test_data: u_gb4.compare_data, u_gb5.compare_data, u_gb7.compare_data, u_gb6.compare_data
+    hops 0
+    chains: 1 of 986, 13 of 987, 2 of 988 flops
+
+The planner took 50 s against 14 s, since the block tree is searched in Python. Release-3 ran both changes in a clean ``make signoff``: the reach step moved 49 flops in 3 groups as in scan-hops-4, the stitch stage took 239 s with 15,793 scan flops in 16 chains and 2 lockup latches, and neither the stitch stage nor the finish stage lists a hop over 40 um (``build/flow/reports/stitch_scan_hops.rpt`` and ``finish_scan_hops.rpt`` are empty).
+
+=================================== ============= ============= ==================== ==================
+run                                 hops > 40 um  longest (um)  setup SS, tree (ps)  hold buffers, stitch
+=================================== ============= ============= ==================== ==================
+release-2                           7             75.1          +114.2               2,647
+scan-hops-4 (scratch)               1             48.5          +85.5                2,486
+release-3                           0                           +85.5                2,483
+=================================== ============= ============= ==================== ==================
+
+Chains differ by two flops at most, as the rule allows. The layout check of release-3's final database is in ``runs/signoff.rst``.
