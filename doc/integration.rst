@@ -78,15 +78,15 @@ clock     func      shift     capture   bist      use
 
 In shift and capture, clk and pclk come in phase from one 100 MHz test clock, and the constraints time them as related.
 
-The insertion delay is the arrival of the clock edge at a register's clock pin after the edge at the block's pin, taken midway between early and late arrival. We measured it with ``scripts/integration_figures.tcl`` on release-2 (database ``8_eco``, its extracted SPEF, func constraints), each corner in its own session.
+The insertion delay is the arrival of the clock edge at a register's clock pin after the edge at the block's pin, taken midway between early and late arrival. We measured it with ``scripts/integration_figures.tcl`` on release-3 (database ``8_eco``, its extracted SPEF, func constraints), each corner in its own session.
 
 ======== ======================= ===================================== =====================================
 clock    sinks                   SS 0.63 V 100 C, min / mean / max ps  FF 0.77 V 0 C, min / mean / max ps
 ======== ======================= ===================================== =====================================
-clk      15,712 registers        334.5 / 415.5 / 474.7                 211.0 / 246.1 / 300.4
-clk      15 macro clock pins     334.5 / 389.0 / 450.6                 211.0 / 237.7 / 277.6
-pclk     97 registers            421.8 / 424.3 / 500.2                 253.3 / 254.8 / 265.0
-tck      90 registers            189.1 / 198.0 / 201.9                 115.0 / 121.4 / 124.5
+clk      15,712 registers        326.0 / 409.5 / 475.6                 208.1 / 245.8 / 307.7
+clk      15 macro clock pins     326.0 / 362.4 / 390.4                 208.1 / 228.8 / 247.4
+pclk     97 registers            399.2 / 401.8 / 471.3                 239.8 / 241.4 / 249.5
+tck      90 registers            189.2 / 198.0 / 201.9                 116.1 / 122.2 / 125.4
 ======== ======================= ===================================== =====================================
 
 The mean over the registers is the reference of every port budget (see `Port budgets`_). The chip's clock tree should therefore treat each of the block's clock pins as a sink that is clocked that mean later than the pin, so that the chip's registers at the other end of a port path and the block's registers see the same edge. The Liberty views carry these delays in the block's timing arcs.
@@ -132,7 +132,7 @@ Each reset is active low and can be asserted at any time and for any length. ``r
 Scan test
 ---------
 
-The block has 16 scan chains, one for each channel of the SoC test controller, from ``scan_in[k]`` to ``scan_out[k]``. The TAP's flops are on no chain. Chain 12 crosses into the pclk domain and back, with a lockup latch at each crossing. In release-2's chain description (``pukaki_ans.chains.txt``) 15 chains have 987 flops and chain 15 has 988, so a load takes 988 shift cycles, 9.88 us at 100 MHz. Every hop of a chain inverts, so the chain description gives for each cell its inversions from ``scan_in`` modulo 2. The description that ships with the final netlist is the one the test program must be generated from.
+The block has 16 scan chains, one for each channel of the SoC test controller, from ``scan_in[k]`` to ``scan_out[k]``. The TAP's flops are on no chain. Chain 12 crosses into the pclk domain and back, with a lockup latch at each crossing. In release-3's chain description (``pukaki_ans.chains.txt``) chains 4 and 11 have 988 flops, chain 1 has 986 and the other 13 have 987, so a load takes 988 shift cycles, 9.88 us at 100 MHz. Every hop of a chain inverts, so the chain description gives for each cell its inversions from ``scan_in`` modulo 2. The description that ships with the final netlist is the one the test program must be generated from.
 
 A scan test goes as follows:
 
@@ -142,7 +142,7 @@ A scan test goes as follows:
 4. Raise ``scan_en`` and shift the response out while the next pattern shifts in.
 5. After the last pattern, lower ``scan_en`` and ``test_mode`` and reset every domain before mission mode.
 
-In each capture cycle the test controller must either pulse only one of clk and pclk, or keep the skew between the two pins under 100 ps. The capture constraints allow exactly that 100 ps of hold uncertainty between the two clocks, on top of the 8 ps of every clock, and a larger skew can break hold on the paths between the two domains. Release-2 meets hold in capture with 5.9 ps to spare at FF, so either way serves on that database.
+In each capture cycle the test controller must either pulse only one of clk and pclk, or keep the skew between the two pins under 100 ps. The capture constraints allow exactly that 100 ps of hold uncertainty between the two clocks, on top of the 8 ps of every clock, and a larger skew can break hold on the paths between the two domains. Release-3 meets hold in capture with 10.0 ps to spare at FF, so either way serves on that database.
 
 TAP and BIST
 ------------
@@ -177,12 +177,12 @@ A BIST run goes as follows, with clk at 800 MHz:
 4. The tester takes the TAP through Test-Logic-Reset (five tck cycles with tms high), which returns every macro to its functional path.
 5. Firmware loads the alias tables again, because BIST leaves every macro filled with zeros.
 
-On release-2's final netlist the block's own gate-level check read done in the 33rd status capture, 20,912 clk cycles after Update-IR, with all 14 macros passing (``make gate-bist``, ``runs/signoff.rst``).
+On release-3's final netlist the block's own gate-level check read done in the 33rd status capture, 20,912 clk cycles after Update-IR, with all 14 macros passing (``make gate-bist``, ``runs/signoff.rst``).
 
 Port budgets
 ------------
 
-Both streams are registered at the pins, and every output is driven by a BUFx2 of its own at its pin (a scan output by one behind its ``test_mode`` gate), so the wire to each output pin is short and the Liberty arcs include the block's long wires. Each budget below is the time that ``constraints/pukaki_ans.sdc`` leaves outside the block, counted from the clock edge at the block's registers, which comes the mean insertion delay of `Clocks`_ after the edge at the pin. Each minimum delay is 0. The slack columns give what the block has left inside on release-2 in func, at SS for setup and at FF for hold (``runs/signoff/release2_ports.txt``).
+Both streams are registered at the pins, and every output is driven by a BUFx2 of its own at its pin (a scan output by one behind its ``test_mode`` gate), so the wire to each output pin is short and the Liberty arcs include the block's long wires. Each budget below is the time that ``constraints/pukaki_ans.sdc`` leaves outside the block, counted from the clock edge at the block's registers, which comes the mean insertion delay of `Clocks`_ after the edge at the pin. Each minimum delay is 0. The slack columns give what the block has left inside on release-3 in func, at SS for setup and at FF for hold (``runs/signoff/release3_ports.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -200,36 +200,36 @@ Both streams are registered at the pins, and every output is driven by a BUFx2 o
      - clk
      - 500 ps
      - 5 ns
-     - 289.3 ps
-     - 51.3 ps
+     - 180.4 ps
+     - 46.7 ps
    * - pixel ready
      - ``s_axis_tready``
      - clk
      - 500 ps
      - 5 ns
-     - 529.8 ps
-     - 87.1 ps
+     - 509.8 ps
+     - 87.0 ps
    * - stream ready
      - ``m_axis_tready``
      - clk
      - 625 ps
      - 5 ns
-     - 15.9 ps
-     - 49.4 ps
+     - 8.8 ps
+     - 48.6 ps
    * - stream out
      - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tvalid``
      - clk
      - 625 ps
      - 5 ns
-     - 392.5 ps
-     - 52.8 ps
+     - 371.1 ps
+     - 43.7 ps
    * - scan in
      - ``test_mode``, ``scan_en``, ``scan_in``
      - clk
      - 625 ps
      - 5 ns
-     - 214.9 ps
-     - 18.3 ps
+     - 199.0 ps
+     - 28.7 ps
    * - scan out
      - ``scan_out``
      - clk
@@ -242,38 +242,38 @@ Both streams are registered at the pins, and every output is driven by a BUFx2 o
      - pclk
      - 5 ns
      - 5 ns
-     - 4,223.9 ps
-     - 22.2 ps
+     - 4,227.4 ps
+     - 25.9 ps
    * - APB out
      - ``prdata``, ``pready``, ``pslverr``, ``irq``
      - pclk
      - 5 ns
      - 5 ns
-     - 4,557.4 ps
-     - 41.9 ps
+     - 4,540.6 ps
+     - 47.7 ps
    * - TAP in
      - ``tms``, ``tdi``
      - tck
      - 16 ns
      - 16 ns
-     - 22,502.9 ps
-     - 29.5 ps
+     - 22,504.3 ps
+     - 28.0 ps
    * - TAP out
      - ``tdo``
      - tck
      - 16 ns
      - 16 ns
-     - 2,549.4 ps
-     - 20,104.3 ps
+     - 2,564.7 ps
+     - 20,092.1 ps
 
-In capture every clk and pclk group keeps more than 4.1 ns of setup slack and the same hold slack as in func, and ``scan_out`` has 4,315.7 ps of setup slack at SS and 75.8 ps of hold slack at FF (release-2).
+In capture every clk and pclk group keeps more than 4.1 ns of setup slack and the same hold slack as in func, and ``scan_out`` has 4,292.2 ps of setup slack at SS and 87.7 ps of hold slack at FF (release-3).
 
 For the chip top this means:
 
 - The chip's path into an input must arrive within the budget after the edge reaches the block's registers. Every picosecond by which the chip's launching register is clocked later than that comes off the chip's share.
 - The chip's path from an output must reach its capturing register's setup within the budget, counted the same way.
-- No input may change before the edge reaches the block's registers. The hold slack column is all the block has against a chip register that is clocked earlier, and it is below 25 ps on the APB and scan inputs.
-- ``m_axis_tready`` is the tightest port. It feeds the enables of the stream's output registers, and that path has only 15.9 ps of slack at SS, so the 625 ps outside can't be stretched.
+- No input may change before the edge reaches the block's registers. The hold slack column is all the block has against a chip register that is clocked earlier, and it is below 30 ps on the APB, scan and TAP inputs.
+- ``m_axis_tready`` is the tightest port. It feeds the enables of the stream's output registers, and that path has only 8.8 ps of slack at SS, so the 625 ps outside can't be stretched.
 - ``tdo`` is launched on the falling edge of tck, half a period before the rising edge that samples it, and its 16 ns are counted within that half period.
 
 The resets carry a bound from the pin and no hold or removal check, because each is asserted asynchronously.
@@ -286,7 +286,7 @@ reset       clock   input delay, maximum     bound from the pin
 ``trst_n``  tck     20 ns                    40 ns
 =========== ======= ======================== ==========================
 
-The worst of them in func is ``rst_n`` into its synchronizer, with 130.2 ps of slack at SS and 335.9 ps at FF (release-2). A Liberty arc can't carry a bound that ignores the clock's latency, so the Liberty views time each reset as a clocked input, and the chip takes these bounds from the SDC views.
+The worst of them in func is ``rst_n`` into its synchronizer, with 138.1 ps of slack at SS and 337.1 ps at FF (release-3). A Liberty arc can't carry a bound that ignores the clock's latency, so the Liberty views time each reset as a clocked input, and the chip takes these bounds from the SDC views.
 
 Firmware duties
 ---------------
@@ -305,35 +305,35 @@ The front end sends each instance only its own groups, each in raster order, wit
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database (``8_eco``), each Liberty corner and each SDC mode in an OpenROAD session of its own, and ``make check-views`` reads each one back. On release-2 the views took 5.4 minutes.
+``make views`` builds every view from the final database (``8_eco``), each Liberty corner and each SDC mode in an OpenROAD session of its own, and ``make check-views`` reads each one back. On release-3 the views took 5.9 minutes.
 
 =================== =========================================================== ===============================
-view                content                                                     read back on release-2
+view                content                                                     read back on release-3
 =================== =========================================================== ===============================
 GDS                 the full layout, ``pukaki_ans.gds``                          pass: one top cell, die box, 221 pin labels
 LEF                 abstract of the L, pins, M8 and M9 supply pins, keep-outs   pass: size, L obstructions, 223 pins
-Liberty             ``pukaki_ans_CORNER.lib`` at SS 0.63 V 100 C, TT 0.7 V       pins pass, arcs fail at one port
-                    25 C and FF 0.77 V 0 C, with ``pukaki_ans_CORNER_min.lib``
+Liberty             ``pukaki_ans_CORNER.lib`` at SS 0.63 V 100 C, TT 0.7 V       pass: 221 pins, 397 port slacks
+                    25 C and FF 0.77 V 0 C, with ``pukaki_ans_CORNER_min.lib``   within 0.6 ps
 netlist             final Verilog netlist with scan inserted                    simulated by ``make gate``
 chain description   the 16 chains, in order, with each cell's inversion         pass: 15,793 flops, 2 lockup latches
 SPEF                extracted parasitics, one set of rules for every corner     read by the sign-off run
 SDC                 one file for each of func, shift, capture and bist          pass: every object matched
 =================== =========================================================== ===============================
 
-The chip must read each corner's ``_min`` library with ``read_liberty -min`` beside the main one. OpenROAD's model writer takes every clock-to-output arc from late arrivals, while the block's early arrivals are up to 24.4 ps shorter at SS, because early analysis loads each net with the low end of the kit's pin capacitance ranges. The ``_min`` library carries the early arcs, so that hold at the chip is not judged optimistically. With it, every port slack through the model agrees with the block's within 1.8 ps at every corner but those of ``s_axis_tready``, whose arcs are 5.6 to 6.5 ps short on both setup and hold (release-2). Its last buffer drives a long wire to the pin, which the model does not scale with load. The chip should keep 7 ps of margin on that port (``runs/views.rst``).
+The chip must read each corner's ``_min`` library with ``read_liberty -min`` beside the main one. OpenROAD's model writer takes every clock-to-output arc from late arrivals, while the block's early arrivals are up to 24.4 ps shorter at SS, because early analysis loads each net with the low end of the kit's pin capacitance ranges. The ``_min`` library carries the early arcs, so that hold at the chip is not judged optimistically. With it, every one of the 397 port slacks through the model agrees with the block's within 0.6 ps at every corner on release-3 (largest at ``prdata[28]``), against the 5 ps that the read-back allows. On release-2 the arcs of ``s_axis_tready`` were 5.6 to 6.5 ps short, because the model scales only the last driver's delay with the load, and that port's last buffer drove a long wire to the pin. The buffer that now drives every functional output at its pin (``flow/cts.tcl``) puts each long wire between two cells of the block, where the arcs include it, and on release-3 that port is within 0.2 ps (``runs/views.rst``).
 
 The kit's macro views are typical only. Timing at SS and FF carries a 10% derate on the macros, so the Liberty views and every timing figure that involves the macros are estimates.
 
 Regenerating the figures
 ------------------------
 
-The pins are placed by the floorplan stage and do not move in later stages, so `Pin coordinates`_ holds for every later run until the floorplan changes. The tables there were printed by ``scripts/pin_table.py`` from the DEF of run release-2 (the same as route-7's but for the run's name)::
+The pins are placed by the floorplan stage and do not move in later stages, so `Pin coordinates`_ holds for every later run until the floorplan changes. The tables there were printed by ``scripts/pin_table.py`` from the DEF of run release-3 (the same as release-2's and route-7's but for the run's name)::
 
-    python3 scripts/pin_table.py build/flow/8_eco.def --run release-2
+    python3 scripts/pin_table.py build/flow/8_eco.def --run release-3
 
 The script stops with an error when the DEF has no PINS section, when a pin has no placement, or when a pin lies on no edge of the L.
 
-The insertion delays and the slacks of `Port budgets`_ were printed by ``scripts/integration_figures.tcl``, one session a corner, in func and in capture, and are kept in ``runs/signoff/release2_ports.txt``::
+The insertion delays and the slacks of `Port budgets`_ were printed by ``scripts/integration_figures.tcl``, one session a corner, in func and in capture, and are kept in ``runs/signoff/release3_ports.txt``::
 
     CORNER=SS CHECKPOINT=8_eco THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
     CORNER=FF CHECKPOINT=8_eco THREADS=2 openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl
@@ -342,12 +342,12 @@ The insertion delays and the slacks of `Port budgets`_ were printed by ``scripts
 
 It reads ``build/flow/CHECKPOINT.odb`` and its SPEF with the project's ``read_constraints``. It stops with an error when either file is missing or a register has no clock arrival. In shift it stops for that reason at 11,062 of route-7's register clock pins, which we have not traced, so shift is not measured.
 
-The chain lengths come from the chain description of ``make views``, the BIST cycle count from ``make gate-bist`` on the final netlist, and the IR drops from the sign-off run's ir check, all of release-2.
+The chain lengths come from the chain description of ``make views`` and the BIST cycle count from ``make gate-bist`` on the final netlist, both of release-3. The IR drops come from release-2's sign-off run, from its ir check.
 
 Pin coordinates
 ---------------
 
-.. Generated by scripts/pin_table.py from the DEF of run release-2. Do not edit by hand.
+.. Generated by scripts/pin_table.py from the DEF of run release-3. Do not edit by hand.
 
 ========== ==== ===== ====================== ==========
 edge       pins layer span (um)              pitch (um)

@@ -110,3 +110,28 @@ FF          1                   -7.8 to +0.4 ps              s_axis_tready setup
 =========== =================== ============================ ===================
 
 ``s_axis_tready`` is the one port left. Its model arc is about 7 ps short on both sides (setup +6.8, +7.2 and +7.6 ps optimistic, hold about 7 ps pessimistic). Its last buffer drives 22.8 fF over a long wire, 31.1 ps at SS, and we read OpenSTA's model writer as scaling only the driver's delay with the load, not the wire's. That reading was not confirmed by a run. A buffer at the port would leave the long wire inside the block, and that is not tried yet. The early library's transition tables are the late ones, and its arcs were checked only at the check's load of 5 fF.
+
+Views of release-3 (views-3)
+----------------------------
+
+``make views`` built every view from release-3's ``8_eco`` in 5.9 minutes, and ``make check-views`` read them back beside the sign-off run. Every read-back passes. The LEF, the GDS and the SDC of every mode pass as before, and the chain description holds 16 chains, 15,793 flops and 2 lockup latches. The Liberty pins match the netlist's 221 ports at every corner, and the arcs now pass as well (SS and TT, then FF)::
+
+    PASS   liberty    397 port slacks of the model equal the block's within 5.0 ps, largest difference +0.6 ps (prdata[28] setup)
+    PASS   liberty    397 port slacks of the model equal the block's within 5.0 ps, largest difference -0.6 ps (prdata[28] hold)
+
+The port slacks, model less block, compared with release-2's views, which the views-2 flow built:
+
+=========== =========================== =========================== ============================== ==========================
+corner      ``s_axis_tready`` setup and ``s_axis_tready`` setup and largest other, release-2       largest other, release-3
+            hold, release-2 (ps)        hold, release-3 (ps)        (ps)                           (ps)
+=========== =========================== =========================== ============================== ==========================
+SS          +5.6, -5.7                  +0.2, -0.2                  +1.8 (``m_axis_tdata[35]``)    +0.6 (``prdata[28]``)
+TT          +6.1, -6.2                  +0.2, -0.2                  +1.7 (``m_axis_tdata[35]``)    +0.6 (``prdata[28]``)
+FF          +6.5, -6.5                  +0.2, -0.2                  +1.6 (``m_axis_tdata[18]``)    -0.6 (``prdata[28]``)
+=========== =========================== =========================== ============================== ==========================
+
+The figures are from each run's ``build/flow/reports/views/pukaki_ans_CORNER.ports.tsv``. On release-1 the same port was +6.8 to +7.6 ps off in setup (views-2).
+
+On release-2 the last buffer of ``s_axis_tready`` drove a long wire to the pin, and the model's arcs left part of that wire's delay out. The tree stage now puts a BUFx2 of its own at every functional output pin and keeps it out of buffer removal (``flow/cts.tcl``, 112 buffers on release-3), so a long output wire lies between two cells of the block and its delay is inside the arcs. The gap closing at every corner agrees with our reading that the model writer scales only the driver's delay with the load, though the writer itself was not examined. views_liberty is no longer listed in ``signoff/pending``.
+
+The early library's transition tables are still the late ones, and the arcs were again compared only at the check's load of 5 fF.
