@@ -5,7 +5,7 @@ Each finding below came with a concrete failing case worked through the plan, an
 
 The first review also worked the inverse alias mapping by hand for the histogram {3000, 1000, 96}. Symbol 0 at r = 2999 gives K = 896, i = 7, bucket 1 and slot 255, which is the decoder's entry. No fault was found in the renormalization, the start state or the push order.
 
-Bench runs are named by their ``+test`` value, and cases are the files in ``tests/cases/``. Every bench run passes on the current RTL (function-2, ``runs/bench.rst``), which since R3-1 also returns ``rtl/apb_regs.v`` from RELEASE to IDLE at once and keeps the predictor's delay line in plain registers. ``make model`` runs the model's proofs and decodes every case with djxl. It runs in CI and has no record in ``runs/``. Sign-off checks are named as the ``signoff`` command names them, each with the run that last judged it.
+Bench runs are named by their ``+test`` value, and cases are the files in ``tests/cases/``. Every bench run passes on the current RTL (function-2 and mutants-6, ``runs/bench.rst``, and the sign-off run of release-3), which since R3-1 also returns ``rtl/apb_regs.v`` from RELEASE to IDLE at once and keeps the predictor's delay line in plain registers. ``make model`` runs the model's proofs and decodes every case with djxl. It runs in CI and has no record in ``runs/``. Sign-off checks are named as the ``signoff`` command names them, each with the run that last judged it.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +70,12 @@ Bench runs are named by their ``+test`` value, and cases are the files in ``test
      - Seven macros in back-to-back pairs put a channel between two pairs that is closed at the top by the missing quarter, and its collar flops need a scan hop of about 45 um.
      - high
      - Every southeast macro faces west with its own channel of about 4 um, for a worst hop of about 25 um.
-     - hop target not met: 7 hops over 40 um in release-2, longest 75.1 um, at collar flops that lie alone at their memory's pins. A scratch placement that moves such groups within reach, with the new chain planner, left 1 hop of 48.5 um (scan-hops-4), not yet routed (``runs/scan_hops.rst``, scan_hops in ``signoff/pending``). Orientation and channels: ``make check-floorplan``
+     - hop target met in release-3: 16 chains of 986 to 988 flops, longest hop 37.3 um, none over 40 um (``make check-layout``), after the placement's reach step and the chain planner's dead-end rule (scan-hops-5, ``runs/scan_hops.rst``). Release-2 had 7 hops, up to 75.1 um. Orientation and channels: ``make check-floorplan``
    * - DR-12
      - 8,704 table flops with a hold mux each, the 4,900-cell mux and 544 staging flops reach about 22,800 cells, and cell area near 10,000 um2 makes the side about 351 um.
      - medium
      - One clock gate per 17-bit entry, a budget of about 14,700 cells for the tables, and a side of at least twice the macro height plus halos, a row and the inset.
-     - cell count by unit, synth-31: 58,277 cells, about 11,000 um2, with the tables' 14,700-cell budget not counted on its own (``runs/synthesis.rst``); die side 355.86 um against 342.06 um for the macros (place-2); size passes in final7
+     - cell count by unit, synth-31: 58,277 cells, about 11,000 um2, with the tables' 14,700-cell budget not counted on its own (``runs/synthesis.rst``); die side 355.86 um against 342.06 um for the macros (place-2); size passes in release-3
    * - DR-13
      - Stack words in address order come from one macro at a time, so a full stack drains in 6,144 cycles and a group takes about 88,100 (2.1% margin).
      - medium
@@ -85,12 +85,12 @@ Bench runs are named by their ``+test`` value, and cases are the files in ``test
      - Seven 4 mW macros at 1.25 times their power draw 1.19 W/mm2 in the southeast arm, 8.5 mA a VDD bump, which gives about 4.0% with one feed point a bump.
      - medium
      - An M9 strap through every bump site, feed points wherever M9 straps cross under a pad, and the arm's drop reported on its own.
-     - ir at the peak workload's window passes in release-2: 2.23% over the die, 0.69% in the southeast arm (``scripts/ir_arm.py``, ``runs/signoff.rst``)
+     - ir at the peak workload's window passes in release-3: 2.24% over the die, 0.69% in the southeast arm (``scripts/ir_arm.py``, ``runs/signoff.rst``)
    * - R2-1
      - With tck stopped, trst_n cannot reset a TAP whose flops have a synchronous reset, so BIST keeps the macros after trst_n.
      - high
      - The TAP state, instruction and BIST select have an asynchronous reset from trst_n.
-     - run trst_n, with tck stopped, on the RTL (function-2) and on route-7's netlist (gatesim in final7)
+     - run trst_n, with tck stopped, on the RTL (function-2) and on release-3's synthesis and final netlists (gatesim in release-3)
    * - R2-2
      - Clearing CTRL.enable in the middle of a group and writing tables while its last samples are in the pipeline codes one group with two sets of tables.
      - high
@@ -105,7 +105,7 @@ Bench runs are named by their ``+test`` value, and cases are the files in ``test
      - In capture, clk and pclk come from one test clock, but skew between their pins can break hold on paths between the two domains, and the constraints carried no allowance.
      - medium
      - Integration rule of one clock pulsed per capture cycle or pin skew under 100 ps, and 100 ps of hold uncertainty between clk and pclk in the capture constraints.
-     - slack passes in every mode at both corners in release-2, capture hold included, 5.9 ps at FF (``runs/signoff.rst``)
+     - slack passes in every mode at both corners in release-3, capture hold included, 10.0 ps at FF (``runs/signoff.rst``)
    * - R3-1
      - The BIST pass bits are loaded on the clk edge that sets done, and both cross into tck through one two-flop synchronizer. A MBIST_STATUS capture that catches done rising can hold the previous pass bits, so a good run can read as a failure.
      - medium

@@ -3,7 +3,7 @@ Pukaki-ANS integration notes
 
 Pukaki-ANS is delivered as one flat hard block, ``pukaki_ans``, in ASAP7. The processor carries two instances, and each codes its own share of the groups of every frame. The block's function, ports and registers are specified in *Pukaki-ANS interface*, and its architecture and budgets in *Pukaki-ANS plan*. These notes give what the chip needs around the block.
 
-The block passes the sign-off command (release-2b), while two of the project's own checks still fail (scan hops, and one port's Liberty arcs, see `Hand-off views`_). Every figure here that depends on the layout was measured on the final database of run release-2 (``8_eco``, a clean ``make signoff``, ``runs/signoff.rst``), and is marked with that run. The scripts in `Regenerating the figures`_ print them again from a later database. `Hand-off views`_ lists the views that ``make views`` builds and how each was read back.
+The block passes the sign-off command and every one of the project's own checks on release-3, a clean ``make signoff`` (``runs/signoff.rst``), and release 1.0 is taken from that run. Every figure here that depends on the layout was measured on release-3's final database (``8_eco``), and is marked with that run. The scripts in `Regenerating the figures`_ print them again from a later database. `Hand-off views`_ lists the views that ``make views`` builds and how each was read back.
 
 Outline and keep-outs
 ---------------------
@@ -61,7 +61,7 @@ x (um) y (um) net   feed points over the L
 325    175    VSS   2
 ====== ====== ===== ==========================
 
-``flow/pdn.tcl`` writes the 75 VDD and 72 VSS feed points into ``signoff/pukaki_ans.sources.toml``, which the IR analysis uses as its sources. The block's static IR drop is held to 2.4% of the supply at its peak workload, with 4 mW for each 2048x39 macro and 1.5 mW for each other macro. This is the block's share of 3% at 1.25 times the peak power, and the drop in the package, the bumps and the chip grid above the feed points is the chip's share. On release-2's database the sign-off IR check found 2.23% for VDD and 1.28% for VSS, worst over the die, at 99.3 mW over the peak-power window, and 0.69% and 0.68% in the southeast arm (``runs/signoff.rst``).
+``flow/pdn.tcl`` writes the 75 VDD and 72 VSS feed points into ``signoff/pukaki_ans.sources.toml``, which the IR analysis uses as its sources. The block's static IR drop is held to 2.4% of the supply at its peak workload, with 4 mW for each 2048x39 macro and 1.5 mW for each other macro. This is the block's share of 3% at 1.25 times the peak power, and the drop in the package, the bumps and the chip grid above the feed points is the chip's share. On release-3's database the sign-off IR check found 2.24% for VDD and 1.29% for VSS, worst over the die, at 99.4 mW over the peak-power window, and 0.69% and 0.68% in the southeast arm (``runs/signoff.rst``).
 
 Clocks
 ------
@@ -342,7 +342,7 @@ The insertion delays and the slacks of `Port budgets`_ were printed by ``scripts
 
 It reads ``build/flow/CHECKPOINT.odb`` and its SPEF with the project's ``read_constraints``. It stops with an error when either file is missing or a register has no clock arrival. In shift it stops for that reason at 11,062 of route-7's register clock pins, which we have not traced, so shift is not measured.
 
-The chain lengths come from the chain description of ``make views`` and the BIST cycle count from ``make gate-bist`` on the final netlist, both of release-3. The IR drops come from release-2's sign-off run, from its ir check.
+The chain lengths come from the chain description of ``make views`` and the BIST cycle count from ``make gate-bist`` on the final netlist, both of release-3. The IR drops come from release-3's sign-off run, from its ir check, and the southeast arm's from ``make check-layout``.
 
 Pin coordinates
 ---------------

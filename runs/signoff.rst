@@ -239,3 +239,65 @@ check-layout        fail     7 scan hops over 40 um, longest 75.1 um; SLVT 8.63%
 =================== ======== =====================================================================
 
 Exit criterion 2 holds on this database: gate-bist runs BIST on all 14 macros through the TAP with its IEEE 1149.1 instructions, each macro reports pass, and done is read 20,912 clk cycles after Update-IR. The simulation has no delays, and tck runs at exactly 32 clk periods, so it shows neither timing nor the crossings at other phases. The planner and placement changes of scan-hops-3 and scan-hops-4, which the next clean run carries, address the hops. Release 1.0 is not made, because the own checks still fail.
+
+Release-3: ``make signoff`` from a clean checkout, SIGNOFF PASS
+===============================================================
+
+Release-3 ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in a fresh clone of commit 8b58676, with ``build/`` empty. Three commits that change the tree, stitch and bench were pulled before those stages ran: the output buffers (850c518), the chain planner's dead-end rule (0b6c4c9) and the bench's BIST check (777dabd). The run was stopped once in its global route, because the global connection skipped the output buffers, which the tree stage had marked dont_touch before their supplies were connected (``ODB-0383`` for each of the 112). That was fixed in the tree stage (9120175), and the run went on from the tree in the same clone. The ECO stage then stopped on its slew step: ``place4416``, a BUFx3 already moved to SLVT, drove 184 um of wire to one load, which still saw 339 ps at SS. The step now sizes such a buffer up (65d3146), and the run went on from the ECO stage. The pending list was emptied (0ea747e) once the views had been read back, before the sign-off run's verdict.
+
+=================== ========= ============ =====================================================
+stage               minutes   peak GB      result
+=================== ========= ============ =====================================================
+synthesis           1.6                    58,194 cells by unit
+scan to placement   3.3                    53.05% over the L at the floorplan, 49 collar flops moved within scan reach
+clock tree          5.6                    setup +85.5 ps SS, 112 output buffers, registers 421.0 ps mean (SS)
+stitch              4.0                    2,483 hold buffers, no hop over 40 um (planner 50 s)
+global route        4.5                    setup +25.0 ps SS, hold +15.1 ps FF, 347 hold buffers
+detailed route      66.0      36.7         iterations 14,914, 1,429, 581, 22, 1, 1, 0 markers
+route and finish    1.9                    setup -2.7 ps SS, hold +9.6 ps FF (extracted)
+ECO                 58.8      42.1         5 buffers sized and 4 drivers on a faster threshold for slew, 1 Vt swap for setup, 9 hold buffers; whole block routed again, 0 markers
+views               5.9                    every view, two Liberty libraries a corner
+=================== ========= ============ =====================================================
+
+Peak memory is the router's own figure. The stages took 2.5 hours in all. The ECO's setup repair sends the whole block through the router again from its guides (14,945, 1,611, 592, 23 and 0 markers in 54.4 minutes), as it was written for release-1's 279 changed nets. Here only 18 nets changed, so routing only those, as the slew path now does, would have saved most of that hour. That change to the repair path is not made.
+
+Setup at SS had dropped to -2.7 ps on the routed database (``m_axis_tready`` to ``u_packer.fifo_count[1]``), against +15.9 ps in release-2. One Vt swap repaired it, and the final database has +8.8 ps on the ``m_axis_tready`` group (``runs/signoff/release3_ports.txt``). The ``m_axis_tready`` input fans out to the packer's 64 data registers and its FIFO count, and its 625 ps outside leave the least room of any port. Its margin has fallen from 62.2 ps in release-1 through 15.9 to 8.8 ps, and the cause was not traced.
+
+The final database meets timing in every mode and corner (``build/flow/reports/8_eco_*.txt``, extracted)::
+
+    8_eco func      slow  setup 7.3     hold 21.3    fast  setup 255.2   hold 10.0
+    8_eco shift     slow  setup 2564.7  hold 36.2    fast  setup 2685.5  hold 11.7
+    8_eco capture   slow  setup 2564.7  hold 21.3    fast  setup 2685.5  hold 10.0
+    8_eco bist      slow  setup 7.3     hold 21.3    fast  setup 255.2   hold 10.0
+
+The sign-off run took 67 minutes on 8 jobs, with the release run of the next section beside it from its sixth minute. Its checks, in short::
+
+    PASS  rtl          7 of 7 items passed, 402 s
+    PASS  mutants      2 of 2 items passed, 471 s
+    PASS  crossings    13 of 13 items passed, 1429 s
+    PASS  electrical   25 of 25 items passed, 2094 s
+    PASS  slack        78 of 78 items passed, 2099 s
+    PASS  ir           2 of 2 items passed, 2504 s
+    PASS  drc          3 of 3 items passed, 3181 s
+    PASS  routing      6 of 6 items passed, 3726 s
+    PASS  faults       4 of 4 items passed, 386 s
+    figures: bench_group_cycles=84881 ... bench_bist_cycles=20501 synth_cells=55800 ... cell_area_um2=11297 ... power_mw=99.422 period_ns=1.25 setup_slack_ns=0.008759 hold_slack_ns=0.010011 ...
+    SIGNOFF PASS pukaki_ans: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+``runs/signoff.csv`` holds this run's figures. Against release-2b, setup fell from 15.9 to 8.8 ps and hold rose from 5.9 to 10.0 ps. ``bench_bist_cycles`` is now the clk edge that sets done (``runs/bench.rst``). Static IR passes at the peak-power window (99.4 mW), 2.24% VDD and 1.29% VSS over the die.
+
+The project's own checks ran beside the sign-off run and after it, and every one passes, so exit criterion 1 holds on release-3:
+
+=================== ======== =====================================================================
+own check           result   figure
+=================== ======== =====================================================================
+gate-scan           pass     16 chains, 1,992 shift cycles at 100 MHz, 0 failing
+gate-bist           pass     status 0x7fff, 14 of 14 macros, 20,912 clk cycles (limit 30,000)
+gate-reset          pass     8 control outputs and the scan outputs known after reset
+check-views         pass     every view; each Liberty view's 397 port slacks within 0.6 ps of the block's
+check-layout        pass     chains of 986 to 988 flops, longest hop 37.3 um, none over 40 um; SLVT 8.65%; 54.20% over the L; IR arm 0.69% VDD, 0.68% VSS
+=================== ======== =====================================================================
+
+Exit criterion 2 holds on the same database: gate-bist runs BIST on all 14 macros of the final netlist through the TAP with its IEEE 1149.1 instructions, each macro reports pass, and done is read 20,912 clk cycles after Update-IR. The simulation has no delays, and tck runs at exactly 32 clk periods, so it shows neither timing nor the crossings at other phases.
+
+Two weaknesses stand beside the pass. The layout check reports the macro clock pins 19.1 to 83.5 ps ahead of the register mean at SS (mean 362.4 against 409.5 ps), while the tree stage's estimate put them within 18.0 ps before and 13.2 ps after it. Hold and setup pass with that offset, and the estimate-to-extraction gap of the macro feeds was not traced. The ECO's repair path still routes the whole block again, as noted above.

@@ -47,3 +47,6 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | release-2 | 2026-12-23 | `make signoff` from a clean checkout, restarted once at placement: no ECO needed; electrical (one pin 0.8 ps over the slew limit) and the chain-order fault's clean run fail, rtl and crossings now pass | +14.8 (SS, extracted, 8_eco) | 0 | +5.9 (FF, extracted, 8_eco) | 0 | 0 (router), drc pass | 11,306 | 57.1 (detailed route), 2.6 (ECO) | 36.7 (detailed route) | [signoff.rst](signoff.rst) |
 | release-2b | 2026-12-23 | release-2's clone from the ECO stage on, with the slew step and the chain-description item: SIGNOFF PASS, 29 checks; own checks fail on 7 scan hops and s_axis_tready's Liberty arcs | +15.9 (SS, sign-off run) | 0 | +5.9 (FF, extracted, 8_eco) | 0 | 0 (router), drc pass | 11,306 | 2.6 (ECO) | | [signoff.rst](signoff.rst) |
 | mutants-6 | 2026-12-23 | bench checks BIST done on both sides of its stated clk edge: mutants 29 of 30, 19 of 20; survivors 17 and 106 shown unobservable by a monitor over the ten runs; gatesim 20 of 20 on release-2 with the new bench | | | | | | | | | [bench.rst](bench.rst) |
+| scan-hops-5 | 2026-12-23 | planner hangs dead-end groups and their corridors as chain ends, in release-3's stitch: no hop over 40 um (longest 37.3 um on the final database) | +85.5 (SS, after the tree) | | | | | | | | [scan_hops.rst](scan_hops.rst) |
+| views-3 | 2026-12-23 | a BUFx2 at each functional output pin; every view of release-3 read back, each Liberty view's 397 port slacks within 0.6 ps | | | | | | | | | [views.rst](views.rst) |
+| release-3 | 2026-12-23 | `make signoff` from a clean checkout, restarted at the tree (output buffers' supplies) and at the ECO (slew sizing): SIGNOFF PASS, 29 checks; every own check passes | +8.8 (SS, extracted, sign-off) | 0 | +10.0 (FF, extracted, sign-off) | 0 | drc and lvs pass | 11,297 | 66.0 (detailed route), 58.8 (ECO), 151.6 (stages), 67 (sign-off) | 42.1 | [signoff.rst](signoff.rst) |
