@@ -301,3 +301,27 @@ check-layout        pass     chains of 986 to 988 flops, longest hop 37.3 um, no
 Exit criterion 2 holds on the same database: gate-bist runs BIST on all 14 macros of the final netlist through the TAP with its IEEE 1149.1 instructions, each macro reports pass, and done is read 20,912 clk cycles after Update-IR. The simulation has no delays, and tck runs at exactly 32 clk periods, so it shows neither timing nor the crossings at other phases.
 
 Two weaknesses stand beside the pass. The layout check reports the macro clock pins 19.1 to 83.5 ps ahead of the register mean at SS (mean 362.4 against 409.5 ps), while the tree stage's estimate put them within 18.0 ps before and 13.2 ps after it. Hold and setup pass with that offset, and the estimate-to-extraction gap of the macro feeds was not traced. The ECO's repair path still routes the whole block again, as noted above.
+
+Release 1.0: ``signoff run --release`` on release-3
+----------------------------------------------------
+
+Once the views had been read back, with nothing left in ``signoff/pending`` (0ea747e), ``signoff run signoff/pukaki_ans.toml --release --out build/signoff/release -j 6`` ran in release-3's clone at 0ea747e, on the same database and beside the sign-off run of ``make signoff``, which it shared the machine with for 62 of its 70 minutes. It judges with the release bars, under which nothing may be open, and its record check compares the figures with those that the sign-off run had just recorded::
+
+    PASS  drc          3 of 3 items passed, 1898 s
+    PASS  electrical   25 of 25 items passed, 2215 s
+    PASS  slack        78 of 78 items passed, 2220 s
+    PASS  ir           2 of 2 items passed, 3557 s
+    PASS  faults       4 of 4 items passed, 420 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=99.422 period_ns=1.25 setup_slack_ns=0.008759 hold_slack_ns=0.010011 ...
+    SIGNOFF PASS pukaki_ans: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+================================================= ================================================================
+run                                               verdict
+================================================= ================================================================
+``make signoff SIGNOFF_FLAGS=--record``           SIGNOFF PASS pukaki_ans: 29 passed (record not applicable)
+``signoff run signoff/pukaki_ans.toml --release`` SIGNOFF PASS pukaki_ans: 30 passed
+own checks (``build/own_checks.log``)             gate-scan, gate-bist, gate-reset, check-views, check-layout pass
+================================================= ================================================================
+
+Release 1.0 is this database, built from commit 0ea747e and tagged ``v1.0``.

@@ -4,31 +4,45 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 ![plan of the block](runs/signoff/plan.png)
 
-The picture is drawn from release-2's handed-off DEF by `scripts/layout_picture.py` (`make picture`): the L-shaped outline, the standard-cell rows in grey, the 14 macros by kind, and the pins by interface on their edges. The routed layout of the same run is in `runs/signoff/layout.png`.
+The picture is drawn from release-3's handed-off DEF by `scripts/layout_picture.py` (`make picture`): the L-shaped outline, the standard-cell rows in grey, the 14 macros by kind, and the pins by interface on their edges. The routed layout of the same run is in `runs/signoff/layout.png`.
 
-**Status: SIGNOFF PASS at `pukaki_ans`, own checks open, release 1.0 not made.** Release-2 is a clean `make signoff` (`runs/signoff.rst`). Its first verdict was SIGNOFF FAIL with 27 checks passing, on one pin 0.8 ps over the slew limit and on the chain-order fault, whose clean run tripped over the known scan hops. Both were fixed in the ECO stage and the layout check, and the same clone ran again from the ECO stage on (release-2b, branch at 224203f): SIGNOFF PASS, 29 checks, with `runs/signoff.csv` from that run. Timing closes in every mode and corner with no ECO buffer, and detailed routing took 57 minutes. Two of the project's own checks still fail, so exit criterion 1 is not met: 7 scan hops are over 40 um (longest 75.1 um), and the Liberty arcs of `s_axis_tready` are 5.6 to 6.5 ps off the block's. Both are listed in `signoff/pending` with their causes. The chain planner and the placement step committed since (scan-hops-3 and scan-hops-4 in `runs/scan_hops.rst`) left 1 hop of 48.5 um in a scratch run, not yet routed. Exit criterion 2 holds on release-2's final netlist.
+**Status: release 1.0, signed off.** Release-3 is a clean `make signoff` (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, and every one of the project's own checks passes on its final database, so both exit criteria hold on one database. `signoff run signoff/pukaki_ans.toml --release` on the same database then gave SIGNOFF PASS with 30 checks. `signoff/pending` is empty.
+
+## Release 1.0
+
+| item | value |
+|---|---|
+| version | 1.0, tag `v1.0` |
+| commit | 0ea747e (design, flow and constraints of the release database) |
+| `make signoff` (release-3) | SIGNOFF PASS pukaki_ans: 29 passed |
+| `signoff run --release` | SIGNOFF PASS pukaki_ans: 30 passed |
+| own checks | gate-scan, gate-bist, gate-reset, check-views and check-layout pass |
+| listed misses | none |
+
+Weaknesses that stand beside the pass, each in `runs/`: two mutant survivors that no port sequence shows (`runs/bench.rst`); the setup margin of the `m_axis_tready` paths, 8.8 ps at SS, smaller in each clean run and not traced; the macro clock pins 19 to 84 ps ahead of the register mean at SS on the extraction, against the tree's estimate of within 18 ps; and an ECO repair that routes the whole block again (58.8 minutes in release-3) where it changed 18 nets.
 
 RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. Two were made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`), and commit 77dcada ends the APB handshake's release state at once, for the wait-state check of the testbench, and makes the predictor's delay line a plain register, for the rtl check (`runs/bench.rst`).
 
-The figures below are from release-2 unless another run is named.
+The figures below are from release-3 (`runs/signoff.rst`) unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| group time, full group | 90,000 cycles | 84,881 | bench run workload, in release-2's sign-off run |
-| BIST, start to done | 30,000 cycles | 20,688 (RTL); 20,912 to the status capture on the final netlist, 14 of 14 macros pass | bench run bist; gate-bist of release-2 |
+| group time, full group | 90,000 cycles | 84,881 | bench run workload, in release-3's sign-off run |
+| BIST, start to done | 30,000 cycles | done on clk edge 20,501 after Update-IR (RTL, checked on both sides); 20,912 to the status capture on the final netlist, 14 of 14 macros pass | bench run bist; gate-bist of release-3 |
 | bit-exact output | djxl returns the samples | 6 of 6 cases exact | `make model` |
-| cells | about 50,000 (estimate) | 58,194 at synthesis, `TREE_NODES` = 31 | release-2 |
-| utilization | 53% over the L at the start | 53.05% at the floorplan; 54.21% on the final database | release-2 |
-| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | setup +15.9 ps in the sign-off run on the final database | release-2 (`runs/signoff.rst`) |
-| hold at FF, all four modes | closed | +5.9 ps on the extracted final database, with no ECO buffer | release-2 |
-| shift hold never on a functional path | none | 0 of 3,056 hold buffers reach both kinds of pin | release-2, global route |
-| SLVT share | at most 32% | 8.63% | release-2, `make check-layout` |
-| static IR drop | 2.4% at the peak workload | 2.23% over the die (VDD), 1.28% (VSS), with power taken over the window in which both buffer halves work (99.3 mW, 95.8 mW over the whole run); 0.69% and 0.68% in the southeast arm | release-2, ir and `make check-layout` |
-| scan chains | 16, within two flops, hops under 40 um | 16 of 987 or 988 flops, 2 lockup latches; 7 hops over 40 um, longest 75.1 um | release-2 (`runs/scan_hops.rst`) |
-| scan shift, BIST and reset on the netlist | pass | pass on the final netlist | release-2 |
-| coverage of lines and branches | 90% | passes | release-2 |
-| mutants | 26 of 30, 14 of 20 in control | pass, three survivors | release-2 (`runs/bench.rst`) |
-| routing, DRC, LVS | clean | router 0 markers; drc and lvs pass | release-2 |
+| cells | about 50,000 (estimate) | 58,194 at synthesis, `TREE_NODES` = 31 | release-3 |
+| utilization | 53% over the L at the start | 53.05% at the floorplan; 54.20% on the final database | release-3, `make check-layout` |
+| core clock, SS 0.63 V 100 C, func and bist | 1,250 ps | setup +8.8 ps in the sign-off run on the final database | release-3 |
+| hold at FF, all four modes | closed | +10.0 ps on the extracted final database, with 9 ECO hold buffers | release-3 |
+| shift hold never on a functional path | none | 0 of 2,830 hold buffers reach both kinds of pin at global route; the ECO's 9 are repaired in two passes by kind and were not counted | release-3 |
+| SLVT share | at most 32% | 8.65% | release-3, `make check-layout` |
+| static IR drop | 2.4% at the peak workload | 2.24% over the die (VDD), 1.29% (VSS), with power taken over the window in which both buffer halves work (99.4 mW); 0.69% and 0.68% in the southeast arm | release-3, ir and `make check-layout` |
+| scan chains | 16, within two flops, hops under 40 um | 16 chains of 986 to 988 flops, 2 lockup latches; no hop over 40 um, longest 37.3 um | release-3 (`runs/scan_hops.rst`) |
+| scan shift, BIST and reset on the netlist | pass | pass on the final netlist | release-3 |
+| hand-off views read back | pass | pass; each Liberty view's 397 port slacks within 0.6 ps of the block's | release-3 (`runs/views.rst`) |
+| coverage of lines and branches | 90% | passes | release-3 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; two survivors that no port sequence shows (`runs/bench.rst`) | mutants-6 and release-3 |
+| routing, DRC, LVS | clean | router 0 markers; drc and lvs pass | release-3 |
 
 `runs/README.md` lists every run. `signoff/pending` lists every open item with its figure.
 
@@ -40,7 +54,7 @@ The test command is
 
 It runs the model's proofs and the djxl decode of every case, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
 
-`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the plan picture, and runs `signoff run signoff/pukaki_ans.toml` with every check. The gate-level simulations and the views' read-back run beside it, and the layout check after it, because it reads the IR results. It took 2.9 hours on this machine in release-2, and is not part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` and runs again only when the content of its inputs changes. `make views` builds the hand-off views alone: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode.
+`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the plan picture, and runs `signoff run signoff/pukaki_ans.toml` with every check. The gate-level simulations and the views' read-back run beside it, and the layout check after it, because it reads the IR results. Its stages took 2.5 hours on this machine in release-3 and the sign-off run 67 minutes more, and it is not part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` and runs again only when the content of its inputs changes. `make views` builds the hand-off views alone: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode.
 
 The project's own checks cover what the sign-off command does not measure:
 
