@@ -284,7 +284,7 @@ The sign-off run took 67 minutes on 8 jobs, with the release run of the next sec
     figures: bench_group_cycles=84881 ... bench_bist_cycles=20501 synth_cells=55800 ... cell_area_um2=11297 ... power_mw=99.422 period_ns=1.25 setup_slack_ns=0.008759 hold_slack_ns=0.010011 ...
     SIGNOFF PASS pukaki_ans: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-``runs/signoff.csv`` holds this run's figures. Against release-2b, setup fell from 15.9 to 8.8 ps and hold rose from 5.9 to 10.0 ps. ``bench_bist_cycles`` is now the clk edge that sets done (``runs/bench.rst``). Static IR passes at the peak-power window (99.4 mW), 2.24% VDD and 1.29% VSS over the die.
+``runs/signoff.csv`` holds this run's figures. Against release-2b, setup fell from 15.9 to 8.8 ps and hold rose from 5.9 to 10.0 ps. ``bench_bist_cycles`` is now the clk edge that sets done (``runs/bench.rst``). Static IR passes at the peak-power window (99.4 mW), 2.24% VDD and 1.29% VSS over the die (excerpt in ``runs/signoff/release3_ir.txt``, with the southeast arm alone).
 
 The project's own checks ran beside the sign-off run and after it, and every one passes, so exit criterion 1 holds on release-3:
 
