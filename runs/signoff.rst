@@ -259,7 +259,7 @@ ECO                 58.8      42.1         5 buffers sized and 4 drivers on a fa
 views               5.9                    every view, two Liberty libraries a corner
 =================== ========= ============ =====================================================
 
-Peak memory is the router's own figure. The stages took 2.5 hours in all. The ECO's setup repair sends the whole block through the router again from its guides (14,945, 1,611, 592, 23 and 0 markers in 54.4 minutes), as it was written for release-1's 279 changed nets. Here only 18 nets changed, so routing only those, as the slew path now does, would have saved most of that hour. A scratch run of the ECO stage on release-3's 7_final with only the 18 changed nets stripped of their wires (14 threads) took the router 56.0 minutes to 0 markers (3,144 after its first pass), no faster than the whole route, so the repair path is left as it is.
+Peak memory is the router's own figure. The stages took 2.5 hours in all. The ECO's setup repair sends the whole block through the router again from its guides (14,945, 1,611, 592, 23 and 0 markers in 54.4 minutes), as it was written for release-1's 279 changed nets. Here only 18 nets changed. A scratch run of the ECO stage on release-3's 7_final with only the 18 changed nets stripped of their wires (14 threads) took the router 56.0 minutes to 0 markers (3,144 after its first pass), no faster than the whole route, so the repair path is left as it is.
 
 Setup at SS had dropped to -2.7 ps on the routed database (``m_axis_tready`` to ``u_packer.fifo_count[1]``), against +15.9 ps in release-2. One Vt swap repaired it, and the final database has +8.8 ps on the ``m_axis_tready`` group (``runs/signoff/release3_ports.txt``). The ``m_axis_tready`` input fans out to the packer's 64 data registers and its FIFO count, and its 625 ps outside leave the least room of any port. Its margin has fallen from 62.2 ps in release-1 through 15.9 to 8.8 ps, and the cause was not traced.
 
