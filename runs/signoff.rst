@@ -325,3 +325,43 @@ own checks (``build/own_checks.log``)             gate-scan, gate-bist, gate-res
 ================================================= ================================================================
 
 Release 1.0 is this database, built from commit 0ea747e and tagged ``v1.0``.
+
+The m_axis_tready margin traced (ports-1)
+-----------------------------------------
+
+On a new machine, ``make signoff`` at 301047d repeated release-3 exactly through global route: setup +85.5 ps at the tree, 2,483 hold buffers at the stitch, and setup +25.0 ps SS with hold +15.1 ps FF at global route. It was stopped in detailed routing once the cause below was found. The paths were read from its databases with ``scripts/port_path.tcl``, which times one corner with the placement estimate, as sign-off times one corner.
+
+The tree stage's database has 100.2 ps of setup from ``m_axis_tready``, and the stitch's has 13.1 ps. The stitch's hold repair put a hold cell in front of the port's input buffer, which every load of the port sits behind::
+
+    4_cts     625.0 1075.4 ^ input external delay
+                4.9 1080.3 ^ m_axis_tready (in)
+               47.4 1127.7 ^ input5637/Y (BUFx2_ASAP7_75t_L)
+    5_stitch  625.0 1076.2 ^ input external delay
+                4.6 1080.9 ^ m_axis_tready (in)
+               81.2 1162.1 ^ hold7676/Y (HB4xp67_ASAP7_75t_R)
+               52.4 1214.6 ^ input5637/Y (BUFx2_ASAP7_75t_L)
+
+The cell serves one fast-corner hold path, ``m_axis_tready`` to ``u_packer.m_axis_tvalid``, which missed by 0.7 ps at the tree, against the stitch's 15 ps margin. The repair took it because it judged setup 34 ps better than sign-off does. The tree, stitch and global-route stages read the constraints before any wire estimate, and the port budgets count from the register whose arrival is nearest the mean when they are read. Without wires that is ``u_rans_coder.piece[253].entry[10]``, at 417.3 ps on the estimate, where the mean's register ``piece[27].entry[15]`` is at 451.2 ps. The same database timed in both orders:
+
+=========================================== ==================== ===============================
+database                                    constraints first    constraints after the estimate
+=========================================== ==================== ===============================
+5_stitch, m_axis_tready worst setup         +47.0 ps             +13.1 ps
+6_grt, m_axis_tready worst setup            +18.1 ps             -15.8 ps
+=========================================== ==================== ===============================
+
+The global-route stage added a second hold cell of 176 ps on the branch to the FIFO count, so that ``u_packer.fifo_count[1]`` became the worst endpoint, with 282 ps of hold cells on its path. Routing took it to -2.7 ps, and the ECO's Vt swap to +8.8 ps. Release-1's and release-2's paths were not read, so how much of the earlier fall from 62.2 ps has this cause is not known.
+
+Two changes follow (bcce855). Each of the three stages reads the constraints again after its estimate, so that its budgets count from the same register as sign-off's. Hold repair before routing keeps 30 ps of setup, the most that setup has lost between global route and the extraction (27.7 ps in release-3), and the ECO's hold repair keeps none, as before. On release-3's tree in scratch, and then in release-4:
+
+=========================================== ==================== ===============================
+stitch stage, one corner at a time          release-3            with bcce855
+=========================================== ==================== ===============================
+setup WNS, SS                               +12.6 ps             +69.1 ps
+m_axis_tready worst setup, SS               +12.6 ps             +96.3 ps
+hold WNS, FF                                +15.0 ps             +15.0 ps
+hold buffers, scan / functional             1,558 / 925          1,552 / 911
+global route's own setup and hold           +25.0 / +15.1 ps     +52.7 / +14.8 ps
+=========================================== ==================== ===============================
+
+The register that the estimate-based stages count from is still chosen once per stage, and the estimate's arrivals differ from the extraction's. The stitch and the sign-off run now pick their reference on the same kind of arrival, but not on the same parasitics.
