@@ -12,7 +12,7 @@ include flow/backend.mk
 include scripts/gate/gate.mk
 include scripts/layout_checks.mk
 
-.PHONY: all test model cases signoff-function signoff-early signoff clean
+.PHONY: all test model cases formal signoff-function signoff-early signoff clean
 
 all: test
 
@@ -47,9 +47,16 @@ signoff: final views picture
 	grep -h -e '^PASS' -e '^FAIL' -e '^chains:' -e 'failed' build/own_checks.log; \
 	exit $$status
 
+# PROOFS
+# The reader's double-read property behind survivor 106, then the same proofs on a faulted writer, which
+# must fail.
+formal:
+	tests/formal/run.sh
+	tests/formal/run.sh fault
+
 # CONTINUOUS INTEGRATION
 # The sign-off checks of the RTL and the flow through placement are independent, so CI runs them side by side.
-test: model signoff-function place check-floorplan signoff-early
+test: model formal signoff-function place check-floorplan signoff-early
 
 clean:
 	rm -rf build/*

@@ -157,3 +157,36 @@ Neither survivor was given a proof. Both stay, with a run and a monitor behind t
            note: survivor 106 (control): rtl/pukaki_ans.v:481: gb_we[3] stuck at 1
 
 The draw catches 29 of 30 and 19 of 20, and ``mutants.csv`` gives mutant 90 as caught by the run ``bist``. ``--only gatesim -j 2`` with the new bench on release-2's synthesis and final netlists passes 20 of 20 items (605 s). Coverage was not repeated with the new bench before the release-3 sign-off run.
+
+Survivor 106 in formal (formal-1)
+---------------------------------
+
+The property that hides the mutant at ``pukaki_ans.v:481`` now has a proof in SymbiYosys (``make formal``, ``tests/formal/``). ``gb_reuse`` joins ``group_writer`` and ``group_reader`` unchanged, with their inputs free, and watches one half and word address that the solver picks. Once that word has been read while its half is full, it is not read again while the half is full until the writer has written it with the half not full. A second assertion holds that the reader reads only full halves. Both are proven by k-induction (smtbmc with Yices, depth 12, with strengthening assertions on the writer's and reader's state). Since the word is any word of either half, every GB macro is covered. The glue in ``pukaki_ans.v`` that maps this interface onto the macros' pins is not part of the proof.
+
+.. code-block:: text
+
+   PASS gb_reuse:prove smtbmc-yices-kinduction 2s
+   PASS gb_reuse:cover smtbmc-yices-cover 1s
+   PASS release_check:prove smtbmc-yices-kinduction-multiclock 4s
+   PASS release_check:cover smtbmc-yices-cover-multiclock 18s
+
+The proof rests on four assumptions, and two of them are not yet proven:
+
+======================================================== ===================================================================
+assumption                                               discharged
+======================================================== ===================================================================
+reset in the first cycle                                 taken from *Pukaki-ANS interface* (Clocks and resets)
+``stack_release`` only after the reader's last sample,    proven by ``release_check`` on the reader, tokenizer, rANS coder,
+once per group                                           word stack and packer, with ``m_axis_tready`` and the tables free,
+                                                         and ``scan_en`` low as the interface's Ports section requires
+the sample after a last sample is flagged first          not proven: its drivers are the residual stage, predictor, tree,
+                                                         line buffer and ingest
+no write into a full half                                not proven: it needs ingest's half claiming, the forward pipeline,
+                                                         the writer and the reader's release in one proof
+======================================================== ===================================================================
+
+A frame start that ingest drops while ``first_in_frame`` is low cuts a group without a last sample. The half that ingest claims and the writer's ``fill_half`` then disagree, and whether that can lead to a write into a full half was not checked. Ruling it out also needs the tables to stay fixed within a group, which the interface's Table accesses section promises and ``config_bridge`` enforces.
+
+The proofs were seen to fail on a bad input. ``tests/formal/run.sh fault`` copies the RTL and makes the writer ignore ``res_first``. The induction then fails on a strengthening assertion at step 5, and a bounded run of the property alone (depth 40, run only here) fails the main assertion at step 29 with the watched word at half 0, word 0. A one-sample group is written at word 0 and read, the half is released, the next group for half 0 is flagged first but lands at words 1 to 3, and word 0 is read again without a write. The fault run passes only when the proofs fail, and ``make test`` runs both (35 s on one core).
+
+The proofs use k-induction because ``abc pdr`` ran 10 minutes without a result. Read by ``read_slang``, the ``anyconst`` attribute was ignored and gave an address that changed, so the watch registers hold their first value instead. Survivor 17 (``clock_gate.v:9``) was not taken up in formal.

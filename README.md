@@ -52,7 +52,7 @@ The test command is
 
     make test
 
-It runs the model's proofs and the djxl decode of every case, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
+It runs the model's proofs and the djxl decode of every case, the formal proofs of `tests/formal/` with their fault run, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
 
 `make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the plan picture, and runs `signoff run signoff/pukaki_ans.toml` with every check. The gate-level simulations and the views' read-back run beside it, and the layout check after it, because it reads the IR results. Its stages took 2.5 hours on this machine in release-3 and the sign-off run 67 minutes more, and it is not part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` and runs again only when the content of its inputs changes. `make views` builds the hand-off views alone: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode.
 
@@ -64,9 +64,10 @@ The project's own checks cover what the sign-off command does not measure:
 | `make gate-bist` | BIST on all 14 macros of the final netlist, started and read through the TAP |
 | `make gate-reset` | a four-state Icarus run in which no control output is unknown after reset |
 | `make check-layout` | SLVT share, utilization over the L, clock arrivals and skew, port register offsets, chain lengths and hops, and the southeast arm's IR drop from sign-off's results |
+| `make formal` | SymbiYosys proofs on the group buffer's writer and reader: no word read twice in one full period without a write between, and the release rule that it assumes; then the same proofs on a writer that ignores the first flag, which must fail |
 | `make check-views` | each hand-off view read back: LEF and GDS against the DEF, Liberty against the netlist's ports and the block's port timing, each SDC on the final netlist, and the chain description |
 
-Tools used, all installed on the build machine: `signoff` (the project's sign-off), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy (the chain planner), GNU time (peak memory of each stage) and `djxl` from Debian's `libjxl-tools`; `.ci/run` installs the last two when they are missing. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
+Tools used, all installed on the build machine: `signoff` (the project's sign-off), Yosys, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy (the chain planner), GNU time (peak memory of each stage) and `djxl` from Debian's `libjxl-tools`; `.ci/run` installs the last two when they are missing. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 
 ## Layout of the repository
 

@@ -51,3 +51,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | views-3 | 2026-12-23 | a BUFx2 at each functional output pin; every view of release-3 read back, each Liberty view's 397 port slacks within 0.6 ps | | | | | | | | | [views.rst](views.rst) |
 | release-3 | 2026-12-23 | `make signoff` from a clean checkout, restarted at the tree (output buffers' supplies) and at the ECO (slew sizing): SIGNOFF PASS, 29 checks; every own check passes | +8.8 (SS, extracted, sign-off) | 0 | +10.0 (FF, extracted, sign-off) | 0 | drc and lvs pass | 11,297 | 66.0 (detailed route), 58.8 (ECO), 151.6 (stages), 67 (sign-off) | 42.1 | [signoff.rst](signoff.rst) |
 | ports-1 | 2026-12-23 | `make signoff` at 301047d on a new machine, equal to release-3 through global route and stopped in detailed routing; the m_axis_tready margin traced to port budgets read before the wire estimate and a hold cell at the port; fix in scratch at the stitch | +12.6 before, +69.1 after (SS, after stitching, placement estimate) | 0 | +15.0 (FF, after stitching) | | | | | | [signoff.rst](signoff.rst) |
+| formal-1 | 2026-12-23 | SymbiYosys proof of the double-read property behind survivor 106 on the group buffer writer and reader, and of the release rule it assumes; two assumptions unproven; fault run fails as it should | | | | | | | | | [bench.rst](bench.rst) |
