@@ -352,7 +352,7 @@ database                                    constraints first    constraints aft
 
 The global-route stage added a second hold cell of 176 ps on the branch to the FIFO count, so that ``u_packer.fifo_count[1]`` became the worst endpoint, with 282 ps of hold cells on its path. Routing took it to -2.7 ps, and the ECO's Vt swap to +8.8 ps. Release-1's and release-2's paths were not read, so how much of the earlier fall from 62.2 ps has this cause is not known.
 
-Two changes follow (bcce855). Each of the three stages reads the constraints again after its estimate, so that its budgets count from the same register as sign-off's. Hold repair before routing keeps 30 ps of setup, the most that setup has lost between global route and the extraction (27.7 ps in release-3), and the ECO's hold repair keeps none, as before. On release-3's tree in scratch, and then in release-4:
+Two changes follow, in commit bcce855. Each of the three stages reads the constraints again after its estimate, so that its budgets count from the same register as sign-off's. Hold repair before routing keeps 30 ps of setup, the most that setup has lost between global route and the extraction (27.7 ps in release-3), and the ECO's hold repair keeps none, as before. On release-3's tree in scratch, and then in release-4:
 
 =========================================== ==================== ===============================
 stitch stage, one corner at a time          release-3            with bcce855

@@ -19,7 +19,7 @@ The picture is drawn from release-3's handed-off DEF by `scripts/layout_picture.
 | own checks | gate-scan, gate-bist, gate-reset, check-views and check-layout pass |
 | listed misses | none |
 
-Weaknesses that stand beside the pass, each in `runs/`: two mutant survivors that no port sequence shows (`runs/bench.rst`); the setup margin of the `m_axis_tready` paths, 8.8 ps at SS, smaller in each clean run and not traced; the macro clock pins 19 to 84 ps ahead of the register mean at SS on the extraction, against the tree's estimate of within 18 ps; and an ECO repair that costs a whole router run (58.8 minutes in release-3 for 18 changed nets; routing only those took as long in scratch).
+Weaknesses that stand beside the pass, each in `runs/`: two mutant survivors that no port sequence shows (`runs/bench.rst`), where the property that hides survivor 106 is proven on the group buffer's writer and reader with two of its four assumptions unproven (formal-1); the setup margin of the `m_axis_tready` paths, 8.8 ps at SS, which ports-1 (`runs/signoff.rst`) traced to port budgets chosen before the wire estimate in the tree, stitch and global-route stages and to hold cells ahead of the port's buffer, with a fix that gave +96.3 ps at the stitch but is not in this release because no clean run of it has a verdict; the macro clock pins 19 to 84 ps ahead of the register mean at SS on the extraction, against the tree's estimate of within 18 ps; and an ECO repair that costs a whole router run (58.8 minutes in release-3 for 18 changed nets; routing only those took as long in scratch).
 
 RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. Two were made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`), and commit 77dcada ends the APB handshake's release state at once, for the wait-state check of the testbench, and makes the predictor's delay line a plain register, for the rtl check (`runs/bench.rst`).
 
