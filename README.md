@@ -41,7 +41,7 @@ The figures below are from release-3 (`runs/signoff.rst`) unless another run is 
 | scan shift, BIST and reset on the netlist | pass | pass on the final netlist | release-3 |
 | hand-off views read back | pass | pass; each Liberty view's 397 port slacks within 0.6 ps of the block's | release-3 (`runs/views.rst`) |
 | coverage of lines and branches | 90% | passes | release-3 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; two survivors that no port sequence shows (`runs/bench.rst`) | mutants-6 and release-3 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; two survivors that no port sequence shows (`runs/bench.rst`), survivor 106's hiding property proven in part | mutants-6, formal-1 and release-3 |
 | routing, DRC, LVS | clean | router 0 markers; drc and lvs pass | release-3 |
 
 `runs/README.md` lists every run. `signoff/pending` lists every open item with its figure.
