@@ -352,7 +352,7 @@ database                                    constraints first    constraints aft
 
 The global-route stage added a second hold cell of 176 ps on the branch to the FIFO count, so that ``u_packer.fifo_count[1]`` became the worst endpoint, with 282 ps of hold cells on its path. Routing took it to -2.7 ps, and the ECO's Vt swap to +8.8 ps. Release-1's and release-2's paths were not read, so how much of the earlier fall from 62.2 ps has this cause is not known.
 
-Two changes follow, in commit bcce855. Each of the three stages reads the constraints again after its estimate, so that its budgets count from the same register as sign-off's. Hold repair before routing keeps 30 ps of setup, the most that setup has lost between global route and the extraction (27.7 ps in release-3), and the ECO's hold repair keeps none, as before. On release-3's tree in scratch, and then in release-4:
+Two changes follow, in commit bcce855. Each of the three stages reads the constraints again after its estimate, so that its budgets count from the same register as sign-off's. Hold repair before routing keeps 30 ps of setup, the most that setup has lost between global route and the extraction (27.7 ps in release-3), and the ECO's hold repair keeps none, as before. Both stages gave the same figures on release-3's tree in scratch (4 threads) and in release-4, which is ``make signoff`` in the clone above with bcce855 pulled, so that it kept synthesis to placement and ran again from the tree (8 threads):
 
 =========================================== ==================== ===============================
 stitch stage, one corner at a time          release-3            with bcce855
@@ -363,5 +363,7 @@ hold WNS, FF                                +15.0 ps             +15.0 ps
 hold buffers, scan / functional             1,558 / 925          1,552 / 911
 global route's own setup and hold           +25.0 / +15.1 ps     +52.7 / +14.8 ps
 =========================================== ==================== ===============================
+
+Release-4's detailed route did not end within the session. Its first pass left 15,058 markers in 53.8 minutes, against release-3's 14,914, while CI and the scratch stages shared the machine. The second pass stood at 60% with 7,466 markers after another 55 minutes, and the run was stopped there, with no extraction and no verdict. The change was therefore taken back out of main (4a1012e), which keeps release 1.0's flow, and bcce855 is the change for the next clean run. Whether it also slowed the router was not settled, because the two runs did not share the machine alike.
 
 The register that the estimate-based stages count from is still chosen once per stage, and the estimate's arrivals differ from the extraction's. The stitch and the sign-off run now pick their reference on the same kind of arrival, but not on the same parasitics.

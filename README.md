@@ -6,7 +6,7 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 The picture is drawn from release-3's handed-off DEF by `scripts/layout_picture.py` (`make picture`): the L-shaped outline, the standard-cell rows in grey, the 14 macros by kind, and the pins by interface on their edges. The routed layout of the same run is in `runs/signoff/layout.png`.
 
-**Status: release 1.0, signed off.** Release-3 is a clean `make signoff` (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, and every one of the project's own checks passes on its final database, so both exit criteria hold on one database. `signoff run signoff/pukaki_ans.toml --release` on the same database then gave SIGNOFF PASS with 30 checks. `signoff/pending` is empty.
+**Status: release 1.0, signed off.** Release-3 is a clean `make signoff` (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, and every one of the project's own checks passes on its final database, so both exit criteria hold on one database. `signoff run signoff/pukaki_ans.toml --release` on the same database then gave SIGNOFF PASS with 30 checks. `signoff/pending` is empty. The commits after `v1.0` add records, the formal proofs of `tests/formal/` (run by `make test`) and `scripts/port_path.tcl`, and change no input of a build stage or of the sign-off configuration.
 
 ## Release 1.0
 

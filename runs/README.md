@@ -52,3 +52,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | release-3 | 2026-12-23 | `make signoff` from a clean checkout, restarted at the tree (output buffers' supplies) and at the ECO (slew sizing): SIGNOFF PASS, 29 checks; every own check passes | +8.8 (SS, extracted, sign-off) | 0 | +10.0 (FF, extracted, sign-off) | 0 | drc and lvs pass | 11,297 | 66.0 (detailed route), 58.8 (ECO), 151.6 (stages), 67 (sign-off) | 42.1 | [signoff.rst](signoff.rst) |
 | ports-1 | 2026-12-23 | `make signoff` at 301047d on a new machine, equal to release-3 through global route and stopped in detailed routing; the m_axis_tready margin traced to port budgets read before the wire estimate and a hold cell at the port; fix in scratch at the stitch | +12.6 before, +69.1 after (SS, after stitching, placement estimate) | 0 | +15.0 (FF, after stitching) | | | | | | [signoff.rst](signoff.rst) |
 | formal-1 | 2026-12-23 | SymbiYosys proof of the double-read property behind survivor 106 on the group buffer writer and reader, and of the release rule it assumes; two assumptions unproven; fault run fails as it should | | | | | | | | | [bench.rst](bench.rst) |
+| release-4 | 2026-12-23 | `make signoff` with bcce855 in the ports-1 clone, from the tree on: stitch and global route as in scratch; stopped in the detailed route's second pass at the session's end (7,466 markers at 60%); no verdict, change taken out of main | +52.7 (SS, at global route) | 0 | +14.8 (FF, at global route) | 0 | 15,058 after the first pass | | 53.8 (first pass) | 36.5 | [signoff.rst](signoff.rst) |
