@@ -341,7 +341,7 @@ The tree stage's database has 100.2 ps of setup from ``m_axis_tready``, and the 
                81.2 1162.1 ^ hold7676/Y (HB4xp67_ASAP7_75t_R)
                52.4 1214.6 ^ input5637/Y (BUFx2_ASAP7_75t_L)
 
-The cell serves one fast-corner hold path, ``m_axis_tready`` to ``u_packer.m_axis_tvalid``, which missed by 0.7 ps at the tree, against the stitch's 15 ps margin. The repair took it because it judged setup 34 ps better than sign-off does. The tree, stitch and global-route stages read the constraints before any wire estimate, and the port budgets count from the register whose arrival is nearest the mean when they are read. Without wires that is ``u_rans_coder.piece[253].entry[10]``, at 417.3 ps on the estimate, where the mean's register ``piece[27].entry[15]`` is at 451.2 ps. The same database timed in both orders:
+The cell serves one fast-corner hold path, ``m_axis_tready`` to ``u_packer.m_axis_tvalid``, which missed by 0.7 ps at the tree, against the stitch's 15 ps margin. The repair took it because it judged setup 34 ps better than sign-off does. The tree, stitch and global-route stages read the constraints before any wire estimate, and the port budgets count from the register whose arrival is nearest the mean when they are read. Without wires that is ``u_rans_coder.piece[253].entry[10]``, with a late arrival of 417.3 ps on the estimate, where the register chosen after the estimate, ``piece[27].entry[15]``, has 451.2 ps. The same database timed in both orders:
 
 =========================================== ==================== ===============================
 database                                    constraints first    constraints after the estimate
@@ -350,7 +350,7 @@ database                                    constraints first    constraints aft
 6_grt, m_axis_tready worst setup            +18.1 ps             -15.8 ps
 =========================================== ==================== ===============================
 
-The global-route stage added a second hold cell of 176 ps on the branch to the FIFO count, so that ``u_packer.fifo_count[1]`` became the worst endpoint, with 282 ps of hold cells on its path. Routing took it to -2.7 ps, and the ECO's Vt swap to +8.8 ps. Release-1's and release-2's paths were not read, so how much of the earlier fall from 62.2 ps has this cause is not known.
+By global route a second hold cell, of 176 ps, stood on the branch to the FIFO count (which stage added it was not read), so that ``u_packer.fifo_count[1]`` became the worst endpoint, with 282 ps of hold cells on its path. Routing took it to -2.7 ps, and the ECO's Vt swap to +8.8 ps. Release-1's and release-2's paths were not read, so how much of the earlier fall from 62.2 ps has this cause is not known.
 
 Two changes follow, in commit bcce855. Each of the three stages reads the constraints again after its estimate, so that its budgets count from the same register as sign-off's. Hold repair before routing keeps 30 ps of setup, the most that setup has lost between global route and the extraction (27.7 ps in release-3), and the ECO's hold repair keeps none, as before. Both stages gave the same figures on release-3's tree in scratch (4 threads) and in release-4, which is ``make signoff`` in the clone above with bcce855 pulled, so that it kept synthesis to placement and ran again from the tree (8 threads):
 
