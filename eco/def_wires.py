@@ -189,7 +189,9 @@ def read_nets(path):
 
 
 # Held nets keep their connections in NETS, and their wires, vias and patches go to SPECIALNETS as exact
-# rectangles and vias, so that the router takes them as fixed metal.
+# rectangles and vias, so that the router takes them as fixed metal. The router applies no corner spacing
+# against that metal, so the nets that a corner marker names next to the ECO's wiring stay regular wiring
+# (--regular), which it checks fully and, in this design, leaves as it is (encode --regular checks that).
 def hold(args):
     text = open(args.deffile).read()
     header, entries, tail = sections(text)
@@ -198,7 +200,10 @@ def hold(args):
     widths = {layer: round(width * dbu) for layer, width in lef_widths(args.lef).items()}
     vias = via_layers(header, args.lef)
     rules = ndr_widths(header, dbu)
-    kept, special, seen = [], [], set()
+    regular = read_nets(args.regular) if args.regular else set()
+    if regular & route:
+        fail(f"nets both to route and to keep as regular wiring: {' '.join(sorted(regular & route)[:5])}")
+    kept, special, seen, regular_seen = [], [], set(), set()
     for entry in entries:
         name = entry_name(entry)
         head, routing = split_entry(entry)
@@ -206,7 +211,11 @@ def hold(args):
             seen.add(name)
             kept.append(head + " ;\n")
             continue
-        if routing is None:
+        if routing is None or name in regular:
+            if name in regular:
+                if routing is None:
+                    fail(f"{name} is to stay regular wiring but has no wiring")
+                regular_seen.add(name)
             kept.append(entry)
             continue
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
@@ -221,6 +230,8 @@ def hold(args):
         special.append(f"    - {name} + USE {use.group(1) if use else 'SIGNAL'}\n      "
                        + "\n      ".join(lines) + " ;\n")
         kept.append(head + " ;\n")
+    if regular - regular_seen:
+        fail(f"nets to keep as regular wiring are not in the DEF: {' '.join(sorted(regular - regular_seen)[:5])}")
     missing = route - seen
     if missing:
         fail(f"{len(missing)} nets to route are not in the DEF: {' '.join(sorted(missing)[:5])}")
@@ -232,7 +243,8 @@ def hold(args):
               + "END SPECIALNETS\n" + header[match.end():])
     with open(args.out, "w") as out:
         out.write(header + f"NETS {len(kept)} ;\n" + "".join(kept) + "END NETS\n" + tail)
-    print(f"def_wires: {len(special)} nets held as special wiring, {len(seen)} left to route")
+    print(f"def_wires: {len(special)} nets held as special wiring, {len(regular_seen)} as regular wiring, "
+          f"{len(seen)} left to route")
 
 
 def tcl_name(name):
@@ -279,6 +291,15 @@ def encode(args):
     missing = route - seen
     if missing:
         fail(f"{len(missing)} nets are not in {args.deffile}: {' '.join(sorted(missing)[:5])}")
+    if args.regular:
+        if not args.held:
+            fail("encode --regular needs --held")
+        before = nets_by_name(args.held)[1]
+        after = {entry_name(entry): entry for entry in entries}
+        moved = sorted(name for name in read_nets(args.regular) if before.get(name) is None or before.get(name) != after.get(name))
+        if moved:
+            fail(f"the router changed {len(moved)} nets that it was to keep: {' '.join(moved[:5])}")
+        print(f"def_wires: the {len(read_nets(args.regular))} nets kept as regular wiring came back unchanged")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"def_wires: {len(seen)} nets encoded")
@@ -327,16 +348,45 @@ def compare(args):
     print(f"PASS   wires        only the ECO's {len(route)} nets differ from {args.deffile}")
 
 
+def bbox(args):
+    """The box around the listed nets' wiring, grown by --margin DEF units, as four integers."""
+    header, entries, tail = sections(open(args.deffile).read())
+    route = read_nets(args.route)
+    xs, ys, seen = [], [], set()
+    for entry in entries:
+        name = entry_name(entry)
+        if name not in route:
+            continue
+        routing = split_entry(entry)[1]
+        if routing is None:
+            fail(f"{name} has no wiring in {args.deffile}")
+        seen.add(name)
+        for status, layer, items, taper in parse_routing(name, routing):
+            for item in items:
+                if item[0] == "point":
+                    xs.append(item[1])
+                    ys.append(item[2])
+    if seen != route:
+        fail(f"{len(route - seen)} nets are not in {args.deffile}: {' '.join(sorted(route - seen)[:5])}")
+    m = args.margin
+    print(min(xs) - m, min(ys) - m, max(xs) + m, max(ys) + m)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Regular wiring of a DEF, for an ECO that routes only its own nets")
-    parser.add_argument("mode", choices=("hold", "encode", "compare"),
+    parser.add_argument("mode", choices=("hold", "encode", "compare", "bbox"),
                         help="hold: every other routed net becomes fixed special wiring; "
                              "encode: the listed nets' wiring as odb wire-encoder calls; "
-                             "compare: only the listed nets differ between DEFFILE and --final")
+                             "compare: only the listed nets differ between DEFFILE and --final; "
+                             "bbox: the box around the listed nets' wiring")
     parser.add_argument("deffile")
     parser.add_argument("--route", required=True, help="the ECO's nets, one a line, as the DEF names them")
     parser.add_argument("--lef", help="technology LEF, for the layers' default widths and the vias' layers")
     parser.add_argument("--final", help="the ECO's DEF (compare)")
+    parser.add_argument("--margin", type=int, default=0, help="DEF units by which the box grows (bbox)")
+    parser.add_argument("--regular", help="held nets that keep their regular wiring, one a line (hold); "
+                                          "with encode, these must come back from the route unchanged")
+    parser.add_argument("--held", help="the scratch design before the route, for --regular (encode)")
     parser.add_argument("--out", help="the DEF (hold) or Tcl file (encode) to write")
     args = parser.parse_args()
     if args.mode in ("hold", "compare") and not args.lef:
@@ -345,7 +395,7 @@ def main():
         fail(f"{args.mode} needs --out")
     if args.mode == "compare" and not args.final:
         fail("compare needs --final")
-    {"hold": hold, "encode": encode, "compare": compare}[args.mode](args)
+    {"hold": hold, "encode": encode, "compare": compare, "bbox": bbox}[args.mode](args)
 
 
 if __name__ == "__main__":

@@ -11,8 +11,8 @@ ECO_CONFIG := signoff/pukaki_ans_eco.toml
 ECO_VIEWS := $(ECO)/views
 ECO_VIEW_FILES := $(patsubst $(FLOW)/views/%,$(ECO_VIEWS)/%,$(VIEW_FILES))
 # The ECO's scripts, and the release's scripts that it runs
-ECO_INPUTS := eco/tready.tcl eco/tready_edits.tcl eco/route_nets.tcl eco/def_wires.py flow/layout_image.py \
-	scripts/scan_chains.tcl $(FLOW_COMMON)
+ECO_INPUTS := eco/tready.tcl eco/tready_edits.tcl eco/route_nets.tcl eco/route_check.tcl eco/route_markers.py \
+	eco/def_wires.py flow/layout_image.py scripts/scan_chains.tcl $(FLOW_COMMON)
 IN_ECO = cd $(ECO_WORK) &&
 
 .PHONY: eco-stage eco-views eco-timing eco-paths eco-gate eco-check-views eco-lef eco-check-layout eco-test eco-lock
@@ -46,7 +46,7 @@ $(ECO)/$(ECO_STAGE).odb $(ECO)/$(ECO_STAGE).spef $(ECO)/$(ECO_STAGE).gds &: $(EC
 	status=$$?; \
 	echo "$(ECO)/$(ECO_STAGE).odb $$(( $$(date +%s) - start )) s $$(sort -n $(ECO)/logs/$(ECO_STAGE).peak_kb 2>/dev/null | tail -1) KB" >> $(FLOW)/times.txt; \
 	if [ $$status -ne 0 ]; then rm -f $(ECO)/$(ECO_STAGE).odb; echo "eco stage failed: see $(ECO)/logs/$(ECO_STAGE).log"; exit 1; fi
-	@grep -e '^eco:' -e '^route_nets:' -e '^def_wires:' $(ECO)/logs/$(ECO_STAGE).log $(ECO)/logs/$(ECO_STAGE)_route.log | cut -c1-240
+	@grep -h -e '^eco:' -e '^route_nets:' -e '^route_markers:' -e '^def_wires:' -e '^PASS' -e '^FAIL' $(ECO)/logs/$(ECO_STAGE).log $(ECO)/logs/$(ECO_STAGE)_route_*.log | cut -c1-240
 
 # HAND-OFF VIEWS
 # The release's views script on the ECO's checkpoint, one corner or mode a session, then the slack of every

@@ -1,6 +1,7 @@
 #!/bin/bash
 # The ECO's wiring tool on a hand-written DEF: held shapes, encoder calls, and a comparison that must pass on
-# a DEF in which only the listed net moved and fail on one in which another net moved.
+# a DEF in which only the listed net moved and fail on one in which another net moved. Then the gate on the
+# router's check (eco/route_markers.py) on hand-written reports, and held nets kept as regular wiring.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 cases=tests/cases/eco_wires
@@ -37,5 +38,55 @@ if python3 eco/def_wires.py compare $cases/start.def --final $cases/final_bad.de
     echo "FAIL   another net moved: accepted"; status=1
 else
     echo "PASS   another net moved: refused as expected"
+fi
+# ROUTE MARKERS
+markers=tests/cases/eco_markers
+rm -f $out/regular.txt
+if python3 eco/route_markers.py $markers/bad.rpt --route $markers/route.txt --count 3 --regular $out/regular.txt; then
+    echo "FAIL   a corner marker against a held net: accepted"; status=1
+else
+    echo "PASS   a corner marker against a held net: refused as expected"
+fi
+check $out/regular.txt "mid" "the held net of the corner marker is listed to stay regular wiring"
+if python3 eco/route_markers.py $markers/ok.rpt --route $markers/route.txt --count 2; then
+    echo "PASS   markers within the ECO's net or between held nets: accepted"
+else
+    echo "FAIL   markers within the ECO's net or between held nets: refused"; status=1
+fi
+if python3 eco/route_markers.py $markers/garbled.rpt --route $markers/route.txt; then
+    echo "FAIL   a report with an unread marker: accepted"; status=1
+else
+    echo "PASS   a report with an unread marker: refused as expected"
+fi
+if python3 eco/route_markers.py $markers/ok.rpt --route $markers/route.txt --count 5; then
+    echo "FAIL   a marker count that the report does not match: accepted"; status=1
+else
+    echo "PASS   a marker count that the report does not match: refused as expected"
+fi
+
+# HELD NETS KEPT AS REGULAR WIRING
+python3 eco/def_wires.py hold $cases/start.def --route $cases/route.txt --lef $lef --regular $out/regular.txt \
+    --out $out/held_regular.def || status=1
+check $out/held_regular.def "SPECIALNETS 2 ;" "one net held beside VSS"
+check $out/held_regular.def "    - mid ( driver Y ) ( hold A ) + USE SIGNAL
+      + ROUTED M2 ( 801 693 ) ( 1701 * )" "the listed net keeps its regular wiring"
+if python3 eco/def_wires.py encode $cases/start.def --route $cases/route.txt --out $out/wires_regular.tcl \
+    --regular $out/regular.txt --held $out/held_regular.def; then
+    echo "PASS   the regular net came back unchanged: accepted"
+else
+    echo "FAIL   the regular net came back unchanged: refused"; status=1
+fi
+if python3 eco/def_wires.py encode $cases/final_bad.def --route $cases/route.txt --out $out/wires_bad.tcl \
+    --regular $out/regular.txt --held $out/held_regular.def; then
+    echo "FAIL   the router moved a regular net: accepted"; status=1
+else
+    echo "PASS   the router moved a regular net: refused as expected"
+fi
+echo "out" > $out/regular_bad.txt
+if python3 eco/def_wires.py hold $cases/start.def --route $cases/route.txt --lef $lef --regular $out/regular_bad.txt \
+    --out $out/held_bad.def; then
+    echo "FAIL   a net both to route and to keep: accepted"; status=1
+else
+    echo "PASS   a net both to route and to keep: refused as expected"
 fi
 exit $status
