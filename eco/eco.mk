@@ -27,9 +27,10 @@ $(ECO_WORK)/.links:
 	@ln -sfn $(CURDIR)/$(ECO) $(ECO_WORK)/build/flow
 	@touch $@
 
-$(ECO)/tready.inputs: $(FLOW)/8_eco.odb $(FLOW)/8_eco.def $(ECO_INPUTS) FORCE
+# Release 1.0's ECO stage writes 8_eco.def beside 8_eco.odb without naming it as a target, so the DEF is hashed here.
+$(ECO)/tready.inputs: $(FLOW)/8_eco.odb $(ECO_INPUTS) FORCE
 	@mkdir -p $(ECO)
-	@{ $(OPENROAD) -version; klayout -v; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ $(OPENROAD) -version; klayout -v; sha256sum $(filter-out FORCE,$^) $(FLOW)/8_eco.def; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO)/views.inputs: $(ECO)/$(ECO_STAGE).odb flow/views.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
