@@ -81,6 +81,35 @@ Release 1.0 rebuilt beside it gave SIGNOFF PASS with 29 checks and every own che
 
 The ECO meets its goals and its frozen table, and every other check passes, but five spots break the corner-to-corner spacing of M2 and M3 (20 nm). Each lies between the end of a wire that the scratch route laid and a corner of a held neighbour: for example ``net9863``'s M2 end at (138.830, 3.636) um and the M2 patch of ``_30306_`` at (138.838, 3.654) um, 8 nm apart in x and 18 nm in y. The technology LEF has this rule for M2 and M3 (``LEF58_CORNERSPACING ... SPACING 0.02``), and the router ended with 0 markers, so it did not check it against the neighbours' special wiring. Release 1.0's full route has none of these spots. The wiring written into the database is exactly the scratch route's (compared net by net), so the encoding is not the cause. A trial that grew the held M2 and M3 shapes by 2 nm left 17 markers that the router could not clear, and was not kept. Both misses stand in ``signoff/pending``.
 
+Attempt 3: the router's own check, and the named neighbours as regular wiring (eco-3)
+------------------------------------------------------------------------------------
+
+The edits are attempt 2's. What changed is how their routing is accepted (65fc441, 333ef89):
+
+- After each scratch route, the stage writes the spliced database, in which every net is regular wiring again, and runs the detailed router's own check (``drt::check_drc``) over the changed nets' wiring and 1 um round it (``eco/route_check.tcl``). ``eco/route_markers.py`` reads the report, fails on any line that it cannot read or on a marker count that differs from the router's, and fails the round on any marker between a changed net and another net or cell. Markers within one changed net alone are listed and do not gate (see below).
+- The held nets that such markers name stay regular wiring, with their own routed paths, in the next round's scratch design (``eco/def_wires.py hold --regular``). The router then applies every rule against them, its corner rule too, and the stage fails if it changes any of them (``eco/def_wires.py encode --regular``); the final DEF comparison holds every net but the ECO's to release 1.0's as before. The stage allows three rounds.
+
+On eco-2's database the check fails as it should. It gives 23 markers in its window: eco-2's five corner-spacing spots, the same nets and places that sign-off's routing and drc checks reported, and four end-of-line markers within ``net4521`` alone::
+
+    FAIL   route        5 markers between the ECO's wiring and other nets
+
+The same check on release 1.0's own database, over the same window, gives 14 markers, none on a changed net: 13 end-of-line, metal-spacing and width markers within one net alone (four each in ``m_axis_tdata[38]_internal``, ``m_axis_tdata[57]_internal`` and ``net4619``, one in ``net3396``) and one end-of-line marker between ``_30807_`` and ``net3396``. Release 1.0 passed sign-off's routing and drc checks with all of them, which is why markers within one net are listed and do not gate. ``tests/eco/run.sh`` checks the gate on hand-written reports (``tests/cases/eco_markers/``): it refuses a corner marker against a held net, an unreadable report and a wrong count, and it refuses a held net that the router moved.
+
+The stage on release 1.0's database (2026-12-24, 8 threads):
+
+- round 1 is eco-2's route again (1.57 minutes) and fails the check on its five spots;
+- round 2 keeps ``_16316_``, ``_30306_``, ``_30550_``, ``_39749_`` and ``m_axis_tdata[55]_internal`` as regular wiring (1.51 minutes, 0 router markers). They come back unchanged, and the check finds no marker between the changed nets and others; the four end-of-line markers within ``net4521`` remain;
+- seven nets changed, on M1 to M5, and the DEF comparison passes; the stage took 7.7 minutes, peak 6.6 GB.
+
+``signoff run signoff/pukaki_ans_eco.toml --only routing,drc --out build/signoff/eco_drc -j 4`` on this database (2026-12-24, beside the first stages of release-5)::
+
+    PASS  routing      6 of 6 items passed, 1362 s
+    PASS  drc          3 of 3 items passed, 3726 s
+            note: the deck ran on 260 of the die's 1296 windows; --seed draws others
+    SIGNOFF PARTIAL pukaki_ans_eco (not signed off): 2 passed
+
+A first try of attempt 3, not kept, grew each named neighbour's corner by 2 nm in the scratch design, so that the router's 18 nm spacing would leave 20 nm at the true corner. Round 2 then cleared three spots, but ``net4521`` moved to the track on the other side of the same two wire ends, and in round 3, with both sides' corners grown, the router could not clear its last marker: a grown corner also bars a wire that passes it at 18 nm on the next track, which the rule allows and which is how release 1.0 reached that pin. The router's own corner rule, applied to regular neighbours, has no such side effect.
+
 Before and after
 ----------------
 
