@@ -110,10 +110,60 @@ The stage on release 1.0's database (2026-12-24, 8 threads):
 
 A first try of attempt 3, not kept, grew each named neighbour's corner by 2 nm in the scratch design, so that the router's 18 nm spacing would leave 20 nm at the true corner. Round 2 then cleared three spots, but ``net4521`` moved to the track on the other side of the same two wire ends, and in round 3, with both sides' corners grown, the router could not clear its last marker: a grown corner also bars a wire that passes it at 18 nm on the next track, which the rule allows and which is how release 1.0 reached that pin. The router's own corner rule, applied to regular neighbours, has no such side effect.
 
+Release 1.1: make signoff and --release (release-5)
+---------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 333ef89 with an empty build folder and an empty HOME, started 2026-12-24 04:23 UTC. Release 1.0's stages rebuilt its database with the same figures (detailed route 81.6 minutes, its ECO round 70.0 minutes at a peak of 43.6 GB, 3 h 1 min of wall time to ``8_eco.odb``); the ECO stage took 7.8 minutes (round 1 failed the router's check on eco-2's five spots, round 2 passed; 2.73 router minutes; 7 nets). ``signoff run signoff/pukaki_ans_eco.toml --release`` was started beside the two sign-off runs of ``make signoff``, and at 08:10 the kernel's out-of-memory killer ended both ECO runs (two python processes of about 10 GB each), while release 1.0's run went on. So ``make signoff`` ended after 4 h 33 min with::
+
+    SIGNOFF PASS pukaki_ans: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    make: *** [Makefile:45: signoff] Error 2
+
+with every own check of release 1.0 passing (gate-scan, gate-bist, gate-reset, check-views, check-layout), and the ECO's layout check failing only because its sign-off run had left no IR results. Three sign-off runs side by side need more than this machine's 47 GB; two ran side by side without trouble.
+
+``make signoff-eco SIGNOFF_FLAGS=--record`` then ran in the same clone (its stages were kept; it also built the ECO's views again, 12 minutes, because ``build/eco/views.inputs`` was newer than some of the views it had written; that was not traced), and beside it, from 08:57, ``signoff run signoff/pukaki_ans_eco.toml --release --out build/signoff/eco_release -j 6``. Both passed::
+
+    PASS  frozen       19 of 19 items passed, 296 s
+    PASS  routing      6 of 6 items passed, 4332 s
+    PASS  drc          3 of 3 items passed, 2309 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 473 s
+    SIGNOFF PASS pukaki_ans_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+    (--release)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pukaki_ans_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make signoff-eco`` took 92 minutes. Its own checks on the ECO's database all pass: gate-scan, gate-bist (14 of 14 macros, 20,912 clk cycles) and gate-reset on the ECO's netlist, the read-back of every view with the LEF equal to release 1.0's (``make eco-lef``: ``diff`` prints nothing), check-layout (8.65% SLVT, 54.20% over the L, 16 chains with the longest hop 37.3 um, the arm's drop 0.69% on VDD and 0.68% on VSS), and eco-paths::
+
+    PASS   tready       m_axis_tready setup at SS in func: 133.0 ps, at least 50 ps wanted (9_tready)
+    PASS   tready       m_axis_tready hold at FF in func: 31.8 ps, at least 0 ps wanted (9_tready)
+
+A ``make signoff`` whose every part ran in one go within 5 h 30 min was therefore not shown. Its stages and release 1.0's sign-off run took 4 h 33 min of wall time, and the first ECO sign-off run had started at 07:41, beside release 1.0's, when the third run was killed with it; its rerun took 92 minutes beside the --release run.
+
 Before and after
 ----------------
 
-Sign-off's figures (its own extraction), unless the eco-paths session is named:
+Sign-off's figures (its own extraction) of release-5, unless the eco-paths session is named:
+
+=============================================== ======================= ===========================
+figure                                          release 1.0 (release-5) release 1.1 (release-5)
+=============================================== ======================= ===========================
+``m_axis_tready`` worst setup, SS (eco-paths)   +8.8 ps                 +133.0 ps
+setup WNS, SS (func and bist)                   +8.8 ps                 +97.0 ps
+setup WNS, TT / FF (func)                       +166.5 / +254.3 ps      +263.2 / +331.3 ps
+hold WNS, SS / TT / FF (all four modes)         +21.3 / +15.3 / +10.0   +21.3 / +15.3 / +10.0 ps
+``nets_rerouted``                               18 changed, all nets    7
+router minutes for the ECO round                70.0 (whole stage)      2.73 (two scratch rounds)
+cells added, removed, moved, resized            n/a                     0, 0, 0, 0
+sign-off                                        PASS (29)               PASS (30); --release PASS (31)
+=============================================== ======================= ===========================
+
+The Liberty views of the ECO differ from release 1.0's on ``m_axis_tready`` and are read back as release 1.0's are: each view's 397 port slacks lie within 0.6 ps of the block's.
+
+Earlier sign-off runs (eco-2)
+-----------------------------
+
+Sign-off's figures of eco-2, before the corner spacing was fixed:
 
 =============================================== ======================= ===========================
 figure                                          release 1.0 (rebuilt)   release 1.1, eco-2
@@ -136,8 +186,8 @@ The own checks of the ECO's database pass. ``make eco-check-layout`` gives relea
 
 Its block figures at FF are +10.0 ps of hold in func, capture and bist and +11.7 ps in shift, on both databases. The ECO's views were built and read back like release 1.0's: the LEF abstract is byte for byte release 1.0's (``make eco-lef``), the gate-level scan, BIST and reset runs pass, and each Liberty view's 397 port slacks lie within 0.6 ps of the block's. The Liberty views differ from release 1.0's on ``m_axis_tready`` (setup and hold arcs by up to 120 ps at SS, pin capacitance 0.99 to 1.02 fF) and by up to 3.4 ps on the clock-to-output arcs of the ``m_axis`` outputs, whose flops' nets lie beside the rerouted wires.
 
-Next
+Open
 ----
 
-- The corner spacing has to hold against the held wiring. A scratch session that keeps the neighbours of the changed nets as regular, pre-routed nets while the rest stay special, or a check of the scratch route's corners against the held shapes before it is accepted, are the next tries.
-- Release 1.1 then needs a clean ``make signoff``, which builds release 1.0 and the ECO side by side, and ``signoff run --release`` on the ECO's configuration.
+- A single ``make signoff`` that runs all of its parts without interruption within 5 h 30 min, with no third sign-off run beside it, has not been run.
+- The ECO's views are built again by a second ``make signoff-eco`` in the same clone; the cause was not traced.

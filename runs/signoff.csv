@@ -32,4 +32,4 @@ pukaki_ans_eco,power_mw,99.4222
 pukaki_ans_eco,setup_slack_ns,0.097021
 pukaki_ans_eco,synth_cells,55800
 pukaki_ans_eco,timed_endpoints,132577
-pukaki_ans_eco,wire_length_um,544903
+pukaki_ans_eco,wire_length_um,544904

@@ -6,19 +6,21 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 The picture shows release 1.0's final database, rebuilt on 2026-12-23, which release 1.1 shares cell for cell: the standard cells coloured by unit, the 14 macros in grey, the northeast notch in light grey, and the pins in red on the west and south edges and on the notch's west edge (the input stream). `scripts/unit_picture.tcl` draws it (`make picture`). The plan drawn from release 1.0's DEF, with rows and pins by interface, is `runs/signoff/plan.png`, and the routed layouts are `runs/signoff/layout.png` and `runs/eco/layout.png`.
 
-**Status: release 1.0, signed off; release 1.1 (a metal-only ECO on it) not signed off.** Release-3 is a clean `make signoff` (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, and every one of the project's own checks passes on its final database, so both exit criteria hold on one database. `signoff run signoff/pukaki_ans.toml --release` on the same database then gave SIGNOFF PASS with 30 checks. A rebuild of release 1.0 from an empty build folder on 2026-12-23 gave the same figures and SIGNOFF PASS with 29 checks again. Release 1.1's ECO (`runs/eco.rst`) raises `m_axis_tready`'s setup at SS from +8.8 to +131.9 ps with seven rerouted nets, and its sign-off run passes 28 checks, its goals and its frozen table, but fails routing and drc on five corner-to-corner spacing spots of M2 and M3, which stand in `signoff/pending`.
+**Status: release 1.0 and release 1.1 (a metal-only ECO on it), both signed off.** Release-3 is a clean `make signoff` of release 1.0 (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, every one of the project's own checks passing on its final database, and `signoff run signoff/pukaki_ans.toml --release` PASS with 30 checks. Release-5 (`runs/eco.rst`), from a clean checkout at 333ef89, rebuilt release 1.0 with the same figures and SIGNOFF PASS with 29 checks, and built release 1.1 on it: SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, every own check passing on the ECO's database, and `signoff run signoff/pukaki_ans_eco.toml --release` PASS with 31 checks. In that run the ECO's first sign-off run was killed for memory beside a third sign-off run and was run again with `make signoff-eco`, so a `make signoff` that ran every part in one go within 5 h 30 min has not been shown.
 
-## Release 1.1 (not released)
+## Release 1.1
 
 | item | value |
 |---|---|
-| change | metal-only ECO on release 1.0's final database: hold7676 onto `m_axis_tvalid`'s load alone, hold9863 sharing the tdata enable's loads (`eco/tready_edits.tcl`) |
-| `m_axis_tready` setup, SS | +131.9 ps (release 1.0: +8.8 ps) |
-| setup / hold WNS | +97.0 ps at SS, +10.0 ps at FF in every mode, as release 1.0's worst path from elsewhere |
-| nets rerouted | 7, routed alone in 1.5 minutes; cells added, removed, moved or resized: none |
-| `make signoff-eco` (eco-2) | SIGNOFF FAIL pukaki_ans_eco: 28 passed; routing and drc fail on 5 corner-spacing spots |
-| own checks | gate-scan, gate-bist, gate-reset and check-views pass on the ECO's views; its LEF equals release 1.0's |
-| still to run | the fix of the corner spacing, a clean `make signoff` and `signoff run --release` on `signoff/pukaki_ans_eco.toml` |
+| commit | 333ef89 (release 1.0's design, flow and constraints, with the ECO in `eco/` and its configuration `signoff/pukaki_ans_eco.toml`) |
+| change | metal-only ECO on release 1.0's final database: hold7676 onto `m_axis_tvalid`'s load alone, hold9863 sharing the tdata enable's loads (`eco/tready_edits.tcl`); no cell added, removed, moved or resized |
+| `m_axis_tready` setup, SS | +133.0 ps (release 1.0: +8.8 ps) |
+| setup / hold WNS | +97.0 ps at SS (release 1.0's worst path from elsewhere), +10.0 ps of hold at FF in every mode |
+| nets rerouted | 7, routed alone in two scratch rounds, 2.73 router minutes; the router's own check after each round, with the neighbours that it names kept as regular wiring in the next |
+| `make signoff-eco` (release-5) | SIGNOFF PASS pukaki_ans_eco: 30 passed |
+| `signoff run --release` (release-5) | SIGNOFF PASS pukaki_ans_eco: 31 passed |
+| own checks | gate-scan, gate-bist, gate-reset, check-views (LEF equal to release 1.0's), check-layout and eco-paths pass on the ECO's database |
+| listed misses | none in `signoff/pending`; a single uninterrupted `make signoff` within 5 h 30 min not shown (`runs/eco.rst`) |
 
 ## Release 1.0
 
@@ -31,7 +33,7 @@ The picture shows release 1.0's final database, rebuilt on 2026-12-23, which rel
 | own checks | gate-scan, gate-bist, gate-reset, check-views and check-layout pass |
 | listed misses | none |
 
-Weaknesses that stand beside the pass, each in `runs/`: two mutant survivors that no port sequence shows (`runs/bench.rst`), where the property that hides survivor 106 is proven on the group buffer's writer and reader with two of its four assumptions unproven (formal-1); the setup margin of the `m_axis_tready` paths, 8.8 ps at SS, which ports-1 (`runs/signoff.rst`) traced to port budgets chosen before the wire estimate in the tree, stitch and global-route stages and to hold cells ahead of the port's buffer, with a fix that gave +96.3 ps at the stitch but is not in this release because no clean run of it has a verdict; the macro clock pins 19 to 84 ps ahead of the register mean at SS on the extraction, against the tree's estimate of within 18 ps, which clock-trace-1 (`runs/cts.rst`) traced to the tree stage timing its macro feeds as signal wires and comparing late arrivals with a midpoint mean, with a fix for the next full build; and an ECO repair that costs a whole router run (58.8 minutes in release-3 for 18 changed nets). Release 1.1's ECO routes only its own nets, in 1.5 minutes.
+Weaknesses that stand beside the pass, each in `runs/`: two mutant survivors that no port sequence shows (`runs/bench.rst`), where the property that hides survivor 106 is proven on the group buffer's writer and reader with two of its four assumptions unproven (formal-1); the setup margin of the `m_axis_tready` paths, 8.8 ps at SS, which ports-1 (`runs/signoff.rst`) traced to port budgets chosen before the wire estimate in the tree, stitch and global-route stages and to hold cells ahead of the port's buffer, with a fix that gave +96.3 ps at the stitch but is not in this release because no clean run of it has a verdict; the macro clock pins 19 to 84 ps ahead of the register mean at SS on the extraction, against the tree's estimate of within 18 ps, which clock-trace-1 (`runs/cts.rst`) traced to the tree stage timing its macro feeds as signal wires and comparing late arrivals with a midpoint mean, with a fix for the next full build; and an ECO repair that costs a whole router run (58.8 minutes in release-3 for 18 changed nets). Release 1.1's ECO routes only its own nets, in 2.7 minutes.
 
 RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. Two were made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`), and commit 77dcada ends the APB handshake's release state at once, for the wait-state check of the testbench, and makes the predictor's delay line a plain register, for the rtl check (`runs/bench.rst`).
 
@@ -66,7 +68,7 @@ The test command is
 
 It runs the model's proofs and the djxl decode of every case, the formal proofs of `tests/formal/` with their fault run, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the ECO's wiring test and the lock check of the ECO's configuration, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
 
-`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the pictures, and runs `signoff run signoff/pukaki_ans.toml` with every check (release 1.0). Beside it, once release 1.0's final database exists, it applies the metal-only ECO of release 1.1 (`eco/tready.tcl`, stage `9_tready`, in `build/eco/`), builds the ECO's views and runs `signoff run signoff/pukaki_ans_eco.toml`. Each sign-off run has its own output folder under `build/signoff/`, and the gate-level simulations and the views' read-back run beside it, with the layout check after it, because it reads the IR results. Release 1.0's stages took 2 hours 39 minutes of wall time on this machine in the rebuild of 2026-12-23, from an empty build folder to the final database (70 minutes in detailed route and 67 in its ECO round, at a peak of 43.3 GB), its sign-off run about 76 minutes beside the ECO's, the ECO stage 5 minutes, and the ECO's views and sign-off run about 90 minutes (eco-2). None of it is part of CI, and a clean run of both side by side has not been timed yet. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` or `build/eco/` and runs again only when the content of its inputs changes. `make views` builds release 1.0's hand-off views alone, and `make eco-views` the ECO's: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode.
+`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the pictures, and runs `signoff run signoff/pukaki_ans.toml` with every check (release 1.0). Beside it, once release 1.0's final database exists, it applies the metal-only ECO of release 1.1 (`eco/tready.tcl`, stage `9_tready`, in `build/eco/`), builds the ECO's views and runs `signoff run signoff/pukaki_ans_eco.toml`. Each sign-off run has its own output folder under `build/signoff/`, and the gate-level simulations and the views' read-back run beside it, with the layout check after it, because it reads the IR results. In release-5 (2026-12-24, from an empty build folder) release 1.0's stages took about 3 hours of wall time to the final database (82 minutes in detailed route and 70 in its ECO round, at a peak of 43.6 GB), the ECO stage 8 minutes, release 1.0's sign-off run and own checks about 90 minutes, and the ECO's views, sign-off run and own checks 92 minutes (the rerun with `make signoff-eco`). Three sign-off runs at once ran out of the machine's 47 GB; two side by side did not. None of it is part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` or `build/eco/` and runs again only when the content of its inputs changes. `make views` builds release 1.0's hand-off views alone, and `make eco-views` the ECO's: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode.
 
 The project's own checks cover what the sign-off command does not measure:
 
@@ -80,7 +82,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `make check-views` | each hand-off view read back: LEF and GDS against the DEF, Liberty against the netlist's ports and the block's port timing, each SDC on the final netlist, and the chain description |
 | `make eco-gate`, `eco-check-views`, `eco-check-layout` | the same checks on the ECO's netlist, views and database; the ECO's read-back also requires its LEF abstract to equal release 1.0's (`make eco-lef`) |
 | `make eco-paths` | `m_axis_tready`'s fan-out, hold cells and worst paths on release 1.0 and on the ECO, each on its own extraction, one corner and mode a session; fails unless the ECO's port setup is at least +50 ps at SS and its port hold met at FF |
-| `make eco-test` | the ECO's wiring tool on a hand-written DEF, including a DEF with another net moved, which it must refuse |
+| `make eco-test` | the ECO's wiring tool on a hand-written DEF, including a DEF with another net moved, which it must refuse, and the gate on the router's check (`eco/route_markers.py`) on hand-written reports, including a corner marker against a held net, which it must refuse |
 
 Tools used, all installed on the build machine: `signoff` (the project's sign-off), Yosys, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy (the chain planner), GNU time (peak memory of each stage) and `djxl` from Debian's `libjxl-tools`; `.ci/run` installs the last two when they are missing. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 
