@@ -52,6 +52,8 @@ $(ECO)/$(ECO_STAGE).odb $(ECO)/$(ECO_STAGE).spef $(ECO)/$(ECO_STAGE).gds &: $(EC
 # HAND-OFF VIEWS
 # The release's views script on the ECO's checkpoint, one corner or mode a session, then the slack of every
 # mode at both corners. The abstract must equal release 1.0's, since pins and outline are frozen.
+# The copied views keep their sources' times, older than views.inputs, so all are touched once written
+# (as release 1.0's are); without it a second make wrote the ECO's views again.
 $(ECO_VIEW_FILES) &: $(ECO)/views.inputs
 	@mkdir -p $(ECO_VIEWS)
 	@( $(IN_ECO) \
@@ -62,6 +64,7 @@ $(ECO_VIEW_FILES) &: $(ECO)/views.inputs
 	for mode in $(VIEW_MODES); do \
 		VIEW=sdc MODE=$$mode CHECKPOINT=$(ECO_STAGE) $(RUN_OPENROAD) flow/views.tcl > build/flow/logs/views_$$mode.log 2>&1 || exit 1; \
 	done ) || { rm -f $(ECO_VIEW_FILES); echo "eco views failed: see $(ECO)/logs/views_*.log"; exit 1; }
+	@touch -c $(ECO_VIEW_FILES)
 	@$(MAKE) --no-print-directory eco-timing
 
 eco-timing: $(ECO_WORK)/.links

@@ -93,6 +93,9 @@ $(FLOW)/8_eco.odb $(FLOW)/8_eco.spef $(FLOW)/8_eco.gds &: $(FLOW)/eco.inputs
 	@$(TIMED) THREADS=$(ROUTE_THREADS) $(PEAK) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || { rm -f $(FLOW)/8_eco.odb; echo "eco failed: see $(FLOW)/logs/eco.log"; exit 1; }
 
 # Each timing view is written in a session with one corner or one mode loaded.
+# The GDS, netlist, chains and SPEF views are copies that keep their sources' times, which are older than
+# views.inputs; they are touched (never created) once every view is written, or each later make would
+# write the views again.
 $(VIEW_FILES) &: $(FLOW)/views.inputs
 	@mkdir -p $(FLOW)/views
 	@$(TIMED) \
@@ -103,6 +106,7 @@ $(VIEW_FILES) &: $(FLOW)/views.inputs
 	for mode in $(VIEW_MODES); do \
 		VIEW=sdc MODE=$$mode $(RUN_OPENROAD) flow/views.tcl > $(FLOW)/logs/views_$$mode.log 2>&1 || exit 1; \
 	done || { rm -f $(VIEW_FILES); echo "views failed: see $(FLOW)/logs/views_*.log"; exit 1; }
+	@touch -c $(VIEW_FILES)
 	$(call mode_timing,8_eco)
 
 # Plan picture: outline, rows, macros and pin sides from the handed-off DEF
