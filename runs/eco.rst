@@ -82,7 +82,7 @@ Release 1.0 rebuilt beside it gave SIGNOFF PASS with 29 checks and every own che
 The ECO meets its goals and its frozen table, and every other check passes, but five spots break the corner-to-corner spacing of M2 and M3 (20 nm). Each lies between the end of a wire that the scratch route laid and a corner of a held neighbour: for example ``net9863``'s M2 end at (138.830, 3.636) um and the M2 patch of ``_30306_`` at (138.838, 3.654) um, 8 nm apart in x and 18 nm in y. The technology LEF has this rule for M2 and M3 (``LEF58_CORNERSPACING ... SPACING 0.02``), and the router ended with 0 markers, so it did not check it against the neighbours' special wiring. Release 1.0's full route has none of these spots. The wiring written into the database is exactly the scratch route's (compared net by net), so the encoding is not the cause. A trial that grew the held M2 and M3 shapes by 2 nm left 17 markers that the router could not clear, and was not kept. Both misses stand in ``signoff/pending``.
 
 Attempt 3: the router's own check, and the named neighbours as regular wiring (eco-3)
-------------------------------------------------------------------------------------
+-------------------------------------------------------------------------------------
 
 The edits are attempt 2's. What changed is how their routing is accepted (65fc441, 333ef89):
 
@@ -140,10 +140,46 @@ with every own check of release 1.0 passing (gate-scan, gate-bist, gate-reset, c
 
 A ``make signoff`` whose every part ran in one go within 5 h 30 min was therefore not shown. Its stages and release 1.0's sign-off run took 4 h 33 min of wall time, and the first ECO sign-off run had started at 07:41, beside release 1.0's, when the third run was killed with it; its rerun took 92 minutes beside the --release run.
 
+Release 1.1: one make signoff (release-6)
+-----------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of b389e49 (the ECO's inputs as at 333ef89; only records changed since) with an empty build folder and an empty HOME, started 2026-12-24 11:07 UTC, with no other sign-off run beside it. It ended at 15:11 with exit status 0 after **4 h 03 min 36 s** of wall time (GNU time; 910% CPU, peak resident set 41.9 GB in release 1.0's ECO round). The timeline, from the stage times in ``build/flow/times.txt`` and the files' times:
+
+====================================== ============== ==========
+part                                   ended at (UTC) minutes
+====================================== ============== ==========
+release 1.0's stages to ``6_grt.odb``  11:26          18.4
+detailed route                         12:32          66.0
+release 1.0's ECO round (``8_eco``)    13:32          58.1 (peak 41.9 GB)
+release 1.0's views                    13:38          5.0 and the mode timing
+ECO stage ``9_tready``                 13:40          6.1 (2 rounds, 2.24 router minutes, 7 nets)
+ECO's views                            13:46          6.3
+release 1.0's sign-off run             14:57          77 (started 13:40)
+ECO's sign-off run                     15:08          81 (started 13:47)
+own checks, last (ECO's layout check)  15:11
+====================================== ============== ==========
+
+The two sign-off runs overlapped for 70 minutes; the least memory available, sampled every 17 s from 13:53 to 14:21, was 10.5 GB. Verdicts::
+
+    SIGNOFF PASS pukaki_ans: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS pukaki_ans_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every own check passed on both databases: gate-scan (16 chains, 1,992 shift cycles, 0 failing), gate-bist and gate-reset (``vvp exit 0``), the read-back of every view, check-layout (8.65% SLVT, 54.20% over the L, 16 chains of 986 to 988 flops with the longest hop 37.3 um, the arm's drop 0.69% on VDD and 0.68% on VSS), and on the ECO's database ``make eco-lef`` and eco-paths::
+
+    PASS   lef          build/eco/views/pukaki_ans.lef equals build/flow/views/pukaki_ans.lef
+    PASS   tready       m_axis_tready hold at FF in func: 31.8 ps, at least 0 ps wanted (9_tready)
+    PASS   tready       m_axis_tready setup at SS in func: 133.0 ps, at least 50 ps wanted (9_tready)
+
+``--record`` wrote ``runs/signoff.csv`` with the committed figures (``git diff`` empty). Release 1.0's ``8_eco.def`` and the ECO's ``9_tready.def`` are byte for byte those of release-5 (``cmp``), and the ECO stage kept the same five neighbours as regular wiring in its second round; only the router's minutes differ (2.24 against 2.73); the cause of that difference was not traced. The layout picture ``9_tready.png`` equals ``runs/eco/layout.png``.
+
+RELEASE_PLACEHOLDER
+
+The views' rebuild that release-5 saw is traced: the GDS, netlist, chain and SPEF views are Tcl ``file copy`` copies, which keep their sources' times, older than ``views.inputs``, so each later make found them out of date and wrote every view again. Since 87b36e5 both views recipes touch the views (``touch -c``, which creates none) once all are written. In release-5's clone the next ``make eco-views`` wrote them once (7.3 minutes) and the one after did nothing (3 s). Release-6 ran at b389e49, before that change; in a single make each view is written once either way.
+
 Before and after
 ----------------
 
-Sign-off's figures (its own extraction) of release-5, unless the eco-paths session is named:
+Sign-off's figures (its own extraction) of release-5, unless the eco-paths session is named. Release-6 gave the same figures in both sign-off runs (``report.json``), except the router's minutes, 2.24 in release-6, and release 1.0's ECO round, 58.1 minutes in release-6:
 
 =============================================== ======================= ===========================
 figure                                          release 1.0 (release-5) release 1.1 (release-5)
@@ -189,5 +225,4 @@ Its block figures at FF are +10.0 ps of hold in func, capture and bist and +11.7
 Open
 ----
 
-- A single ``make signoff`` that runs all of its parts without interruption within 5 h 30 min, with no third sign-off run beside it, has not been run.
-- The ECO's views are built again by a second ``make signoff-eco`` in the same clone; the cause was not traced.
+Nothing of issue 19's list. The ``--release`` run of release-6 is recorded above as it ended.

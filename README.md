@@ -6,21 +6,22 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 The picture shows release 1.0's final database, rebuilt on 2026-12-23, which release 1.1 shares cell for cell: the standard cells coloured by unit, the 14 macros in grey, the northeast notch in light grey, and the pins in red on the west and south edges and on the notch's west edge (the input stream). `scripts/unit_picture.tcl` draws it (`make picture`). The plan drawn from release 1.0's DEF, with rows and pins by interface, is `runs/signoff/plan.png`, and the routed layouts are `runs/signoff/layout.png` and `runs/eco/layout.png`.
 
-**Status: release 1.0 and release 1.1 (a metal-only ECO on it), both signed off.** Release-3 is a clean `make signoff` of release 1.0 (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, every one of the project's own checks passing on its final database, and `signoff run signoff/pukaki_ans.toml --release` PASS with 30 checks. Release-5 (`runs/eco.rst`), from a clean checkout at 333ef89, rebuilt release 1.0 with the same figures and SIGNOFF PASS with 29 checks, and built release 1.1 on it: SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, every own check passing on the ECO's database, and `signoff run signoff/pukaki_ans_eco.toml --release` PASS with 31 checks. In that run the ECO's first sign-off run was killed for memory beside a third sign-off run and was run again with `make signoff-eco`, so a `make signoff` that ran every part in one go within 5 h 30 min has not been shown.
+**Status: release 1.0 and release 1.1 (a metal-only ECO on it), both signed off.** Release-3 is a clean `make signoff` of release 1.0 (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, every one of the project's own checks passing on its final database, and `signoff run signoff/pukaki_ans.toml --release` PASS with 30 checks. Release-5 (`runs/eco.rst`), from a clean checkout at 333ef89, rebuilt release 1.0 with the same figures and SIGNOFF PASS with 29 checks, and built release 1.1 on it: SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, every own check passing on the ECO's database, and `signoff run signoff/pukaki_ans_eco.toml --release` PASS with 31 checks. In that run the ECO's first sign-off run was killed for memory beside a third sign-off run and was run again with `make signoff-eco`. Release-6 (`runs/eco.rst`), a clean `make signoff` at b389e49 (the ECO's inputs as at 333ef89) with no other sign-off run beside it, ran every part in one go in 4 h 04 min and exited 0: SIGNOFF PASS at `pukaki_ans` (29 checks) and at `pukaki_ans_eco` (30 checks), every own check passing on both databases, with release-5's figures and byte-equal DEFs.
 
 ## Release 1.1
 
 | item | value |
 |---|---|
-| commit | 333ef89 (release 1.0's design, flow and constraints, with the ECO in `eco/` and its configuration `signoff/pukaki_ans_eco.toml`) |
+| commit | 333ef89 (release 1.0's design, flow and constraints, with the ECO in `eco/` and its configuration `signoff/pukaki_ans_eco.toml`); built again at b389e49, whose ECO inputs are the same, by release-6 |
 | change | metal-only ECO on release 1.0's final database: hold7676 onto `m_axis_tvalid`'s load alone, hold9863 sharing the tdata enable's loads (`eco/tready_edits.tcl`); no cell added, removed, moved or resized |
 | `m_axis_tready` setup, SS | +133.0 ps (release 1.0: +8.8 ps) |
 | setup / hold WNS | +97.0 ps at SS (release 1.0's worst path from elsewhere), +10.0 ps of hold at FF in every mode |
 | nets rerouted | 7, routed alone in two scratch rounds, 2.73 router minutes; the router's own check after each round, with the neighbours that it names kept as regular wiring in the next |
+| `make signoff` (release-6, one go, 4 h 04 min) | SIGNOFF PASS pukaki_ans: 29 passed; SIGNOFF PASS pukaki_ans_eco: 30 passed |
 | `make signoff-eco` (release-5) | SIGNOFF PASS pukaki_ans_eco: 30 passed |
 | `signoff run --release` (release-5) | SIGNOFF PASS pukaki_ans_eco: 31 passed |
 | own checks | gate-scan, gate-bist, gate-reset, check-views (LEF equal to release 1.0's), check-layout and eco-paths pass on the ECO's database |
-| listed misses | none in `signoff/pending`; a single uninterrupted `make signoff` within 5 h 30 min not shown (`runs/eco.rst`) |
+| listed misses | none in `signoff/pending` |
 
 ## Release 1.0
 
@@ -68,7 +69,7 @@ The test command is
 
 It runs the model's proofs and the djxl decode of every case, the formal proofs of `tests/formal/` with their fault run, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the ECO's wiring test and the lock check of the ECO's configuration, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
 
-`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the pictures, and runs `signoff run signoff/pukaki_ans.toml` with every check (release 1.0). Beside it, once release 1.0's final database exists, it applies the metal-only ECO of release 1.1 (`eco/tready.tcl`, stage `9_tready`, in `build/eco/`), builds the ECO's views and runs `signoff run signoff/pukaki_ans_eco.toml`. Each sign-off run has its own output folder under `build/signoff/`, and the gate-level simulations and the views' read-back run beside it, with the layout check after it, because it reads the IR results. In release-5 (2026-12-24, from an empty build folder) release 1.0's stages took about 3 hours of wall time to the final database (82 minutes in detailed route and 70 in its ECO round, at a peak of 43.6 GB), the ECO stage 8 minutes, release 1.0's sign-off run and own checks about 90 minutes, and the ECO's views, sign-off run and own checks 92 minutes (the rerun with `make signoff-eco`). Three sign-off runs at once ran out of the machine's 47 GB; two side by side did not. None of it is part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` or `build/eco/` and runs again only when the content of its inputs changes. `make views` builds release 1.0's hand-off views alone, and `make eco-views` the ECO's: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode.
+`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the pictures, and runs `signoff run signoff/pukaki_ans.toml` with every check (release 1.0). Beside it, once release 1.0's final database exists, it applies the metal-only ECO of release 1.1 (`eco/tready.tcl`, stage `9_tready`, in `build/eco/`), builds the ECO's views and runs `signoff run signoff/pukaki_ans_eco.toml`. Each sign-off run has its own output folder under `build/signoff/`, and the gate-level simulations and the views' read-back run beside it, with the layout check after it, because it reads the IR results. In release-5 (2026-12-24, from an empty build folder) release 1.0's stages took about 3 hours of wall time to the final database (82 minutes in detailed route and 70 in its ECO round, at a peak of 43.6 GB), the ECO stage 8 minutes, release 1.0's sign-off run and own checks about 90 minutes, and the ECO's views, sign-off run and own checks 92 minutes (the rerun with `make signoff-eco`). In release-6, in one go, `make signoff` took 4 h 04 min: 2 h 25 min to release 1.0's final database (66 minutes in detailed route, 58 in its ECO round at a peak of 41.9 GB), the ECO stage 6 minutes, and the two sign-off runs 77 and 81 minutes side by side. Three sign-off runs at once ran out of the machine's 47 GB; two side by side did not. A second make does not write the views again (87b36e5). None of it is part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` or `build/eco/` and runs again only when the content of its inputs changes. `make views` builds release 1.0's hand-off views alone, and `make eco-views` the ECO's: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode.
 
 The project's own checks cover what the sign-off command does not measure:
 
