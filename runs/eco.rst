@@ -172,7 +172,13 @@ Every own check passed on both databases: gate-scan (16 chains, 1,992 shift cycl
 
 ``--record`` wrote ``runs/signoff.csv`` with the committed figures (``git diff`` empty). Release 1.0's ``8_eco.def`` and the ECO's ``9_tready.def`` are byte for byte those of release-5 (``cmp``), and the ECO stage kept the same five neighbours as regular wiring in its second round; only the router's minutes differ (2.24 against 2.73); the cause of that difference was not traced. The layout picture ``9_tready.png`` equals ``runs/eco/layout.png``.
 
-``signoff run signoff/pukaki_ans_eco.toml --release --out build/signoff/eco_release -j 6`` started in the same clone at 15:04, once release 1.0's sign-off run had ended, so that two sign-off runs stood side by side at most.
+``signoff run signoff/pukaki_ans_eco.toml --release --out build/signoff/eco_release -j 6`` started in the same clone at 15:04, once release 1.0's sign-off run had ended, so that two sign-off runs stood side by side at most. It ended at 16:35 with exit status 0 after 1 h 30 min 49 s (peak resident set 14.8 GB)::
+
+    PASS  frozen       19 of 19 items passed, 353 s
+    PASS  routing      6 of 6 items passed, 4885 s
+    PASS  faults       5 of 5 items passed, 556 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pukaki_ans_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
 The views' rebuild that release-5 saw is traced: the GDS, netlist, chain and SPEF views are Tcl ``file copy`` copies, which keep their sources' times, older than ``views.inputs``, so each later make found them out of date and wrote every view again. Since 87b36e5 both views recipes touch the views (``touch -c``, which creates none) once all are written. In release-5's clone the next ``make eco-views`` wrote them once (7.3 minutes) and the one after did nothing (3 s). Release-6 ran at b389e49, before that change; in a single make each view is written once either way.
 
@@ -225,4 +231,4 @@ Its block figures at FF are +10.0 ps of hold in func, capture and bist and +11.7
 Open
 ----
 
-Nothing of issue 19's list, unless the ``--release`` run of release-6, recorded above, says otherwise.
+Nothing of issue 19's list: release-6's ``make signoff`` and its ``--release`` run on the ECO's configuration both passed.

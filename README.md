@@ -6,7 +6,7 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 The picture shows release 1.0's final database, rebuilt on 2026-12-23, which release 1.1 shares cell for cell: the standard cells coloured by unit, the 14 macros in grey, the northeast notch in light grey, and the pins in red on the west and south edges and on the notch's west edge (the input stream). `scripts/unit_picture.tcl` draws it (`make picture`). The plan drawn from release 1.0's DEF, with rows and pins by interface, is `runs/signoff/plan.png`, and the routed layouts are `runs/signoff/layout.png` and `runs/eco/layout.png`.
 
-**Status: release 1.0 and release 1.1 (a metal-only ECO on it), both signed off.** Release-3 is a clean `make signoff` of release 1.0 (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, every one of the project's own checks passing on its final database, and `signoff run signoff/pukaki_ans.toml --release` PASS with 30 checks. Release-5 (`runs/eco.rst`), from a clean checkout at 333ef89, rebuilt release 1.0 with the same figures and SIGNOFF PASS with 29 checks, and built release 1.1 on it: SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, every own check passing on the ECO's database, and `signoff run signoff/pukaki_ans_eco.toml --release` PASS with 31 checks. In that run the ECO's first sign-off run was killed for memory beside a third sign-off run and was run again with `make signoff-eco`. Release-6 (`runs/eco.rst`), a clean `make signoff` at b389e49 (the ECO's inputs as at 333ef89) with no other sign-off run beside it, ran every part in one go in 4 h 04 min and exited 0: SIGNOFF PASS at `pukaki_ans` (29 checks) and at `pukaki_ans_eco` (30 checks), every own check passing on both databases, with release-5's figures and byte-equal DEFs.
+**Status: release 1.0 and release 1.1 (a metal-only ECO on it), both signed off.** Release-3 is a clean `make signoff` of release 1.0 (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, every one of the project's own checks passing on its final database, and `signoff run signoff/pukaki_ans.toml --release` PASS with 30 checks. Release-5 (`runs/eco.rst`), from a clean checkout at 333ef89, rebuilt release 1.0 with the same figures and SIGNOFF PASS with 29 checks, and built release 1.1 on it: SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, every own check passing on the ECO's database, and `signoff run signoff/pukaki_ans_eco.toml --release` PASS with 31 checks. In that run the ECO's first sign-off run was killed for memory beside a third sign-off run and was run again with `make signoff-eco`. Release-6 (`runs/eco.rst`), a clean `make signoff` at b389e49 (the ECO's inputs as at 333ef89) with no other sign-off run beside it, ran every part in one go in 4 h 04 min and exited 0: SIGNOFF PASS at `pukaki_ans` (29 checks) and at `pukaki_ans_eco` (30 checks), every own check passing on both databases, with release-5's figures and byte-equal DEFs; `signoff run signoff/pukaki_ans_eco.toml --release` after it passed with 31 checks.
 
 ## Release 1.1
 
@@ -18,6 +18,7 @@ The picture shows release 1.0's final database, rebuilt on 2026-12-23, which rel
 | setup / hold WNS | +97.0 ps at SS (release 1.0's worst path from elsewhere), +10.0 ps of hold at FF in every mode |
 | nets rerouted | 7, routed alone in two scratch rounds, 2.73 router minutes; the router's own check after each round, with the neighbours that it names kept as regular wiring in the next |
 | `make signoff` (release-6, one go, 4 h 04 min) | SIGNOFF PASS pukaki_ans: 29 passed; SIGNOFF PASS pukaki_ans_eco: 30 passed |
+| `signoff run --release` (release-6) | SIGNOFF PASS pukaki_ans_eco: 31 passed |
 | `make signoff-eco` (release-5) | SIGNOFF PASS pukaki_ans_eco: 30 passed |
 | `signoff run --release` (release-5) | SIGNOFF PASS pukaki_ans_eco: 31 passed |
 | own checks | gate-scan, gate-bist, gate-reset, check-views (LEF equal to release 1.0's), check-layout and eco-paths pass on the ECO's database |
