@@ -6,6 +6,49 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/8_eco.odb"
 gds = "build/flow/8_eco.gds"
 
+# GOALS OF RELEASE 1.2
+# Release 1.1 draws 16.80 mW in its standard cells and 99.42 mW in all, on the workload's power window at TT in
+# func (runs/power.rst). The standard cells are the part the design controls, and 10% of them is to be
+# recovered: at most 15.12 mW. The total must come out below release 1.1's as well.
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.12
+
+[[goal]]
+figure = "power_mw"
+max = 99.42
+
+# Power may be bought with slack, but not all of it. Release 1.1 has +97.0 ps at SS in func and bist, and
+# 40 ps is about 3% of the period.
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "setup_slack_bist_SS_ns"
+min = 0.040
+
+# Hold at FF in every mode, as in releases 1.0 and 1.1
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_capture_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_bist_FF_ns"
+min = 0.0
+
 # FAULTS
 # The project's own checks of the final netlist and layout, each given a bad input
 

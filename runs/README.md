@@ -60,3 +60,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | eco-3 | 2026-12-24 | ECO stage 9_tready with the router's own check after each scratch route and the named neighbours kept as regular wiring: round 2 clean, 7 nets, 3.1 router minutes; sign-off's routing and drc checks pass on it (eco-2's five spots gone) | | | | | 0 between the ECO's nets and others (router's check) | 11,297 | 7.7 (stage) | 6.6 | [eco.rst](eco.rst) |
 | release-5 | 2026-12-24 | `make signoff` from a clean checkout at 333ef89: release 1.0 SIGNOFF PASS (29), own checks pass; both ECO sign-off runs killed for memory beside a third run; `make signoff-eco` rerun in the clone: SIGNOFF PASS pukaki_ans_eco (30), own checks pass; `--release` on the ECO: SIGNOFF PASS (31) | +97.0 (SS, sign-off; port +133.0) | 0 | +10.0 (FF, sign-off) | 0 | routing and drc pass | 11,297 | 81.6 (detailed route), 70.0 (release 1.0 ECO), 7.8 (ECO stage), 273 (make signoff), 92 (make signoff-eco) | 43.6 | [eco.rst](eco.rst) |
 | release-6 | 2026-12-24 | `make signoff` from a clean checkout at b389e49, in one go with no other sign-off run beside it: exit 0 after 4 h 04 min; SIGNOFF PASS pukaki_ans (29) and pukaki_ans_eco (30), every own check passing on both databases, figures and DEFs equal to release-5's; `--release` on the ECO after it: SIGNOFF PASS (31), 91 min | +97.0 (SS, sign-off; port +133.0) | 0 | +10.0 (FF, sign-off) | 0 | routing and drc pass | 11,297 | 66.0 (detailed route), 58.1 (release 1.0 ECO), 6.1 (ECO stage), 244 (make signoff) | 41.9 | [eco.rst](eco.rst) |
+| power-1 | 2026-12-24 | power of release 1.1 divided by group, cell, net, unit, threshold and clock gate, from release-6's sign-off run of the ECO (read only): standard cells 16.80 mW of 99.42, the switching BUFx12 clock buffers 7.09 mW of that | | | | | | 11,297 | | | [power.rst](power.rst) |
