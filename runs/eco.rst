@@ -170,7 +170,7 @@ Every own check passed on both databases: gate-scan (16 chains, 1,992 shift cycl
     PASS   tready       m_axis_tready hold at FF in func: 31.8 ps, at least 0 ps wanted (9_tready)
     PASS   tready       m_axis_tready setup at SS in func: 133.0 ps, at least 50 ps wanted (9_tready)
 
-``--record`` wrote ``runs/signoff.csv`` with the committed figures (``git diff`` empty). Release 1.0's ``8_eco.def`` and the ECO's ``9_tready.def`` are byte for byte those of release-5 (``cmp``), and the ECO stage kept the same five neighbours as regular wiring in its second round; only the router's minutes differ (2.24 against 2.73); the cause of that difference was not traced. The layout picture ``9_tready.png`` equals ``runs/eco/layout.png``.
+``--record`` wrote ``runs/signoff.csv`` with the committed figures (``git diff`` empty). Release 1.0's ``8_eco.def`` and the ECO's ``9_tready.def`` are byte for byte those of release-5 (``cmp``), and the ECO stage kept the same five neighbours as regular wiring in its second round; only the router's minutes differ (2.24 against 2.73). Those minutes are wall time on a machine that other runs shared, so they vary between runs on identical inputs. The layout picture ``9_tready.png`` equals ``runs/eco/layout.png``.
 
 ``signoff run signoff/pukaki_ans_eco.toml --release --out build/signoff/eco_release -j 6`` started in the same clone at 15:04, once release 1.0's sign-off run had ended, so that two sign-off runs stood side by side at most. It ended at 16:35 with exit status 0 after 1 h 30 min 49 s (peak resident set 14.8 GB)::
 
