@@ -349,10 +349,11 @@ def compare(args):
 
 
 def bbox(args):
-    """The box around the listed nets' wiring, grown by --margin DEF units, as four integers."""
+    """The box around the listed nets' wiring, grown by --margin DEF units, as four integers. With --clusters,
+    one box a line for each group of nets whose grown boxes overlap."""
     header, entries, tail = sections(open(args.deffile).read())
     route = read_nets(args.route)
-    xs, ys, seen = [], [], set()
+    boxes = []
     for entry in entries:
         name = entry_name(entry)
         if name not in route:
@@ -360,16 +361,31 @@ def bbox(args):
         routing = split_entry(entry)[1]
         if routing is None:
             fail(f"{name} has no wiring in {args.deffile}")
-        seen.add(name)
-        for status, layer, items, taper in parse_routing(name, routing):
-            for item in items:
-                if item[0] == "point":
-                    xs.append(item[1])
-                    ys.append(item[2])
-    if seen != route:
+        points = [item for path in parse_routing(name, routing) for item in path[2] if item[0] == "point"]
+        xs = [point[1] for point in points]
+        ys = [point[2] for point in points]
+        boxes.append([min(xs), min(ys), max(xs), max(ys)])
+    if len(boxes) != len(route):
+        seen = {entry_name(entry) for entry in entries}
         fail(f"{len(route - seen)} nets are not in {args.deffile}: {' '.join(sorted(route - seen)[:5])}")
     m = args.margin
-    print(min(xs) - m, min(ys) - m, max(xs) + m, max(ys) + m)
+    boxes = [[x1 - m, y1 - m, x2 + m, y2 + m] for x1, y1, x2, y2 in boxes]
+    if not args.clusters:
+        boxes = [[min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]]
+    merged = True
+    while merged:
+        merged = False
+        for i, a in enumerate(boxes):
+            for b in boxes[i + 1:]:
+                if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                    a[:] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                    boxes.remove(b)
+                    merged = True
+                    break
+            if merged:
+                break
+    for box in sorted(boxes):
+        print(*box)
 
 
 def main():
@@ -379,6 +395,8 @@ def main():
                              "encode: the listed nets' wiring as odb wire-encoder calls; "
                              "compare: only the listed nets differ between DEFFILE and --final; "
                              "bbox: the box around the listed nets' wiring")
+    parser.add_argument("--clusters", action="store_true",
+                        help="one box for each group of nets whose grown boxes overlap (bbox)")
     parser.add_argument("deffile")
     parser.add_argument("--route", required=True, help="the ECO's nets, one a line, as the DEF names them")
     parser.add_argument("--lef", help="technology LEF, for the layers' default widths and the vias' layers")

@@ -1,7 +1,8 @@
 #!/bin/bash
 # The ECO's wiring tool on a hand-written DEF: held shapes, encoder calls, and a comparison that must pass on
 # a DEF in which only the listed net moved and fail on one in which another net moved. Then the gate on the
-# router's check (eco/route_markers.py) on hand-written reports, and held nets kept as regular wiring.
+# router's check (eco/route_markers.py) on hand-written reports, the boxes that the check covers, and held
+# nets kept as regular wiring.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 cases=tests/cases/eco_wires
@@ -39,6 +40,23 @@ if python3 eco/def_wires.py compare $cases/start.def --final $cases/final_bad.de
 else
     echo "PASS   another net moved: refused as expected"
 fi
+# CHECK BOXES
+printf 'in\nmid\nout\n' > $out/route_all.txt
+python3 eco/def_wires.py bbox $cases/start.def --route $out/route_all.txt --margin 10 --clusters > $out/boxes.txt || status=1
+if [ "$(cat $out/boxes.txt)" = "$(printf '530 755 631 2668\n791 683 1711 703\n1889 755 2791 775')" ]; then
+    echo "PASS   one check box a net when no boxes overlap"
+else
+    echo "FAIL   one check box a net when no boxes overlap: $(tr '\n' ';' < $out/boxes.txt)"; status=1
+fi
+python3 eco/def_wires.py bbox $cases/start.def --route $out/route_all.txt --margin 100 --clusters > $out/boxes.txt || status=1
+check $out/boxes.txt "440 593 2881 2758" "overlapping boxes merged into one"
+printf 'out\nnone\n' > $out/route_missing.txt
+if python3 eco/def_wires.py bbox $cases/start.def --route $out/route_missing.txt --clusters; then
+    echo "FAIL   a box for a net that is not in the DEF: accepted"; status=1
+else
+    echo "PASS   a box for a net that is not in the DEF: refused as expected"
+fi
+
 # ROUTE MARKERS
 markers=tests/cases/eco_markers
 rm -f $out/regular.txt
