@@ -296,13 +296,27 @@ def encode(args):
             fail("encode --regular needs --held")
         before = nets_by_name(args.held)[1]
         after = {entry_name(entry): entry for entry in entries}
-        moved = sorted(name for name in read_nets(args.regular) if before.get(name) is None or before.get(name) != after.get(name))
+        regular = read_nets(args.regular)
+        moved = sorted(name for name in regular if before.get(name) is None or after.get(name) is None
+                       or without_taper(before[name]) != without_taper(after[name]))
         if moved:
             fail(f"the router changed {len(moved)} nets that it was to keep: {' '.join(moved[:5])}")
-        print(f"def_wires: the {len(read_nets(args.regular))} nets kept as regular wiring came back unchanged")
+        print(f"def_wires: the {len(regular)} nets kept as regular wiring came back unchanged")
+        # The router writes back a net with a non-default rule that it ripped up and restored without the
+        # TAPER of its default-width pieces. Only the listed nets' wiring is encoded, so the database keeps
+        # these nets as they were.
+        tapers = sorted(name for name in regular if before[name] != after[name])
+        if tapers:
+            print(f"def_wires: {len(tapers)} of them came back with the same points and vias but without some TAPER "
+                  f"flags, which are not taken: {' '.join(tapers[:5])}")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"def_wires: {len(seen)} nets encoded")
+
+
+def without_taper(entry):
+    head, routing = split_entry(entry)
+    return head, [path[:3] for path in parse_routing(entry_name(entry), routing)] if routing else None
 
 
 def nets_by_name(path):
@@ -350,10 +364,12 @@ def compare(args):
 
 def bbox(args):
     """The box around the listed nets' wiring, grown by --margin DEF units, as four integers. With --clusters,
-    one box a line for each group of nets whose grown boxes overlap."""
+    one box a line for each group of nets whose grown boxes overlap, and with --tile, a group's box that is
+    wider or taller than that is cut into tiles, of which those that the grown wiring reaches are kept."""
     header, entries, tail = sections(open(args.deffile).read())
     route = read_nets(args.route)
-    boxes = []
+    m = args.margin
+    boxes, segments = [], []
     for entry in entries:
         name = entry_name(entry)
         if name not in route:
@@ -361,15 +377,17 @@ def bbox(args):
         routing = split_entry(entry)[1]
         if routing is None:
             fail(f"{name} has no wiring in {args.deffile}")
-        points = [item for path in parse_routing(name, routing) for item in path[2] if item[0] == "point"]
-        xs = [point[1] for point in points]
-        ys = [point[2] for point in points]
-        boxes.append([min(xs), min(ys), max(xs), max(ys)])
+        pieces = []
+        for path in parse_routing(name, routing):
+            points = [item[1:3] for item in path[2] if item[0] == "point"]
+            for (x1, y1), (x2, y2) in zip(points, points[1:] or points):
+                pieces.append([min(x1, x2) - m, min(y1, y2) - m, max(x1, x2) + m, max(y1, y2) + m])
+        segments += pieces
+        boxes.append([min(b[0] for b in pieces), min(b[1] for b in pieces),
+                      max(b[2] for b in pieces), max(b[3] for b in pieces)])
     if len(boxes) != len(route):
         seen = {entry_name(entry) for entry in entries}
         fail(f"{len(route - seen)} nets are not in {args.deffile}: {' '.join(sorted(route - seen)[:5])}")
-    m = args.margin
-    boxes = [[x1 - m, y1 - m, x2 + m, y2 + m] for x1, y1, x2, y2 in boxes]
     if not args.clusters:
         boxes = [[min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]]
     merged = True
@@ -377,15 +395,32 @@ def bbox(args):
         merged = False
         for i, a in enumerate(boxes):
             for b in boxes[i + 1:]:
-                if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                if overlap(a, b):
                     a[:] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
                     boxes.remove(b)
                     merged = True
                     break
             if merged:
                 break
+    if args.tile:
+        tiles = []
+        for x1, y1, x2, y2 in boxes:
+            columns = -(-(x2 - x1) // args.tile)
+            rows = -(-(y2 - y1) // args.tile)
+            # Tiles overlap by the margin, so that a marker on a cut lies wholly in one of them.
+            for column in range(columns):
+                for row in range(rows):
+                    tile = [x1 + (x2 - x1) * column // columns - m, y1 + (y2 - y1) * row // rows - m,
+                            x1 + (x2 - x1) * (column + 1) // columns + m, y1 + (y2 - y1) * (row + 1) // rows + m]
+                    if any(overlap(tile, segment) for segment in segments):
+                        tiles.append([max(tile[0], x1), max(tile[1], y1), min(tile[2], x2), min(tile[3], y2)])
+        boxes = tiles
     for box in sorted(boxes):
         print(*box)
+
+
+def overlap(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
 def main():
@@ -397,6 +432,7 @@ def main():
                              "bbox: the box around the listed nets' wiring")
     parser.add_argument("--clusters", action="store_true",
                         help="one box for each group of nets whose grown boxes overlap (bbox)")
+    parser.add_argument("--tile", type=int, help="largest side of a box in DEF units, with --clusters (bbox)")
     parser.add_argument("deffile")
     parser.add_argument("--route", required=True, help="the ECO's nets, one a line, as the DEF names them")
     parser.add_argument("--lef", help="technology LEF, for the layers' default widths and the vias' layers")

@@ -13,7 +13,7 @@ file delete $::env(REPORT)
 
 # One check a box
 # The whole block at once held 23 GB before it was stopped, so the flow's ECO, whose nets lie all over the
-# block, is checked box by box. A marker on two boxes is reported in both.
+# block, is checked box by box. A marker where boxes overlap is reported in each.
 set total 0
 set report [open $::env(REPORT) w]
 for {set index 0} {$index < [llength $boxes]} {incr index 4} {

@@ -44,9 +44,11 @@ proc route_changed_nets {block changed stage scratch} {
             if {[[$block findNet $name] getWire] eq "NULL"} { error "eco: $name has no wires after the scratch route" }
         }
 
-        # Check of the spliced database, one box a group of nearby nets
+        # Check of the spliced database, in boxes of at most 30 um a side round the changed nets' wiring. The
+        # check's memory follows its box: 6.4 GB for 29 by 44 um, 31 GB for 156 by 137 um.
         write_db $scratch/checked.odb
-        set boxes [exec python3 eco/def_wires.py bbox $scratch/routed.def --route $route --margin 1000 --clusters]
+        set boxes [exec python3 eco/def_wires.py bbox $scratch/routed.def --route $route --margin 1000 --clusters \
+            --tile 30000]
         set report $reports/${stage}_route_check_$round.rpt
         exec env ODB=$scratch/checked.odb BOX=[join [split $boxes \n]] REPORT=$report THREADS=$::env(THREADS) \
             openroad -no_init -no_splash -threads $::env(THREADS) -exit eco/route_check.tcl \

@@ -50,6 +50,13 @@ else
 fi
 python3 eco/def_wires.py bbox $cases/start.def --route $out/route_all.txt --margin 100 --clusters > $out/boxes.txt || status=1
 check $out/boxes.txt "440 593 2881 2758" "overlapping boxes merged into one"
+python3 eco/def_wires.py bbox $cases/start.def --route $out/route_all.txt --margin 100 --clusters --tile 1200 \
+    > $out/tiles.txt || status=1
+if [ "$(cat $out/tiles.txt)" = "$(printf '440 593 1353 1775\n440 1575 1353 2758\n1153 593 2167 1775\n1967 593 2881 1775')" ]; then
+    echo "PASS   a large box cut into tiles, the two that no wire reaches left out"
+else
+    echo "FAIL   a large box cut into tiles: $(tr '\n' ';' < $out/tiles.txt)"; status=1
+fi
 printf 'out\nnone\n' > $out/route_missing.txt
 if python3 eco/def_wires.py bbox $cases/start.def --route $out/route_missing.txt --clusters; then
     echo "FAIL   a box for a net that is not in the DEF: accepted"; status=1
@@ -93,6 +100,14 @@ if python3 eco/def_wires.py encode $cases/start.def --route $cases/route.txt --o
     echo "PASS   the regular net came back unchanged: accepted"
 else
     echo "FAIL   the regular net came back unchanged: refused"; status=1
+fi
+sed 's/+ ROUTED M2 ( 801 693 )/+ ROUTED M2 TAPER ( 801 693 )/' $out/held_regular.def > $out/held_taper.def
+if python3 eco/def_wires.py encode $cases/start.def --route $cases/route.txt --out $out/wires_taper.tcl \
+    --regular $out/regular.txt --held $out/held_taper.def > $out/encode_taper.txt; then
+    check $out/encode_taper.txt "1 of them came back with the same points and vias but without some TAPER flags" \
+        "the regular net came back without its TAPER: accepted and listed"
+else
+    echo "FAIL   the regular net came back without its TAPER: refused"; status=1
 fi
 if python3 eco/def_wires.py encode $cases/final_bad.def --route $cases/route.txt --out $out/wires_bad.tcl \
     --regular $out/regular.txt --held $out/held_regular.def; then
