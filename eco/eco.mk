@@ -11,8 +11,8 @@ ECO_CONFIG := signoff/pukaki_ans_eco.toml
 ECO_VIEWS := $(ECO)/views
 ECO_VIEW_FILES := $(patsubst $(FLOW)/views/%,$(ECO_VIEWS)/%,$(VIEW_FILES))
 # The ECO's scripts, and the release's scripts that it runs
-ECO_INPUTS := eco/tready.tcl eco/tready_edits.tcl eco/route_rounds.tcl eco/route_nets.tcl eco/route_check.tcl \
-	eco/route_markers.py eco/def_wires.py flow/layout_image.py scripts/scan_chains.tcl $(FLOW_COMMON)
+ECO_INPUTS := eco/tready.tcl eco/tready_edits.tcl $(ECO_ROUTE_SCRIPTS) flow/layout_image.py scripts/scan_chains.tcl \
+	$(FLOW_COMMON)
 IN_ECO = cd $(ECO_WORK) &&
 
 .PHONY: eco-stage eco-views eco-timing eco-paths eco-gate eco-check-views eco-lef eco-check-layout eco-test eco-lock

@@ -42,8 +42,12 @@ $(FLOW)/route.inputs: $(FLOW)/6_detail.odb flow/route.tcl $(BACKEND_COMMON) FORC
 $(FLOW)/finish.inputs: $(FLOW)/6_route.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(call stamp,$(OPENROAD) -version; klayout -v)
 
-$(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef flow/eco.tcl flow/layout_image.py flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
-	$(call stamp,$(OPENROAD) -version; klayout -v)
+# The scripts that route an ECO's changed nets alone, shared by the ECO stage and release 1.1's ECO (eco/eco.mk)
+ECO_ROUTE_SCRIPTS := eco/route_rounds.tcl eco/route_nets.tcl eco/route_check.tcl eco/route_markers.py eco/def_wires.py
+
+$(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef flow/eco.tcl flow/layout_image.py flow/hold.tcl $(ECO_ROUTE_SCRIPTS) \
+		$(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(OPENROAD) -version; klayout -v; python3 --version)
 
 $(FLOW)/views.inputs: $(FLOW)/8_eco.odb $(FLOW)/8_eco.spef $(FLOW)/8_eco.gds flow/views.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version)
@@ -76,8 +80,7 @@ $(FLOW)/6_grt.odb: $(FLOW)/grt.inputs
 
 # The router is most of the run, and its memory follows the work done, not the threads: a tenth of the first
 # pass held 20.5 GB on 8 threads and 21.6 GB on 14, which got there 1.8 times sooner. So it takes 14 of the
-# machine's 15 cores, as does the ECO stage, which runs it again. Its result is the same for a given thread
-# count.
+# machine's 15 cores. Its result is the same for a given thread count.
 ROUTE_THREADS ?= 14
 $(FLOW)/6_detail.odb: $(FLOW)/detail.inputs
 	@$(TIMED) THREADS=$(ROUTE_THREADS) $(PEAK) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(FLOW)/logs/detail_route.log 2>&1 || { rm -f $@; echo "detailed route failed: see $(FLOW)/logs/detail_route.log"; exit 1; }
@@ -89,8 +92,10 @@ $(FLOW)/6_route.odb: $(FLOW)/route.inputs
 $(FLOW)/7_final.odb $(FLOW)/7_final.spef &: $(FLOW)/finish.inputs
 	@$(TIMED) $(RUN_OPENROAD) flow/finish.tcl > $(FLOW)/logs/finish.log 2>&1 || { rm -f $(FLOW)/7_final.odb; echo "finish failed: see $(FLOW)/logs/finish.log"; exit 1; }
 
+# The ECO stage routes only its changed nets, in scratch sessions of the flow's threads.
 $(FLOW)/8_eco.odb $(FLOW)/8_eco.spef $(FLOW)/8_eco.gds &: $(FLOW)/eco.inputs
-	@$(TIMED) THREADS=$(ROUTE_THREADS) $(PEAK) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || { rm -f $(FLOW)/8_eco.odb; echo "eco failed: see $(FLOW)/logs/eco.log"; exit 1; }
+	@$(TIMED) $(RUN_OPENROAD) flow/eco.tcl > $(FLOW)/logs/eco.log 2>&1 || { rm -f $(FLOW)/8_eco.odb; echo "eco failed: see $(FLOW)/logs/eco.log"; exit 1; }
+	@grep -h -e '^eco:' -e '^PASS' -e '^FAIL' $(FLOW)/logs/eco.log | cut -c1-240
 
 # Each timing view is written in a session with one corner or one mode loaded.
 # The GDS, netlist, chains and SPEF views are copies that keep their sources' times, which are older than

@@ -27,14 +27,35 @@ foreach {from to} {clk pclk pclk clk} {
     set_clock_uncertainty -hold 108 -from [get_clocks $from] -to [get_clocks $to]
 }
 
-# Each net's pins and their places, to find the nets that an edit touches
+# Each net's pins, their places and their shapes, to find the nets that an edit touches. A buffer sized in
+# place keeps its pins' names and place, but their shapes move within the cell, so its nets count as changed.
+# A threshold swap keeps the shapes and changes no net.
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation] [$inst getOrient]\
+            [pin_shapes [$iterm getMTerm]]"
     }
     return [lsort $pins]
 }
+proc pin_shapes {mterm} {
+    global shapes_by_pin
+    set key [[$mterm getMaster] getName]/[$mterm getName]
+    if {![dict exists $shapes_by_pin $key]} {
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                lappend shapes [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+        dict set shapes_by_pin $key $shapes
+    }
+    return [dict get $shapes_by_pin $key]
+}
+set shapes_by_pin [dict create]
 proc net_signatures {block} {
     set signatures [dict create]
     foreach net [$block getNets] {
@@ -119,6 +140,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     if {!$incremental} {
         remove_fillers
         global_route -start_incremental
+        set incremental 1
     }
     if {$setup_wns < 0} { repair_timing -setup -setup_margin 0 -repair_tns 100 }
     repair_hold_by_path 10
@@ -136,27 +158,9 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
-
-    # The nets whose pins were changed or moved get new guides. Every signal net then loses its wires and
-    # the block is routed again from its guides. Routed alone, release-1's 279 changed nets cost the router
-    # two whole-block iterations of 21 minutes each, and it stopped twice on pins of untouched nets without
-    # an access point (DRT-1231), each restart repeating those iterations. A whole route takes 55 minutes.
-    set changed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-        incr changed
-    }
-    puts "eco: $changed nets changed"
-    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    set route_markers -1
 } elseif {$incremental} {
     # SIZED BUFFERS
-    # Only the sized buffers are legalized, and only the nets whose pins changed or moved lose their wires.
+    # Only the sized buffers are legalized.
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getName] in $sized || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -166,53 +170,56 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
+}
+
+# The router runs only after a repair or a sizing. Markers alone don't start it: the routing stage ran the
+# router to its last iteration, and a second run on its wires repeats the full first pass (route-4,
+# runs/route.rst).
+if {$incremental} {
+    # CHANGED NETS
     set changed {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
         lappend changed $name
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "eco: [llength $changed] nets changed and routed again: [join $changed {, }]"
+    puts "eco: [llength $changed] nets changed: [join $changed {, }]"
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    set route_markers -1
-}
 
-# The detailed router runs only after a repair. Markers alone don't start it: the routing stage ran the
-# router to its last iteration, and a second run on its wires repeats the full first pass (route-4,
-# runs/route.rst).
-if {$route_markers < 0} {
-    remove_fillers
-    # A pin that the router finds no access point for stops it (DRT-1231), also on nets that the repair did
-    # not touch, as in route-4. Such a pin's net loses its wires too and the router starts again.
-    # The error's text names the pin only in the log, so the router's output is kept as well.
-    for {set attempt 1} {1} {incr attempt} {
-        set output ""
-        if {![catch { tee -variable output [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1] } message]} break
-        if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-            error "eco: detailed routing failed: $message"
-        }
-        # The router prints the database's names, with their escapes.
-        set split [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} { error "eco: detailed routing failed on $pin_name, an instance not in the database" }
-        set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-        puts "eco: no access point for $pin_name, net [$net getName] is routed again (attempt $attempt)"
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
+    # FILL
+    # Fillers close the free sites that the padding kept, so the padding goes before they are placed and
+    # checked. They go in before the route, so that the router's check sees the database that is written.
     set fill_cells {}
     foreach vt $vt_list {
         foreach name {FILLERxp5 FILLER} { lappend fill_cells ${name}_ASAP7_75t_[string map {VT ""} $vt] }
     }
-    # Fillers close the free sites that the padding kept, so the padding goes before they are placed and checked.
     set_placement_padding -global -left 0 -right 0
     filler_placement $fill_cells
     check_placement -verbose
-    set channel [open $reports/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    puts "eco: $markers markers left by the detailed router (see $reports/eco_drc.rpt)"
+    global_connect
+
+    # ROUTING OF THE CHANGED NETS
+    # Every other net keeps its wires, and the changed nets are routed alone in scratch rounds as in release
+    # 1.1's ECO. The detailed router on this database revisits the whole block however few nets lack wires:
+    # release-1's 279 changed nets took two whole-block iterations and stopped on untouched pins without an
+    # access point (DRT-1231), and a reroute of every signal net took release-6 58.1 minutes at 41.9 GB.
+    if {[llength $changed]} {
+        set scratch $build/scratch
+        source eco/route_rounds.tcl
+        route_changed_nets $block $changed eco $scratch
+        foreach line [split [string trim [exec cat $reports/eco_routed.txt]] \n] {
+            if {![string match "net *" $line]} { puts "eco: $line" }
+        }
+
+        # Only the changed nets' wiring may differ from the edited database.
+        write_def $scratch/final.def
+        set status [catch { exec python3 eco/def_wires.py compare $scratch/edited.def --final $scratch/final.def \
+            --route $scratch/route.txt --lef $tech_lef } result]
+        puts $result
+        if {$status} { error "eco: the DEF differs from the edited database beyond the changed nets" }
+        file delete $scratch/final.def
+    }
 } else {
     puts "eco: no net changed, the database is kept as it is with $route_markers markers"
 }
