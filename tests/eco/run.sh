@@ -1,7 +1,8 @@
 #!/bin/bash
 # The ECO's wiring tool on a hand-written DEF: held shapes, encoder calls, and a comparison that must pass on
 # a DEF in which only the listed net moved and fail on one in which another net moved. Then the gate on the
-# router's check (eco/route_markers.py) on hand-written reports, and held nets kept as regular wiring.
+# router's check (eco/route_markers.py) on hand-written reports, the boxes that the check covers, and held
+# nets kept as regular wiring.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 cases=tests/cases/eco_wires
@@ -39,6 +40,30 @@ if python3 eco/def_wires.py compare $cases/start.def --final $cases/final_bad.de
 else
     echo "PASS   another net moved: refused as expected"
 fi
+# CHECK BOXES
+printf 'in\nmid\nout\n' > $out/route_all.txt
+python3 eco/def_wires.py bbox $cases/start.def --route $out/route_all.txt --margin 10 --clusters > $out/boxes.txt || status=1
+if [ "$(cat $out/boxes.txt)" = "$(printf '530 755 631 2668\n791 683 1711 703\n1889 755 2791 775')" ]; then
+    echo "PASS   one check box a net when no boxes overlap"
+else
+    echo "FAIL   one check box a net when no boxes overlap: $(tr '\n' ';' < $out/boxes.txt)"; status=1
+fi
+python3 eco/def_wires.py bbox $cases/start.def --route $out/route_all.txt --margin 100 --clusters > $out/boxes.txt || status=1
+check $out/boxes.txt "440 593 2881 2758" "overlapping boxes merged into one"
+python3 eco/def_wires.py bbox $cases/start.def --route $out/route_all.txt --margin 100 --clusters --tile 1200 \
+    > $out/tiles.txt || status=1
+if [ "$(cat $out/tiles.txt)" = "$(printf '440 593 1353 1775\n440 1575 1353 2758\n1153 593 2167 1775\n1967 593 2881 1775')" ]; then
+    echo "PASS   a large box cut into tiles, the two that no wire reaches left out"
+else
+    echo "FAIL   a large box cut into tiles: $(tr '\n' ';' < $out/tiles.txt)"; status=1
+fi
+printf 'out\nnone\n' > $out/route_missing.txt
+if python3 eco/def_wires.py bbox $cases/start.def --route $out/route_missing.txt --clusters; then
+    echo "FAIL   a box for a net that is not in the DEF: accepted"; status=1
+else
+    echo "PASS   a box for a net that is not in the DEF: refused as expected"
+fi
+
 # ROUTE MARKERS
 markers=tests/cases/eco_markers
 rm -f $out/regular.txt
@@ -75,6 +100,14 @@ if python3 eco/def_wires.py encode $cases/start.def --route $cases/route.txt --o
     echo "PASS   the regular net came back unchanged: accepted"
 else
     echo "FAIL   the regular net came back unchanged: refused"; status=1
+fi
+sed 's/+ ROUTED M2 ( 801 693 )/+ ROUTED M2 TAPER ( 801 693 )/' $out/held_regular.def > $out/held_taper.def
+if python3 eco/def_wires.py encode $cases/start.def --route $cases/route.txt --out $out/wires_taper.tcl \
+    --regular $out/regular.txt --held $out/held_taper.def > $out/encode_taper.txt; then
+    check $out/encode_taper.txt "1 of them came back with the same points and vias but without some TAPER flags" \
+        "the regular net came back without its TAPER: accepted and listed"
+else
+    echo "FAIL   the regular net came back without its TAPER: refused"; status=1
 fi
 if python3 eco/def_wires.py encode $cases/final_bad.def --route $cases/route.txt --out $out/wires_bad.tcl \
     --regular $out/regular.txt --held $out/held_regular.def; then
