@@ -40,10 +40,13 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
     -dont_use_dummy_load
 
 # CONSTRAINTS WITH THE TREE
-# Port budgets follow the mean clock arrival, so the constraints are read again once the tree exists.
+# Port budgets follow the mean clock arrival, so the constraints are read again once the tree exists, and
+# once more after the estimate, because the register that the budgets count from is chosen as they are
+# read. Without wire parasitics, release-3 chose one 34 ps ahead of the mean (runs/signoff.rst).
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+read_constraints func
 
 # MACROS ON THE REGISTER TREE
 # Each macro gets a buffer of its own beside its clock pin, fed from the pin of the tree whose arrival plus

@@ -31,7 +31,10 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/route_c
 # global routes (-23.2 ps at FF), mostly at the macros' inputs, and its extraction missed at 69 endpoints
 # (-27.7 ps), which cost the ECO stage a whole router run.
 # The functional constraints hold the memory collars on their functional side. Their BIST side is repaired
-# in the same pass, so the case analysis on the BIST select is taken off.
+# in the same pass, so the case analysis on the BIST select is taken off. The constraints are read again
+# on the global routes, so that the port budgets count from the mean arrival on them.
+estimate_parasitics -global_routing
+read_constraints func
 unset_case_analysis [get_pins u_mbist.bist_select*/QN]
 # The crossings between clk and pclk keep the capture constraints' hold margin, as in the stitch stage.
 foreach {from to} {clk pclk pclk clk} {

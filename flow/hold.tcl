@@ -3,14 +3,18 @@
 # aside, so that no delay for shift hold lands on a functional path. The scan endpoints follow, and each
 # of their buffers then drives the scan input alone, because every functional load already has its margin.
 # The kit's hold cells are barred with the other weak cells (*xp*), so they are let in for this repair only.
-proc repair_hold_by_path {margin} {
+# Before routing, each delay must leave 30 ps of setup, the most that setup has lost from global route to
+# the extraction (27.7 ps in release-3). With no margin, release-3's stitch put a hold cell of 81 ps at SS
+# ahead of m_axis_tready's input buffer for one fast-corner path to m_axis_tvalid, and the enables of the
+# packer's 77 output registers lost that much setup.
+proc repair_hold_by_path {margin {setup_margin 30}} {
     set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
     unset_dont_use $hold_cells
     set scan_endpoints [concat [get_pins */SI] [get_pins -quiet scan_lockup_*/D]]
     set_false_path -hold -to $scan_endpoints
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     unset_path_exceptions -hold -to $scan_endpoints
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
     set_dont_use $hold_cells
 }
 

@@ -14,6 +14,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M7
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set_dont_use $dont_use
+# The port budgets' reference register is chosen on the estimated arrivals, as in the tree stage. The first
+# read gives the estimate its clock nets.
+estimate_parasitics -placement
+read_constraints func
 
 set db [ord::get_db]
 set block [ord::get_db_block]
