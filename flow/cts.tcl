@@ -54,6 +54,15 @@ read_constraints func
 # repeaters. Fed from a tree net by arrival alone, with no repeater, release-1's macros were clocked up to
 # 59 ps after the registers through feeds of up to 336 um, with up to 313 ps of slew against the kit's
 # 320 ps, and the tree's pins near the macros are too late to feed them (cts-5a, runs/cts.rst).
+# Arrivals here are the slow corner's midpoint of early and late, the figure of the mean, the port budgets
+# and the layout check. With both corners loaded the pin properties mix the corners, so the midpoint is
+# taken from sdc.tcl's own code. The late arrival lay 23 to 25 ps above it at the macros (clock-trace-1).
+proc slow_arrival {pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    sta::time_sta_ui [dict get $times clk slow]
+}
+
 proc tree_nets {root} {
     set nets {}
     set queue [list $root]
@@ -77,17 +86,17 @@ proc pin_arrivals {net} {
         set inst [$iterm getInst]
         if {![string match BUF* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
-        lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise] $x $y
+        lappend arrivals [slow_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] $x $y
     }
     return $arrivals
 }
 
-# A segment of the feed, a BUFx12 and the wire that it drives, takes about 20 ps plus 0.5 ps a micron at
-# SS, as measured on 15 feeds of one to four segments of 51 to 96 um (cts-5b).
+# From the tap to the macro pin a feed takes 61 ps plus 0.34 ps a micron at the slow midpoint, fitted on
+# 30 feeds estimated as clock wires, 9 ps rms. The segment count adds little once the length is in.
 proc feed_delay {length} {
     global feed_span
     set segments [expr {max(1, int(ceil($length / $feed_span)))}]
-    list $segments [expr {20.0 * $segments + 0.5 * $length}]
+    list $segments [expr {61.0 + 0.34 * $length}]
 }
 
 proc driver_arrival {net} {
@@ -98,83 +107,121 @@ proc driver_arrival {net} {
     }
     set inst [$driver getInst]
     lassign [$inst getLocation] x y
-    list [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise] $x $y
+    list [slow_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]] $x $y
+}
+
+proc choose_feeds {target} {
+    global macro_clocks candidates dbu
+    set feeds {}
+    foreach {iterm net_name} $macro_clocks {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set best {}
+        set best_error inf
+        foreach {net arrival x y} [dict get $candidates $net_name] {
+            set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            lassign [feed_delay $length] segments delay
+            set error [expr {abs($arrival + $delay - $target)}]
+            if {$error < $best_error} {
+                set best [list $net $x $y $segments $arrival]
+                set best_error $error
+            }
+        }
+        lappend feeds $iterm $best $pin_x $pin_y
+    }
+    return $feeds
+}
+
+# New nets are SIGNAL nets, which the estimate gives signal wire values. Release 1.0's feeds were timed so
+# at the tree and stitch stages and as clock wires from global route on, up to 43.5 ps apart.
+proc insert_feeds {feeds} {
+    global block feed_buffer tap_arrivals
+    set tap_arrivals {}
+    set repeaters 0
+    set macro_index 0
+    foreach {iterm source pin_x pin_y} $feeds {
+        lassign $source net tap_x tap_y segments tap_arrival
+        # Repeaters stand evenly along the feed, across first and then up or down.
+        set span_x [expr {$pin_x - $tap_x}]
+        set span_y [expr {$pin_y - $tap_y}]
+        set total [expr {abs($span_x) + abs($span_y)}]
+        for {set step 1} {$step <= $segments} {incr step} {
+            if {$step == $segments} {
+                set name macro_clock_$macro_index
+                set x $pin_x
+                set y $pin_y
+            } else {
+                set name macro_clock_${macro_index}_repeater_$step
+                set run [expr {$total * $step / double($segments)}]
+                if {$run <= abs($span_x)} {
+                    set x [expr {round($tap_x + ($span_x < 0 ? -$run : $run))}]
+                    set y $tap_y
+                } else {
+                    set x $pin_x
+                    set y [expr {round($tap_y + ($span_y < 0 ? -1 : 1) * ($run - abs($span_x)))}]
+                }
+                incr repeaters
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $feed_buffer] $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net $output
+        }
+        $iterm connect $net
+        dict set tap_arrivals $macro_index [list $tap_arrival $segments $total]
+        incr macro_index
+    }
+    return $repeaters
+}
+
+proc remove_feeds {} {
+    global block
+    foreach inst [$block getInsts] {
+        if {[string match macro_clock_* [$inst getName]]} { odb::dbInst_destroy $inst }
+    }
+    foreach net [$block getNets] {
+        if {[string match macro_clock_* [$net getName]]} { odb::dbNet_destroy $net }
+    }
 }
 
 set dbu [$block getDbUnitsPerMicron]
 set feed_span 100.0
-set target [mean_clock_arrival clk slow]
-set tap_arrivals {}
-set feeds {}
-set macro_index 0
+set feed_buffer BUFx12_ASAP7_75t_L
+set candidates {}
 foreach {iterm net_name} $macro_clocks {
-    set candidates {}
+    if {[dict exists $candidates $net_name]} continue
+    set found {}
     foreach net [tree_nets [$block findNet $net_name]] {
-        lassign [driver_arrival $net] arrival x y
-        lappend candidates $net $arrival $x $y
-        foreach {arrival x y} [pin_arrivals $net] { lappend candidates $net $arrival $x $y }
+        lappend found $net {*}[driver_arrival $net]
+        foreach {arrival x y} [pin_arrivals $net] { lappend found $net $arrival $x $y }
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best {}
-    set best_error inf
-    foreach {net arrival x y} $candidates {
-        set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        lassign [feed_delay $length] segments delay
-        set error [expr {abs($arrival + $delay - $target)}]
-        if {$error < $best_error} {
-            set best [list $net $x $y $segments $arrival]
-            set best_error $error
-        }
-    }
-    lappend feeds $iterm $best $pin_x $pin_y
+    dict set candidates $net_name $found
 }
-set repeaters 0
-foreach {iterm source pin_x pin_y} $feeds {
-    lassign $source net tap_x tap_y segments tap_arrival
-    # Repeaters stand evenly along the feed, across first and then up or down.
-    set span_x [expr {$pin_x - $tap_x}]
-    set span_y [expr {$pin_y - $tap_y}]
-    set total [expr {abs($span_x) + abs($span_y)}]
-    for {set step 1} {$step <= $segments} {incr step} {
-        if {$step == $segments} {
-            set name macro_clock_$macro_index
-            set x $pin_x
-            set y $pin_y
-        } else {
-            set name macro_clock_${macro_index}_repeater_$step
-            set run [expr {$total * $step / double($segments)}]
-            if {$run <= abs($span_x)} {
-                set x [expr {round($tap_x + ($span_x < 0 ? -$run : $run))}]
-                set y $tap_y
-            } else {
-                set x $pin_x
-                set y [expr {round($tap_y + ($span_y < 0 ? -1 : 1) * ($run - abs($span_x)))}]
-            }
-            incr repeaters
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
-        set output [odb::dbNet_create $block ${name}_net]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $output
-    }
-    $iterm connect $net
-    dict set tap_arrivals $macro_index [list $tap_arrival $segments $total]
-    incr macro_index
-}
+
+# The first segment of each feed loads the register tree and delays every register below its tap, by
+# 15 ps on the mean of release 1.0's tree. So the feeds are placed once to learn the mean that they leave,
+# taken off, and placed again aiming at that mean from the same candidates.
+set bare_mean [mean_clock_arrival clk slow]
+insert_feeds [choose_feeds $bare_mean]
+estimate_parasitics -placement
+set loaded_mean [mean_clock_arrival clk slow]
+remove_feeds
+set repeaters [insert_feeds [choose_feeds $loaded_mean]]
+puts [format "cts: register mean %.1f ps without the feeds and %.1f ps with the first ones, aimed at the latter" \
+    $bare_mean $loaded_mean]
 puts "cts: $repeaters repeaters on the macro feeds"
 estimate_parasitics -placement
+set macro_index 0
 foreach {iterm net_name} $macro_clocks {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    puts [format "cts: %s clocked at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
-}
-for {set index 0} {$index < $macro_index} {incr index} {
-    lassign [dict get $tap_arrivals $index] tap_arrival segments total
-    puts [format "cts: macro_clock_%d tap at %.1f ps, %.1f um, %d segments, input slew %.1f ps, output %.1f ps" $index \
-        $tap_arrival [expr {$total / double($dbu)}] $segments [get_property [get_pins macro_clock_$index/A] slew_max] \
-        [get_property [get_pins macro_clock_$index/Y] arrival_max_rise]]
+    lassign [dict get $tap_arrivals $macro_index] tap_arrival segments total
+    puts [format "cts: %s clocked at %.1f ps, macro_clock_%d tap at %.1f ps, %.1f um, %d segments, input slew %.1f ps" \
+        [get_full_name $pin] [slow_arrival $pin] $macro_index $tap_arrival [expr {$total / double($dbu)}] $segments \
+        [get_property [get_pins macro_clock_$macro_index/A] slew_max]]
+    incr macro_index
 }
 puts [format "cts: registers of clk clocked at %.1f ps on average" [mean_clock_arrival clk slow]]
 
