@@ -143,7 +143,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
         set incremental 1
     }
     if {$setup_wns < 0} { repair_timing -setup -setup_margin 0 -repair_tns 100 }
-    repair_hold_by_path 10
+    repair_hold_by_path 10 0
     # Only new and resized cells are legalized. Unlocked, the legalizer moved cells all over a trial
     # database, and 55,778 nets would have been routed again.
     set locked {}
