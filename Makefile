@@ -11,9 +11,8 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/gate/gate.mk
 include scripts/layout_checks.mk
-include eco/eco.mk
 
-.PHONY: all test model cases formal signoff-function signoff-early signoff signoff-base signoff-eco clean
+.PHONY: all test model cases formal eco-test signoff-function signoff-early signoff clean
 
 all: test
 
@@ -34,32 +33,18 @@ signoff-early: $(FLOW)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW)/3_place.odb
 
 # FULL SIGN-OFF
-# Hours of work, outside CI: release 1.0 (the design to GDS and its ECO round, the hand-off views, every
-# check in every mode, and the project's own checks of the final netlist and layout), and beside it release
-# 1.1 (the metal-only ECO on release 1.0's final database, its views, its own sign-off run and the same own
-# checks). In each, the gate-level simulations and the views' read-back run beside the sign-off run, with
-# their output in build/own_checks.log or build/eco_own_checks.log. The layout check follows the sign-off
-# run, because it reads its IR results. Every part runs, and the target fails at the end if any part
-# failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff:
-	@$(MAKE) --no-print-directory -k -j2 signoff-base signoff-eco
-
-signoff-base: final views picture
+# Hours of work, outside CI: the design to GDS and through its ECO stage, the hand-off views, every check in
+# every mode, and the project's own checks of the final netlist and layout. The gate-level simulations and
+# the views' read-back run beside the sign-off run, with their output in build/own_checks.log. The layout
+# check follows the sign-off run, because it reads its IR results. Every part runs, and the target fails at
+# the end if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: final views picture
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j3 gate check-views > build/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-layout >> build/own_checks.log 2>&1 || status=1; \
 	wait $$own || status=1; \
 	grep -h -e '^PASS' -e '^FAIL' -e '^chains:' -e 'failed' build/own_checks.log; \
-	exit $$status
-
-signoff-eco: eco-views
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j3 eco-gate eco-check-views > build/eco_own_checks.log 2>&1 & own=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-check-layout eco-paths >> build/eco_own_checks.log 2>&1 || status=1; \
-	wait $$own || status=1; \
-	grep -h -e '^PASS' -e '^FAIL' -e '^chains:' -e '^tready' -e 'failed' build/eco_own_checks.log; \
 	exit $$status
 
 # PROOFS
@@ -69,9 +54,14 @@ formal:
 	tests/formal/run.sh
 	tests/formal/run.sh fault
 
+# The ECO stage's wiring tool and the gate on the router's check, on hand-written inputs with bad ones that
+# they must refuse
+eco-test:
+	@tests/eco/run.sh
+
 # CONTINUOUS INTEGRATION
 # The sign-off checks of the RTL and the flow through placement are independent, so CI runs them side by side.
-test: model formal signoff-function eco-test eco-lock place check-floorplan signoff-early
+test: model formal signoff-function eco-test place check-floorplan signoff-early
 
 clean:
 	rm -rf build/*

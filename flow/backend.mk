@@ -42,7 +42,7 @@ $(FLOW)/route.inputs: $(FLOW)/6_detail.odb flow/route.tcl $(BACKEND_COMMON) FORC
 $(FLOW)/finish.inputs: $(FLOW)/6_route.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(call stamp,$(OPENROAD) -version; klayout -v)
 
-# The scripts that route an ECO's changed nets alone, shared by the ECO stage and release 1.1's ECO (eco/eco.mk)
+# The scripts that route the ECO stage's changed nets alone
 ECO_ROUTE_SCRIPTS := eco/route_rounds.tcl eco/route_nets.tcl eco/route_check.tcl eco/route_markers.py eco/def_wires.py
 
 $(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef flow/eco.tcl flow/layout_image.py flow/hold.tcl $(ECO_ROUTE_SCRIPTS) \

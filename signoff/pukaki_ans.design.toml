@@ -1,5 +1,5 @@
 # The design's part of the sign-off configuration: macros, power window, modes, scan, crossings and allowed
-# structures. Release 1.0 (pukaki_ans.toml) and the ECO of release 1.1 (pukaki_ans_eco.toml) include it.
+# structures, included by pukaki_ans.toml.
 
 # MACROS
 
