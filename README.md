@@ -6,9 +6,40 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 The picture shows release 1.0's final database, rebuilt on 2026-12-23, which release 1.1 shares cell for cell: the standard cells coloured by unit, the 14 macros in grey, the northeast notch in light grey, and the pins in red on the west and south edges and on the notch's west edge (the input stream). `scripts/unit_picture.tcl` draws it (`make picture`). The plan drawn from release 1.0's DEF, with rows and pins by interface, is `runs/signoff/plan.png`, and the routed layouts are `runs/signoff/layout.png` and `runs/eco/layout.png`.
 
-**Status: release 1.0 and release 1.1 (a metal-only ECO on it), both signed off.** Release-3 is a clean `make signoff` of release 1.0 (`runs/signoff.rst`): SIGNOFF PASS at `pukaki_ans` with 29 checks, every one of the project's own checks passing on its final database, and `signoff run signoff/pukaki_ans.toml --release` PASS with 30 checks. Release-5 (`runs/eco.rst`), from a clean checkout at 333ef89, rebuilt release 1.0 with the same figures and SIGNOFF PASS with 29 checks, and built release 1.1 on it: SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, every own check passing on the ECO's database, and `signoff run signoff/pukaki_ans_eco.toml --release` PASS with 31 checks. In that run the ECO's first sign-off run was killed for memory beside a third sign-off run and was run again with `make signoff-eco`. Release-6 (`runs/eco.rst`), a clean `make signoff` at b389e49 (the ECO's inputs as at 333ef89) with no other sign-off run beside it, ran every part in one go in 4 h 04 min and exited 0: SIGNOFF PASS at `pukaki_ans` (29 checks) and at `pukaki_ans_eco` (30 checks), every own check passing on both databases, with release-5's figures and byte-equal DEFs; `signoff run signoff/pukaki_ans_eco.toml --release` after it passed with 31 checks.
+**Status: the current release is 1.1, commit 333ef89, signed off.** A clean `make signoff` of that commit (release-6, 2026-12-24) gave SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, and `signoff run signoff/pukaki_ans_eco.toml --release` gave SIGNOFF PASS with 31 checks. Every own check passed on its database, and it has no open item. Main now builds release 1.2, which is not signed off: no full build of it has a verdict yet, and its goals stand in `signoff/pending` until one meets them.
+
+| release | commit | how it is rebuilt | verdicts |
+|---|---|---|---|
+| 1.2 | main | `make signoff` | none yet |
+| 1.1 | 333ef89 | `git checkout 333ef89`, then `make signoff` (builds release 1.0 and the ECO, and signs off both) | SIGNOFF PASS `pukaki_ans_eco`, 30 checks; `--release` 31 checks (release-6) |
+| 1.0 | 0ea747e | `git checkout 0ea747e`, then `make signoff` | SIGNOFF PASS `pukaki_ans`, 29 checks (release-3); `--release` 30 checks |
+
+The repository has no release tags, so each release is named by its commit. The history of each release's runs, the killed and repeated ones too, is in `runs/README.md`.
+
+## Release 1.2 (main)
+
+Release 1.2 recovers power in the standard cells and takes in the fixes that the earlier releases recorded for their next full build. The clock stays at 800 MHz, and the outline, the locked limits and every target of release 1.0 stay as they are.
+
+- The register leaves of the clock tree are BUFx6f with up to 30 sinks within 50 um, where every level was BUFx12 (`flow/cts.tcl`, cts-6d in `runs/cts.rst`). In release 1.1, 1,002 switching BUFx12 drew 7.09 of the standard cells' 16.80 mW (`runs/power.rst`).
+- Port budgets count from the mean clock arrival on each stage's estimate, and hold repair before routing keeps 30 ps of setup (bcce855, ports-1 in `runs/signoff.rst`).
+- The macro clock feeds are clock nets from the start and aim at the register mean at the slow corner's midpoint (clock-trace-1 in `runs/cts.rst`).
+- The ECO stage routes only the nets whose pins changed, in scratch rounds with the router's own check after each, where release 1.0 routed the whole block again (`runs/eco_stage.rst`).
+
+Its goals, in `signoff/pukaki_ans.toml`, against release 1.1's figures (`runs/power.rst`, release-6):
+
+| goal | bound | release 1.1 |
+|---|---|---|
+| standard-cell power, `power_mw - macro_power_mw` | at most 15.12 mW (90% of release 1.1) | 16.80 mW |
+| total power, `power_mw` | below 99.42 mW | 99.42 mW |
+| setup WNS at SS, func and bist | at least +40 ps | +97.0 ps |
+| hold WNS at FF, every mode | at least 0 | +10.0 ps |
+| `make signoff` from a clean checkout | within 4 h 30 min | 4 h 04 min, with release 1.1's two sign-off runs |
+
+Reported beside them, with release 1.1's figures: cell area 11,297 um2, 62,131 placed cells, 2,839 hold buffers, 2,867 clock tree buffers, 8.65% SLVT, static IR drop 2.24% (VDD) and 1.29% (VSS), and the macro clock pins 19.1 to 83.5 ps ahead of the register mean at SS.
 
 ## Release 1.1
+
+Release 1.1 is built from 333ef89, whose `make signoff` builds release 1.0 and then the ECO on it, with `make signoff-eco` for the ECO's part alone. Main no longer builds it.
 
 | item | value |
 |---|---|
@@ -25,6 +56,8 @@ The picture shows release 1.0's final database, rebuilt on 2026-12-23, which rel
 | listed misses | none in `signoff/pending` |
 
 ## Release 1.0
+
+Release 1.0 is built from 0ea747e.
 
 | item | value |
 |---|---|
@@ -68,9 +101,13 @@ The test command is
 
     make test
 
-It runs the model's proofs and the djxl decode of every case, the formal proofs of `tests/formal/` with their fault run, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the ECO's wiring test and the lock check of the ECO's configuration, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
+It runs the model's proofs and the djxl decode of every case, the formal proofs of `tests/formal/` with their fault run, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the test of the ECO stage's wiring tool, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
 
-`make signoff` takes the design from a clean checkout to GDS and through its ECO round, builds the hand-off views and the pictures, and runs `signoff run signoff/pukaki_ans.toml` with every check (release 1.0). Beside it, once release 1.0's final database exists, it applies the metal-only ECO of release 1.1 (`eco/tready.tcl`, stage `9_tready`, in `build/eco/`), builds the ECO's views and runs `signoff run signoff/pukaki_ans_eco.toml`. Each sign-off run has its own output folder under `build/signoff/`, and the gate-level simulations and the views' read-back run beside it, with the layout check after it, because it reads the IR results. In release-5 (2026-12-24, from an empty build folder) release 1.0's stages took about 3 hours of wall time to the final database (82 minutes in detailed route and 70 in its ECO round, at a peak of 43.6 GB), the ECO stage 8 minutes, release 1.0's sign-off run and own checks about 90 minutes, and the ECO's views, sign-off run and own checks 92 minutes (the rerun with `make signoff-eco`). In release-6, in one go, `make signoff` took 4 h 04 min: 2 h 25 min to release 1.0's final database (66 minutes in detailed route, 58 in its ECO round at a peak of 41.9 GB), the ECO stage 6 minutes, and the two sign-off runs 77 and 81 minutes side by side. Three sign-off runs at once ran out of the machine's 47 GB; two side by side did not. A second make does not write the views again (87b36e5). None of it is part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` or `build/eco/` and runs again only when the content of its inputs changes. `make views` builds release 1.0's hand-off views alone, and `make eco-views` the ECO's: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode.
+`make signoff` takes the design from a clean checkout to GDS and through its ECO stage, builds the hand-off views and the pictures, and runs `signoff run signoff/pukaki_ans.toml` with every check. The gate-level simulations and the views' read-back run beside the sign-off run, and the layout check after it, because it reads the IR results. None of it is part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` and runs again only when the content of its inputs changes. `make views` builds the hand-off views alone: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode. A second make does not write the views again.
+
+The longest stages are detailed route (66 minutes on 14 threads at a peak of 37.7 GB in release-6) and the sign-off run (77 minutes in release-6). The ECO stage took 58 minutes at a peak of 41.9 GB when it routed the whole block again (release-6), and 23.9 minutes at 9.3 GB routing only its 24 changed nets on release-6's routed database (eco-stage-2). Three sign-off runs at once ran out of the machine's 47 GB, and two side by side did not.
+
+`scripts/power_breakdown.py` divides a sign-off run's power by group, cell, net, unit, threshold and clock gate (`runs/power.rst`), and `scripts/power_estimate.tcl` estimates a stage database's standard-cell power at TT with a sign-off run's workload activity, to judge a change before routing (`runs/cts.rst`).
 
 The project's own checks cover what the sign-off command does not measure:
 
@@ -82,9 +119,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `make check-layout` | SLVT share, utilization over the L, clock arrivals and skew, port register offsets, chain lengths and hops, and the southeast arm's IR drop from sign-off's results |
 | `make formal` | SymbiYosys proofs on the group buffer's writer and reader: no word read twice in one full period without a write between, and the release rule that it assumes; then the same proofs on a writer that ignores the first flag, which must fail |
 | `make check-views` | each hand-off view read back: LEF and GDS against the DEF, Liberty against the netlist's ports and the block's port timing, each SDC on the final netlist, and the chain description |
-| `make eco-gate`, `eco-check-views`, `eco-check-layout` | the same checks on the ECO's netlist, views and database; the ECO's read-back also requires its LEF abstract to equal release 1.0's (`make eco-lef`) |
-| `make eco-paths` | `m_axis_tready`'s fan-out, hold cells and worst paths on release 1.0 and on the ECO, each on its own extraction, one corner and mode a session; fails unless the ECO's port setup is at least +50 ps at SS and its port hold met at FF |
-| `make eco-test` | the ECO's wiring tool on a hand-written DEF, including a DEF with another net moved, which it must refuse, and the gate on the router's check (`eco/route_markers.py`) on hand-written reports, including a corner marker against a held net, which it must refuse |
+| `make eco-test` | the ECO stage's wiring tool on a hand-written DEF, including a DEF with another net moved, which it must refuse, and the gate on the router's check (`eco/route_markers.py`) on hand-written reports, including a corner marker against a held net, which it must refuse |
 
 Tools used, all installed on the build machine: `signoff` (the project's sign-off), Yosys, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy (the chain planner), GNU time (peak memory of each stage) and `djxl` from Debian's `libjxl-tools`; `.ci/run` installs the last two when they are missing. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 
@@ -99,7 +134,7 @@ Tools used, all installed on the build machine: `signoff` (the project's sign-of
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `bist`) over a shared file |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the floorplan check, the scan chain planner and tracer, and the own gate-level and layout checks |
-| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, the locked limits and the open items |
-| `eco/` | release 1.1's metal-only ECO: its edits, the stage script, the scratch route of the changed nets and its make rules |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `eco/` | the ECO stage's scratch route of the changed nets: the DEF wiring tool, the scratch route, the router's check and its gate |
 | `doc/` | the plan, the interface, the design review and the integration notes |
 | `runs/` | the run table and a record of each run that decided something |
