@@ -35,13 +35,13 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the t
 
 # CLOCK TREE
 set clock_buffer BUFx12_ASAP7_75t_L
-# The leaves drive about 30 register clock pins each through a BUFx6f, which takes half a BUFx12's energy
+# The leaves drive about 20 register clock pins each through a BUFx6f, which takes half a BUFx12's energy
 # a transition. With a BUFx12 on every 10 registers, the toggling leaves and the tree above them drew most
 # of release 1.1's clock power.
 set leaf_buffer BUFx6f_ASAP7_75t_L
 # With two corners loaded the builder finds no master for its dummy loads (CTS-0118), so it places none.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
-    -sink_clustering_buffer $leaf_buffer -sink_clustering_size 30 -sink_clustering_max_diameter 50 -dont_use_dummy_load
+    -sink_clustering_buffer $leaf_buffer -sink_clustering_size 20 -sink_clustering_max_diameter 50 -dont_use_dummy_load
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets follow the mean clock arrival, so the constraints are read again once the tree exists, and
