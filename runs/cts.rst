@@ -214,3 +214,123 @@ mean of the 15 pins       -5.3             -51.0            -47.1            +4.
 ========================= ================ ================ ================ ================
 
 The fix for the next full build, in ``flow/cts.tcl``: mark each feed net CLOCK when it is created; take the slow corner's midpoint arrival for taps, macros and the printed lines, from the same code that takes the mean (``::clock_arrival::at_vertex``); refit the feed model on clock wires (61 ps plus 0.34 ps a micron over 30 feeds, 9 ps rms); and aim at the mean that the feeds leave behind, since their first segments load the register tree (406.3 ps without them and 421.0 ps with them on ``4_cts``). In a scratch copy of the tree stage on the placement estimate, without repair, stitching or routing, these put the macros -16.8 to +17.2 ps from the mean, where the committed code gives -84.4 to -19.0 ps on the same basis. Nothing changed was routed, and neither FF nor the effect on hold buffers was looked at, so this is for the next build to confirm. Release 1.0 and the metal-only ECO of release 1.1 keep the clock tree as it is.
+
+Clock tree power (cts-6a to cts-6e)
+-----------------------------------
+
+Release 1.1's sign-off run (``pukaki_ans_eco`` of release-6) puts standard-cell power at 16.80 mW on the workload, of which the clock network draws 7.32 mW, the registers 6.45 mW and other logic 3.03 mW. The tree is 2,860 BUFx12, because ``flow/cts.tcl`` gave the builder no other buffer. Most of them sit behind clock gates that are off in the power window. The ones that toggle are the register tree below ``clk_regs``, with 480 leaves of about ten registers each, the tree that clocks the 599 gates, with 150 leaves of four gates each, the levels above both, and the macro feeds. Each toggling BUFx12 costs about 7 uW with the net that it drives, where a register's own clock pin costs about 0.6 fJ a transition, or 1 uW at the clock's 1.6e9 transitions a second. The aim of this round is a standard-cell power of at most 15.12 mW at sign-off, with setup at SS of at least +40 ps in func and bist on the extraction, hold met at FF, and the 60 ps clock slew limit at TT met at the register clock pins.
+
+Power estimate before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_estimate.tcl`` gives the power of a stage database at TT on the placement estimate, with the activity file of a sign-off run, and splits it as sign-off does. The clock network is every cell with a clock on an output pin, the registers are the timer's registers, and the rest is other logic. The activity file names pins of sign-off's netlist, and in another build the flow's counter names (``hold7676``, ``wire5619``) land on other nets. So each buffer takes the activity of the pin that drives it, followed up through other buffers. On the fix-only stitch 694 of 9,551 buffers differ from the file's value, and on release-6's own databases none do. Calibration on a scratch copy of release-6's ``8_eco``:
+
+============================ ============= ================ ==========
+mW, release-6 8_eco          sign-off      estimate         ratio
+============================ ============= ================ ==========
+standard cells               16.80         17.13            1.020
+clock network                7.32          7.48             1.021
+registers                    6.45          6.50             1.006
+other logic                  3.03          3.16             1.045
+============================ ============= ================ ==========
+
+On the same workload release-6's ``4_cts``, ``5_stitch`` and ``6_grt`` give 17.07, 17.15 and 17.13 mW. The goal of 15.12 mW at sign-off is therefore about 15.42 mW on the estimate. The macros come out at 34.10 mW against sign-off's 82.62 mW, because sign-off adds each macro's stated power to the kit's Liberty, so they are left out of the comparison. A missing activity file stops the script, and so does one that names no pin of the database::
+
+    Error: power_estimate.tcl, 14 power_estimate: no /var/cache/pukaki-cts/scratch/missing_activity.tcl
+    Error: power_estimate.tcl, 48 power_estimate: .../foreign_activity.tcl names no pin of .../release6_8_eco.odb
+
+Fixes carried into the round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every trial carries bcce855's port budgets and hold margin in the tree, stitch and global-route stages (ports-1, ``runs/signoff.rst``) and clock-trace-1's fix of the macro feeds above. The feed nets are made CLOCK nets, taps and macros are compared at the slow midpoint with ``::clock_arrival::at_vertex``, the feed model is 61 ps plus 0.34 ps a micron, and the feeds are placed twice so that the second placement aims at the mean that the first one left. cts-6a is these fixes alone on release-6's placement, with the BUFx12 tree. Its tree stage log::
+
+    cts: register mean 404.8 ps without the feeds and 412.1 ps with the first ones, aimed at the latter
+    cts: u_gb0.u_macro/clk clocked at 429.8 ps, macro_clock_2 tap at 218.5 ps, 390.6 um, 4 segments, input slew 40.4 ps
+    cts: registers of clk clocked at 413.1 ps on average
+
+The macros come out -17.2 to +16.7 ps from the mean at the tree stage. On ``6_grt`` with the placement estimate at SS (``scripts/macro_clock_trace.tcl``) they lie -19.1 to +14.9 ps from it, where release-6 has -84.4 to -19.0 ps. Setup at SS at global route rises from +25.0 to +44.6 ps, and in ``flow/views.tcl``'s report of ``6_grt`` from -16.4 to +57.8 ps. Release-6's worst path there is ``m_axis_tready``, as in ports-1.
+
+Tree trials
+~~~~~~~~~~~
+
+Each trial after cts-6a changes only the ``clock_tree_synthesis`` line of ``flow/cts.tcl``, and every trial was built from release-6's ``3_place`` with ``make global-route THREADS=4``. Only ``cts.inputs``, ``stitch.inputs`` and ``grt.inputs`` were rewritten, and ``times.txt`` gained only the lines of ``4_cts``, ``5_stitch`` and ``6_grt`` (475 to 551 s, 319 to 384 s and 324 to 468 s). The reasons for each trial follow.
+
+- cts-6b puts the register leaves on BUFx6f, which takes about half of a BUFx12's energy a transition in the kit's tables (0.76 against 1.45 at 15 fF), with up to 20 registers within 50 um (``-sink_clustering_buffer BUFx6f_ASAP7_75t_L -sink_clustering_size 20 -sink_clustering_max_diameter 50``). The builder's own choice for BUFx12 was 10 registers in 50 um. The register tree falls from 480 clusters to 246.
+- cts-6c adds ``-macro_clustering_size 10 -macro_clustering_max_diameter 60`` for the tree that clocks the gates, whose 150 leaves each drove four gates over 8.5 um on average. That tree falls from 173 buffers to 71.
+- cts-6d takes the register leaves to 30 registers within 50 um, because cts-6b's leaves had 22.7 ps of median slew and 44.4 ps at worst at TT on the estimate.
+- cts-6e keeps 30 registers but within 35 um, to shorten the leaf wires of cts-6d, whose slowest leaves spanned 48 to 63 um.
+
+Power on the estimate at TT, in mW:
+
+=============================== =========== =========== =========== =========== =========== ===========
+figure                          release-6   cts-6a      cts-6b      cts-6c      cts-6d      cts-6e
+=============================== =========== =========== =========== =========== =========== ===========
+leaves, registers / gates       10 / 4      10 / 4      20 / 4      20 / 10     30 / 4      30 / 4
+standard cells, 4_cts           17.07       17.08       14.54       14.16       14.22       14.23
+standard cells, 6_grt           17.13       17.18       14.63       14.26       14.30       14.33
+clock network, 6_grt            7.48        7.51        4.96        4.59        4.58        4.60
+registers, 6_grt                6.50        6.49        6.50        6.50        6.56        6.55
+other logic, 6_grt              3.16        3.18        3.17        3.18        3.16        3.17
+BUFx12 / BUFx6f in the tree     2,860 / 0   2,863 / 0   2,100 / 428 2,082 / 338 2,079 / 341 2,075 / 354
+clock buffers toggling          1,026       1,029       694         586         586         595
+=============================== =========== =========== =========== =========== =========== ===========
+
+Timing, skew and slew. Setup is at SS and hold at FF, func and bist alike. The register spread and mean are the tree stage's at SS. The slews are at the register clock pins at TT, on the placement estimate and on the global routes of ``6_grt``:
+
+=============================== ============= ============= ============= ============= ============= =============
+figure                          release-6     cts-6a        cts-6b        cts-6c        cts-6d        cts-6e
+=============================== ============= ============= ============= ============= ============= =============
+register arrival, 4_cts (ps)    374.9-507.5   370.6-494.1   344.6-456.6   321.4-456.8   341.8-470.5   346.7-476.9
+register mean, 4_cts (ps)       421.0         414.8         399.3         388.1         421.5         401.6
+tree stage setup                +85.5         +74.2         +115.4        +87.6         +87.3         +51.3
+stitch setup / hold             +47.0 / +15.0 +57.8 / +14.2 +79.4 / +14.2 +85.5 / +15.0 +76.5 / +15.0 +48.4 / +14.2
+5_stitch report, func           +12.6 / +15.0 +57.8 / +14.2 +79.4 / +14.2 +85.5 / +15.0 +77.0 / +15.0 +48.4 / +14.2
+global route setup / hold       +25.0 / +15.1 +44.6 / +14.9 +61.7 / +14.5 +51.1 / +13.4 +72.1 / +14.8 +54.2 / +15.0
+6_grt report, func              -16.4 / +15.0 +57.8 / +13.8 +79.4 / +14.3 +85.5 / +14.8 +77.0 / +14.7 +48.4 / +14.2
+hold buffers, stitch / grt      2,483 / 2,830 2,604 / 3,036 2,407 / 2,706 2,487 / 2,882 2,293 / 2,499 2,403 / 2,743
+macros about the mean, 6_grt    -84.4 / -19.0 -19.1 / +14.9 -29.7 / +13.0 -11.5 / +24.1 -23.0 / +24.5 -18.0 / +13.6
+worst BUFx6f leaf, estimate     none          none          44.4          not read      56.5          not read
+worst pin, estimate             127.2 (8_eco) 127.2         151.2         151.2         127.6         132.6 (4_cts)
+worst pin, global routes        90.9          not run       87.5          not run       93.4          99.4
+pins over 60 ps, global routes  6             not run       7             not run       21            30
+global route overflow           0             0             0             0             0             0
+=============================== ============= ============= ============= ============= ============= =============
+
+The worst pins on every database are two BIST compare flops, ``u_ws2.compare_data`` and ``u_gb4.compare_data``, which the builder hangs on an upper tree net far from their neighbours, and the gated ``stage4_clk`` leaf at ``u_rans_coder.quotient_down[16]``, a BUFx12 leaf that no trial changes (62.5 ps on the estimate). Release 1.0's sign-off found 52.9 ps at that pin on the extraction, and every pin under 60 ps, with ``u_ws2.compare_data`` at 127.2 ps on the estimate and 90.9 ps on the global routes. So both estimates are pessimistic on long tree nets, and the figures above are read against release-6's.
+
+Results and choice
+~~~~~~~~~~~~~~~~~~
+
+cts-6b is kept. Against release-6 at global route on the estimate, its BUFx6f leaves of 20 registers take the clock network from 7.48 to 4.96 mW and standard-cell power from 17.13 to 14.63 mW. That is 2.50 mW, or 14.6%, below release-6, where the goal asks for 10%. Scaled by the calibration's 0.981, it would be 14.34 mW at sign-off. The toggling clock buffers fall from 1,026 to 694, the register spread at SS from 132.6 to 112.0 ps, and the hold buffers at global route from 2,830 to 2,706. Setup at SS at global route is +61.7 ps, against +25.0 ps in release-6 and +44.6 ps with the fixes alone. Its worst paths are ``u_ma_tree.stage_index[12]`` to ``u_ma_tree.cfg_rdata[29]`` at +61.7 ps and ``m_axis_tready`` to the packer's data registers at +67.9 ps. On the global routes its leaves stay under 52.2 ps at TT, and its pins over 60 ps are release-6's own kind.
+
+The other trials were dropped.
+
+- cts-6c saves another 0.37 mW, but the shorter gate tree moves the gated registers, and the spread grows to 135.4 ps. Setup at global route falls to +51.1 ps on a register path in ``u_rans_coder``, and 176 more hold buffers are needed.
+- cts-6d saves 0.33 mW against cts-6b and gains setup (+72.1 ps at global route) and hold buffers (2,499). On the global routes, though, the clock pins of leaf ``clknet_leaf_16_u_rans_coder.load_clk`` reach 71.3 ps at TT, and 21 pins are over 60 ps. It was committed first (538d6e8) and taken back (d1f1fe4) once the global routes were read.
+- cts-6e's tighter clusters gain no power over cts-6d and lose setup, at +51.3 ps at the tree stage, +48.4 ps at the stitch and +54.2 ps at global route. On the global routes ``u_rans_coder.read_data[20]`` hangs on an upper tree net at 99.4 ps, and 30 pins are over 60 ps.
+
+The macro feeds' model was fitted on the BUFx12 tree. With cts-6b's tree the three ``u_ws`` macros and ``u_gb4`` come 24.4 to 29.7 ps early at SS on ``6_grt``'s estimate, where clock-trace-1 expected about 17 ps at worst. The others lie between -7.6 and +13.0 ps. The macros of release-6 came 19 to 84 ps early on the same estimate.
+
+Commands
+~~~~~~~~
+
+Each trial ran in a clone of its own, with ``build`` a link to a folder outside the clone, seeded from release-6's stages up to global route::
+
+    mkdir -p build/flow && rsync -a --exclude '6_detail*' --exclude '6_route*' --exclude '7_final*' \
+        --exclude '8_eco*' --exclude views /var/cache/pukaki-release2/main/build/flow/ build/flow/
+    env -i PATH=$PATH HOME=/tmp/cts-home TMPDIR=/tmp FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk make global-route THREADS=4
+    CHECKPOINT=<stage or .odb> ACTIVITY=<sign-off run>/activity/activity.tcl openroad -no_init -no_splash -exit scripts/power_estimate.tcl
+    VIEW=timing MODE=func CHECKPOINT=6_grt THREADS=2 openroad -no_init -no_splash -threads 2 -exit flow/views.tcl
+    CHECKPOINT=6_grt PARASITICS=estimate OUT=<file> openroad -no_init -no_splash -threads 2 -exit scripts/macro_clock_trace.tcl
+
+The slews on the global routes, the tree's levels and leaf loads, and the worst setup paths on the global routes came from scratch sessions that are not kept in the repository. The activity file was release-6's ``pukaki_ans_eco`` run's.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing was routed in detail, extracted or signed off. Every figure is from the placement estimate or the global routes, and the power goal, the setup margin on the extraction and the slew limit are predictions until the next clean build.
+- Setup at global route has been 16.2 ps (release-6) to 27.7 ps (release-3) above the extraction. With cts-6b's +61.7 ps, the larger loss would leave +34 ps, below the +40 ps goal.
+- The two ``compare_data`` flops hang on upper tree nets in every build, at 87.5 ps (cts-6b) and 90.9 ps (release-6) on the global routes. Release 1.0's extraction had them under 52.9 ps, which has not been shown for cts-6b.
+- The slews were read at SS on ``6_grt``'s estimate for release-6, cts-6b and cts-6d. Apart from the two ``compare_data`` flops, the worst is 67.4 ps in release-6 and cts-6b and 73.7 ps on a ``load_clk`` leaf in cts-6d, with 11, 12 and 383 pins over 60 ps. Hold at FF was read only on the estimate and the global routes.
+- The workload's activity comes from release 1.1's netlist. The clock network's activity follows the clock gates, but the registers' and logic's may differ on a new netlist.
+- cts-6a and cts-6c were not read on the global routes for slew, and cts-6e's worst BUFx6f leaf was not read.
