@@ -20,7 +20,7 @@ The repository has no release tags, so each release is named by its commit. The 
 
 Release 1.2 recovers power in the standard cells and takes in the fixes that the earlier releases recorded for their next full build. The clock stays at 800 MHz, and the outline, the locked limits and every target of release 1.0 stay as they are.
 
-- The register leaves of the clock tree are BUFx6f with up to 30 sinks within 50 um, where every level was BUFx12 (`flow/cts.tcl`, cts-6d in `runs/cts.rst`). In release 1.1, 1,002 switching BUFx12 drew 7.09 of the standard cells' 16.80 mW (`runs/power.rst`).
+- The register leaves of the clock tree are BUFx6f with up to 20 sinks within 50 um, where every level was BUFx12 (`flow/cts.tcl`, cts-6b in `runs/cts.rst`). In release 1.1, 1,002 switching BUFx12 drew 7.09 of the standard cells' 16.80 mW (`runs/power.rst`).
 - Port budgets count from the mean clock arrival on each stage's estimate, and hold repair before routing keeps 30 ps of setup (bcce855, ports-1 in `runs/signoff.rst`).
 - The macro clock feeds are clock nets from the start and aim at the register mean at the slow corner's midpoint (clock-trace-1 in `runs/cts.rst`).
 - The ECO stage routes only the nets whose pins changed, in scratch rounds with the router's own check after each, where release 1.0 routed the whole block again (`runs/eco_stage.rst`).
