@@ -63,3 +63,5 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | power-1 | 2026-12-24 | power of release 1.1 divided by group, cell, net, unit, threshold and clock gate, from release-6's sign-off run of the ECO (read only): standard cells 16.80 mW of 99.42, the switching BUFx12 clock buffers 7.09 mW of that | | | | | | 11,297 | | | [power.rst](power.rst) |
 | eco-stage-1 | 2026-12-24 | flow's ECO stage routing only its changed nets, on release-6's 7_final: stopped in round 2 on a clock net that the router wrote back without its TAPER flags; one check box of 156 by 137 um held 31 GB | | | | | | | 15.2 (stopped) | 31.0 | [eco_stage.rst](eco_stage.rst) |
 | eco-stage-2 | 2026-12-24 | the same with tiled check boxes: 24 nets in two scratch rounds, 8.76 router minutes, 0 router markers, check passes in round 2 | +1.5 (SS, extracted, 8_eco) | 0 | +10.3 (FF, extracted, 8_eco) | | 0 (router) | | 23.9 (ECO) | 9.3 | [eco_stage.rst](eco_stage.rst) |
+| cts-6a to cts-6e | 2026-12-24 | release 1.2's tree stage on release-6's placement, to global route: ports-1 and clock-trace-1 fixes (6a), then BUFx6f register leaves of 20 (6b, kept) or 30 sinks (6d, 6e) and a shorter gate tree (6c); standard-cell power 17.13 (release-6) to 14.63 mW (6b) on the estimate at global route | +61.7 (SS, at global route, cts-6b) | | +14.5 (FF, at global route, cts-6b) | 0 | | | | | [cts.rst](cts.rst) |
+| release-7 | 2026-12-24 | `make signoff` from a clean checkout at 0731edd (release 1.2 with cts-6d's leaves of 30 sinks), stopped by hand in detailed route, because cts-6d's leaves put 71.3 ps of clock slew on register pins at TT on the global routes, over sign-off's 60 ps | +72.1 (SS, at global route) | | +14.8 (FF, at global route) | | | | | | [cts.rst](cts.rst) |
