@@ -303,6 +303,8 @@ Results and choice
 
 cts-6b is kept. Against release-6 at global route on the estimate, its BUFx6f leaves of 20 registers take the clock network from 7.48 to 4.96 mW and standard-cell power from 17.13 to 14.63 mW. That is 2.50 mW, or 14.6%, below release-6, where the goal asks for 10%. Scaled by the calibration's 0.981, it would be 14.34 mW at sign-off. The toggling clock buffers fall from 1,026 to 694, the register spread at SS from 132.6 to 112.0 ps, and the hold buffers at global route from 2,830 to 2,706. Setup at SS at global route is +61.7 ps, against +25.0 ps in release-6 and +44.6 ps with the fixes alone. Its worst paths are ``u_ma_tree.stage_index[12]`` to ``u_ma_tree.cfg_rdata[29]`` at +61.7 ps and ``m_axis_tready`` to the packer's data registers at +67.9 ps. On the global routes its leaves stay under 52.2 ps at TT, and its pins over 60 ps are release-6's own kind.
 
+The clone's ``make global-route`` at d1f1fe4, run again from release-6's placement after the choice, printed the same ``cts:``, ``stitch:`` and ``global_route:`` lines as cts-6b, figure for figure.
+
 The other trials were dropped.
 
 - cts-6c saves another 0.37 mW, but the shorter gate tree moves the gated registers, and the spread grows to 135.4 ps. Setup at global route falls to +51.1 ps on a register path in ``u_rans_coder``, and 176 more hold buffers are needed.
