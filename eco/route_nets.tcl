@@ -1,4 +1,4 @@
-# Usage: SCRATCH=DEF ROUTE=NETS ROUTED=DEF DRC=REPORT THREADS=N openroad -no_init -no_splash -exit eco/route_nets.tcl
+# Usage: SCRATCH=DEF ROUTE=NETS ROUTED=DEF DRC=REPORT THREADS=N [GUIDES=FILE] openroad -no_init -no_splash -exit eco/route_nets.tcl
 source flow/common.tcl
 set_thread_count $::env(THREADS)
 
@@ -28,7 +28,38 @@ if {[lsort $to_route] ne $listed} {
     error "route_nets: the nets without wires are not the ECO's [llength $listed] nets: [join $to_route {, }]"
 }
 
-global_route -congestion_report_file [file rootname $::env(DRC)]_congestion.rpt
+# GUIDES
+# The scratch design's own global route sees the held wiring as blockage and lays most guides on M1 to M3. In
+# the flow's ECO stage (eco-stage-2) that put net5637 on M2 and M3 with twice release-6's vias, and sign-off
+# found 42 pins over the slew limit on net5290's loads. So a caller whose database holds fresh guides for
+# the changed nets passes them in GUIDES, and they are read for the nets that are regular wiring here.
+if {[info exists ::env(GUIDES)]} {
+    set regular [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set regular [$net getName] 1 }
+    }
+    set in [open $::env(GUIDES)]
+    set out [open [file rootname $::env(ROUTED)].guide w]
+    set found 0
+    while {[gets $in name] >= 0} {
+        set lines {}
+        while {[gets $in line] >= 0 && $line ne ")"} { lappend lines $line }
+        if {[dict exists $regular $name]} {
+            puts $out $name
+            puts $out [join $lines \n]
+            puts $out ")"
+            incr found
+        }
+    }
+    close $in
+    close $out
+    if {$found != [dict size $regular]} {
+        error "route_nets: guides for $found of the [dict size $regular] regular nets in $::env(GUIDES)"
+    }
+    read_guides [file rootname $::env(ROUTED)].guide
+} else {
+    global_route -congestion_report_file [file rootname $::env(DRC)]_congestion.rpt
+}
 detailed_route -output_drc $::env(DRC) -verbose 1
 
 # The router's last marker count, as in the flow's ECO stage

@@ -10,8 +10,9 @@
 # each held net that a marker names next to a changed net stays regular wiring in the next round's scratch
 # design (eco/route_markers.py, eco/def_wires.py hold --regular). The router checks every rule against those
 # nets, and it must leave them as they are (eco/def_wires.py encode --regular), as the database keeps them.
-# The stage's files are named after $stage, and the scratch designs go to $scratch.
-proc route_changed_nets {block changed stage scratch} {
+# The stage's files are named after $stage, and the scratch designs go to $scratch. A caller whose database
+# holds fresh guides for the changed nets gives their file as guides (eco/route_nets.tcl).
+proc route_changed_nets {block changed stage scratch {guides ""}} {
     global build reports tech_lef
     file mkdir $scratch
     set route $scratch/route.txt
@@ -31,7 +32,7 @@ proc route_changed_nets {block changed stage scratch} {
             --out $scratch/held.def >@ stdout 2>@ stderr
         set start [clock milliseconds]
         exec env SCRATCH=$scratch/held.def ROUTE=$route ROUTED=$scratch/routed.def \
-            DRC=$reports/${stage}_drc_$round.rpt THREADS=$::env(THREADS) \
+            DRC=$reports/${stage}_drc_$round.rpt THREADS=$::env(THREADS) {*}[expr {$guides eq "" ? {} : "GUIDES=$guides"}] \
             openroad -no_init -no_splash -threads $::env(THREADS) -exit eco/route_nets.tcl \
             > $build/logs/${stage}_route_$round.log 2>@ stderr
         lappend minutes [expr {([clock milliseconds] - $start) / 60000.0}]

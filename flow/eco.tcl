@@ -207,7 +207,9 @@ if {$incremental} {
     if {[llength $changed]} {
         set scratch $build/scratch
         source eco/route_rounds.tcl
-        route_changed_nets $block $changed eco $scratch
+        file mkdir $scratch
+        write_guides $scratch/eco.guide
+        route_changed_nets $block $changed eco $scratch $scratch/eco.guide
         foreach line [split [string trim [exec cat $reports/eco_routed.txt]] \n] {
             if {![string match "net *" $line]} { puts "eco: $line" }
         }
@@ -251,6 +253,17 @@ if {[llength $faults] > 0} { error "eco: [llength $faults] chain faults, see abo
 # PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef
+
+# SLEW ON THE NEW WIRING
+# The slew step ran on 7_final's extraction, and new wiring can add to it: eco-stage-2's scratch route left
+# 42 pins over the library's 320 ps at SS on place5290's loads, up to 359.6 ps, which only sign-off found.
+# So the stage reads its own extraction and stops on any pin over 320 ps.
+foreach corner {slow fast} { read_spef -corner $corner $build/8_eco.spef }
+set_max_transition 320 [current_design]
+report_check_types -max_slew -violators
+set over [sta::max_slew_violation_count]
+if {$over} { error "eco: $over pins over the library's 320 ps slew on the extracted wiring" }
+puts "eco: no pin over the library's 320 ps slew on the extracted wiring"
 
 # GDS
 # The lyt's LEF paths count from the DEF's folder. The fakeram macros have no layout in the kit, so their
