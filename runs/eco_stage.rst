@@ -3,7 +3,7 @@ ECO stage: only the changed nets are routed
 
 The flow's ECO stage (``flow/eco.tcl``, ``8_eco``) repairs timing on the extracted routed database and used to strip every signal net's wiring and route the block again from its guides. In release-6 that took 58.1 minutes at a peak of 41.9 GB for 18 changed nets. The stage now routes only the changed nets, in the scratch rounds of release 1.1's ECO, and keeps every other net's wiring as the routing stage left it.
 
-The runs below started from release-6's stage results (built at b389e49), copied into a build folder of their own with every ``8_eco`` file and the views left out. ``make eco`` rewrote only ``eco.inputs``, and ``times.txt`` gained only ``8_eco`` lines, so no earlier stage ran again. Both runs used 8 threads.
+The runs below started from release-6's stage results (built at b389e49), copied into a build folder of their own with every ``8_eco`` file and the views left out. ``make eco`` rewrote only ``eco.inputs``, and ``times.txt`` gained only ``8_eco`` lines, so no earlier stage ran again. Every run used 8 threads.
 
 Cause
 -----
@@ -18,6 +18,8 @@ Fix
 - A net's signature holds its pins' shapes as well as their places. A buffer sized in place keeps its pins' names and place while the pins move within the cell. The old signature counted 18 changed nets, which was harmless while everything was routed again, but six nets would have kept wires that miss their pins (``net4416`` and ``net4417`` at ``place4416``, ``net5290`` and ``net5298`` at ``place5290``, ``net5637`` and ``net9863`` at ``hold9863``, which the setup repair made a BUFx4). Threshold swaps keep the shapes, which we checked in the kit's LEFs, and change no net.
 - Fillers go in before the route, so that the router's check sees the database that is written.
 - At the end, only the changed nets' wiring may differ from the edited database (``eco/def_wires.py compare``).
+- The scratch route reads the stage's own global-route guides instead of routing globally in the scratch design (since eco-stage-3, below).
+- After the extraction, the stage stops on any pin over the library's 320 ps slew (since eco-stage-4).
 - The stage runs on the flow's 8 threads, and its input hash covers the ``eco/`` scripts that it sources.
 
 First run (eco-stage-1)
@@ -70,7 +72,27 @@ hold WNS, shift, SS / FF                 +36.2 / +11.7 ps          +35.7 / +11.1
 violating endpoints                      0                         0
 ======================================== ========================= =========================
 
-Setup at SS lost 5.8 ps, on the known ``m_axis_tready`` paths (``u_packer.m_axis_tdata[53]``). We traced it to ``net5637``, the port's input buffer net, which is one of the six reshaped nets. Release-6's full route laid it on M4 and M5 (55 um, 24 vias), while the scratch route put it on M2 and M3 (58 um, 49 vias). In the extraction its resistance went from 1,426 to 2,620 ohm and its capacitance from 6.6 to 8.1 fF. The scratch route as a whole used 532 M2 to M3 vias for 730 um of wire, and in the second round its guides lay almost all on M1 to M3 (guide region sizes 118, 135 and 76, against 2 on M4 and 2 on M5). So the cause is the scratch session's own global route, which sees the held wiring as special nets. Giving the scratch route the guides of the stage's incremental global route, which sees the whole design, is the fix that we would try next. We have not tried it.
+Setup at SS lost 5.8 ps, on the known ``m_axis_tready`` paths (``u_packer.m_axis_tdata[53]``). We traced it to ``net5637``, the port's input buffer net, which is one of the six reshaped nets. Release-6's full route laid it on M4 and M5 (55 um, 24 vias), while the scratch route put it on M2 and M3 (58 um, 49 vias). In the extraction its resistance went from 1,426 to 2,620 ohm and its capacitance from 6.6 to 8.1 fF. The scratch route as a whole used 532 M2 to M3 vias for 730 um of wire, and in the second round its guides lay almost all on M1 to M3 (guide region sizes 118, 135 and 76, against 2 on M4 and 2 on M5). So the cause is the scratch session's own global route, which sees the held wiring as special nets.
+
+Sign-off on eco-stage-2
+-----------------------
+
+``signoff run signoff/pukaki_ans.toml --only routing,timing --out build/signoff/eco_stage -j 6`` ran on eco-stage-2's database. Its timing group ended after 42 minutes::
+
+    FAIL  electrical   13 of 25 items passed, 2496 s
+            fail slew/func/SS: 42 pins over; worst _74534_/B 0.3596 ns (at most 0.32), _74535_/A2 0.3596 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 2498 s
+    PASS  slack        78 of 78 items passed, 2501 s
+    PASS  corners      17 of 17 items passed, 2501 s
+
+Every slew item failed in the same way at every corner and mode. The pins are the loads of ``net5290`` (``place5290``, sized to BUFx8 for slew) and of nets near it, which release-6's sign-off passed. The scratch route moved 27 um of ``net5290`` from M4 to M2 and raised its resistance from 7,073 to 8,207 ohm. The flow's own extraction gives the same 42 pins and 359.6 ps. We stopped the run in its routing group, so it gave no routing verdict.
+
+Guides from the stage (eco-stage-3 and eco-stage-4)
+---------------------------------------------------
+
+The stage now writes the guides of its incremental global route, which sees the whole design, and the scratch session reads them for its regular nets instead of routing globally (``eco/route_nets.tcl``, ``GUIDES``). Release 1.1's stage keeps its own global route, since its reconnections leave the database's guides stale. eco-stage-3 routed the 24 nets in two rounds (3.64 and 3.74 router minutes) with 553 vias for 688 um, against 808 for 730 um in eco-stage-2. ``net5637`` lay on M4 and M5 again (31 vias, 1,534 ohm), and ``net5290`` had 44 um on M4. The check's first round found three spots, and the second, with ``_00725_``, ``_40761_`` and the clock net above as regular wiring, passed. On its DEF and SPEF at SS, read in a session of their own with the func constraints, no pin was over 320 ps.
+
+eco-stage-3 then stopped in its picture step with ``ERROR: Unknown option: --template`` from klayout, after its GDS was written. The same picture command ran cleanly by hand on its DEF, and the step is unchanged since eco-stage-2, where it passed. We did not find the cause. eco-stage-4 was the first run with the stage's own slew check. It repeated eco-stage-3's first round and ended during the second round's check, at 20:00. The check session and the stage's session both stopped without an error message, while another run's detailed route started beside them. That cause was not traced either. So no stage run has finished with the guides, and the figures of the table above are eco-stage-2's.
 
 Tests
 -----
@@ -80,8 +102,10 @@ Tests
 Not run or not checked
 ----------------------
 
-- Sign-off on eco-stage-2's database: see below.
+- No run of the stage with the guides and the slew check (8753727) has finished. Its setup and hold figures, stage minutes and sign-off are not known.
+- Sign-off's routing check did not run to its end on any database of this change.
+- The in-stage slew check has not run in the stage. The same count (``sta::max_slew_violation_count`` at 320 ps) gave 42 on eco-stage-2's database and SPEF in a session of its own.
 - Release 1.1's stage (``9_tready``) was not run again with the shared proc, and it would now start from this stage's database.
-- The 124 markers left in the check's window were not compared with the same boxes on ``7_final``.
+- The 124 markers left in eco-stage-2's check window were not compared with the same boxes on ``7_final``.
 - The views, own checks and pictures of ``8_eco`` were not built.
 - bcce855's hunk for ``flow/eco.tcl`` is not on main. 4a1012e took bcce855's ``flow/hold.tcl`` back out, and its one-argument ``repair_hold_by_path`` stops on ``repair_hold_by_path 10 0`` with ``wrong # args``. The hunk waits on the branch ``eco-hold-margin``.

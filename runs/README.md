@@ -61,4 +61,6 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | release-5 | 2026-12-24 | `make signoff` from a clean checkout at 333ef89: release 1.0 SIGNOFF PASS (29), own checks pass; both ECO sign-off runs killed for memory beside a third run; `make signoff-eco` rerun in the clone: SIGNOFF PASS pukaki_ans_eco (30), own checks pass; `--release` on the ECO: SIGNOFF PASS (31) | +97.0 (SS, sign-off; port +133.0) | 0 | +10.0 (FF, sign-off) | 0 | routing and drc pass | 11,297 | 81.6 (detailed route), 70.0 (release 1.0 ECO), 7.8 (ECO stage), 273 (make signoff), 92 (make signoff-eco) | 43.6 | [eco.rst](eco.rst) |
 | release-6 | 2026-12-24 | `make signoff` from a clean checkout at b389e49, in one go with no other sign-off run beside it: exit 0 after 4 h 04 min; SIGNOFF PASS pukaki_ans (29) and pukaki_ans_eco (30), every own check passing on both databases, figures and DEFs equal to release-5's; `--release` on the ECO after it: SIGNOFF PASS (31), 91 min | +97.0 (SS, sign-off; port +133.0) | 0 | +10.0 (FF, sign-off) | 0 | routing and drc pass | 11,297 | 66.0 (detailed route), 58.1 (release 1.0 ECO), 6.1 (ECO stage), 244 (make signoff) | 41.9 | [eco.rst](eco.rst) |
 | eco-stage-1 | 2026-12-24 | flow's ECO stage routing only its changed nets, on release-6's 7_final: stopped in round 2 on a clock net that the router wrote back without its TAPER flags; one check box of 156 by 137 um held 31 GB | | | | | | | 15.2 (stopped) | 31.0 | [eco_stage.rst](eco_stage.rst) |
-| eco-stage-2 | 2026-12-24 | the same with tiled check boxes: 24 nets in two scratch rounds, 8.76 router minutes, 0 router markers, check passes in round 2 | +1.5 (SS, extracted, 8_eco) | 0 | +10.3 (FF, extracted, 8_eco) | | 0 (router) | | 23.9 (ECO) | 9.3 | [eco_stage.rst](eco_stage.rst) |
+| eco-stage-2 | 2026-12-24 | the same with tiled check boxes: 24 nets in two scratch rounds, 8.76 router minutes, 0 router markers, check passes in round 2; sign-off timing: electrical FAIL on 42 slew pins, slack PASS | +1.5 (SS, extracted, 8_eco) | 0 | +10.3 (FF, extracted, 8_eco) | | 0 (router) | | 23.9 (ECO) | 9.3 | [eco_stage.rst](eco_stage.rst) |
+| eco-stage-3 | 2026-12-24 | eco-stage-2 with the stage's own guides in the scratch route: 24 nets, 553 vias against 808, check passes in round 2, no pin over 320 ps at SS; stopped in its picture step by a klayout error not traced | | | | | 0 (router) | | 21.6 (stopped) | 8.8 | [eco_stage.rst](eco_stage.rst) |
+| eco-stage-4 | 2026-12-24 | eco-stage-3 with the stage's slew check: ended without an error during round 2's check, beside another run's detailed route | | | | | | | 20.5 (stopped) | 8.7 | [eco_stage.rst](eco_stage.rst) |
