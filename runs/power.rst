@@ -154,3 +154,8 @@ leakage, threshold                           0.14       none                    
 - Gating the quiet free-running registers (``u_packer``, ``u_ingest``, ``u_config_bridge``, ``u_word_stack``, ``u_mbist`` and parts of ``u_ma_tree``) is an architecture change and needs a review. It is the second attempt if the tree alone falls short. The estimate is an upper bound, since an enable's duty is at least the change rate used here.
 - Gating the macros' clocks would cut the total far more than any standard-cell change, because the macro model draws its clock energy on every edge whatever ``ce_in`` is. It adds 14 gates and changes the macros' clock arrival, so it is an architecture change as well, and a later candidate.
 - Setup repair that upsizes beyond need and the choice of threshold are not large shares here: all logic, upsized or not, draws 3.03 mW, and leakage 0.14 mW.
+
+The choice for release 1.2
+--------------------------
+
+The tree was changed first, and judged at the tree stage and at global route with ``scripts/power_estimate.tcl``, which reads the same activity file (cts-6a to cts-6e in ``runs/cts.rst``). On release-6's ``8_eco`` the estimate gives 17.13 mW against sign-off's 16.80 mW, so the goal of 15.12 mW stands at about 15.42 mW on the estimate. BUFx6f register leaves of up to 20 sinks (cts-6b) gave 14.63 mW at global route, 2.50 mW below release-6's 17.13 mW on the same basis, with setup at +61.7 ps at SS and the register clock pins' slew within release-6's own worst on the global routes. That is more than the goal asks, so the RTL clock gates and the macro clock gates were not tried in this release.
