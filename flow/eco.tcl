@@ -64,6 +64,10 @@ proc net_signatures {block} {
     return $signatures
 }
 set before [net_signatures $block]
+set wired {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { lappend wired [$net getName] }
+}
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 set incremental 0
@@ -186,6 +190,16 @@ if {$incremental} {
     }
     puts "eco: [llength $changed] nets changed: [join $changed {, }]"
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+    # The incremental global route strips the wires of some nets near the edits whose pins stay as they were
+    # (release-8: four scan and data nets beside new hold buffers), so these are routed with the changed ones.
+    set stripped {}
+    foreach name $wired {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL" && $name ni $changed} { lappend stripped $name }
+    }
+    puts "eco: [llength $stripped] unchanged nets lost their wires in the incremental global route: [join $stripped {, }]"
+    lappend changed {*}$stripped
 
     # FILL
     # Fillers close the free sites that the padding kept, so the padding goes before they are placed and
