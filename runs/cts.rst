@@ -139,21 +139,21 @@ The tree now comes before the chains. ``flow/cts.tcl`` builds it on the placed n
     stitch: func and bist fast, setup WNS 317.3 ps, hold WNS 10.5 ps
     stitch: hold buffers on scan paths 1522, on functional paths 1116, on both 0; by cell BUFx2_ASAP7_75t_R 15, HB4xp67_ASAP7_75t_R 2623
 
-=============================== ============================ ============================
-figure                          cts-3 (chains by place)      cts-4 (chains by tree)
-=============================== ============================ ============================
-hold buffers on scan paths      10,624                       1,522
-hold buffers on functional paths 3,445                       1,116
-hold buffers on both            25                           0
-hold buffers in all             14,094 (BUFx2)               2,638 (2,623 HB4xp67)
-setup WNS SS, placement estimate +32.4 ps                    +53.1 ps
-hold WNS FF, placement estimate +10.0 ps (10 ps margin)      +10.5 ps (15 ps margin)
-register arrival SS             466.7 ps mean (M5 estimate)  371.2 to 479.5 ps, mean 420.3 (M7)
-register arrival FF             n/a                          226.0 to 307.2 ps, mean 251.5 (M7)
-gated and free means, SS        n/a                          424.7 and 409.7 ps
-macro clock pins, SS            55 to 101 ps after the mean  -24 to +64 ps about the mean
-scan hops over 40 um            2 (longest 67.3 um)          7 (longest 68.9 um)
-=============================== ============================ ============================
+================================ ============================ ==================================
+figure                           cts-3 (chains by place)      cts-4 (chains by tree)
+================================ ============================ ==================================
+hold buffers on scan paths       10,624                       1,522
+hold buffers on functional paths 3,445                        1,116
+hold buffers on both             25                           0
+hold buffers in all              14,094 (BUFx2)               2,638 (2,623 HB4xp67)
+setup WNS SS, placement estimate +32.4 ps                     +53.1 ps
+hold WNS FF, placement estimate  +10.0 ps (10 ps margin)      +10.5 ps (15 ps margin)
+register arrival SS              466.7 ps mean (M5 estimate)  371.2 to 479.5 ps, mean 420.3 (M7)
+register arrival FF              n/a                          226.0 to 307.2 ps, mean 251.5 (M7)
+gated and free means, SS         n/a                          424.7 and 409.7 ps
+macro clock pins, SS             55 to 101 ps after the mean  -24 to +64 ps about the mean
+scan hops over 40 um             2 (longest 67.3 um)          7 (longest 68.9 um)
+================================ ============================ ==================================
 
 Hold buffers fell to less than a fifth, and none reaches a scan input and a functional pin together, so hold_split is closed on this estimate. The repair took HB4xp67 for all but 15 buffers. The register spread is 108 ps at SS, and the gated and free branches lie 15 ps apart in their means, so the spread comes from within the branches and not from the gates. Setup is 21 ps better at SS. The macro feed is that of cts-3 with the new clock estimate. Its buffers still stand at the macros, and the slew at their inputs is not yet known on routed wires.
 
@@ -179,15 +179,15 @@ Three versions of the feed were tried on release-1's placed database (``3_place`
     cts: macro_clock_2 tap at 289.6 ps, 195.0 um, 2 segments, input slew 79.8 ps, output 450.7 ps
     cts: registers of clk clocked at 438.3 ps on average
 
-=========================== ===================== ===================== ===================== =====================
-figure, SS, M7 estimate     release-1 (cts-3 feed) cts-5a (80 um reach) cts-5b (repeaters)    cts-5c (kept)
-=========================== ===================== ===================== ===================== =====================
-macro clock pins            419.2 to 488.2 ps     478.1 to 522.2 ps     478.1 to 558.4 ps     422.8 to 452.1 ps
-register mean               429.4 ps              424.5 ps              426.7 ps              438.3 ps
-macros against the mean     -10 to +59 ps         +54 to +98 ps         +51 to +132 ps        -16 to +14 ps
-worst feed input slew       313 ps (routed)       112 ps                82 ps                 80 ps
-feed buffers                15                    15                    33                    38
-=========================== ===================== ===================== ===================== =====================
+=========================== ====================== ===================== ===================== =====================
+figure, SS, M7 estimate     release-1 (cts-3 feed) cts-5a (80 um reach)  cts-5b (repeaters)    cts-5c (kept)
+=========================== ====================== ===================== ===================== =====================
+macro clock pins            419.2 to 488.2 ps      478.1 to 522.2 ps     478.1 to 558.4 ps     422.8 to 452.1 ps
+register mean               429.4 ps               424.5 ps              426.7 ps              438.3 ps
+macros against the mean     -10 to +59 ps          +54 to +98 ps         +51 to +132 ps        -16 to +14 ps
+worst feed input slew       313 ps (routed)        112 ps                82 ps                 80 ps
+feed buffers                15                     15                    33                    38
+=========================== ====================== ===================== ===================== =====================
 
 cts-5c is in ``flow/cts.tcl``. It was run twice with the same result, the second time from the committed file. The macros now lie within 16 ps of the register mean at the tree stage, so no offset is left to be named as useful skew. None of this has been routed yet: the next clean build shows the feeds' slew and the macros' arrival on the extraction.
 

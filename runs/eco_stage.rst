@@ -99,13 +99,32 @@ Tests
 
 ``tests/eco/run.sh`` (``make eco-test``) covers the new parts on the hand-written DEF: one box a net, merged boxes, tiles that no wire reaches left out, a net missing from the DEF refused, and a kept net that came back without its ``TAPER`` accepted and listed. Each new test was seen to fail once with its condition taken out of ``eco/def_wires.py``. ``eco/route_check.tcl`` stopped on a ``BOX`` of five numbers. On release-6's ``8_eco.odb`` it gave the 14 markers of eco-3's window and 0 in a second box, in 38 s at 6.4 GB. The stage's gate failed as it should in the first round of eco-stage-2, on the five corner spots.
 
+In release-8 (the stage on release 1.2's own database)
+-------------------------------------------------------
+
+Release-8's first ECO stage, at 9003c44, stopped before its first scratch route::
+
+    eco: 74 nets changed: _00795_, _00814_, _01585_, ...
+    route_nets: the nets without wires are not the ECO's 74 nets: scan_in[10], _00795_, ...
+
+Four nets had lost their wires although their pins were as before: ``_01584_``, ``_11822_``, ``_11823_`` and ``_14572_``. ``_01584_`` is routed on M1 to M3 in ``7_final.def`` and has no wiring in the edited database, so the incremental global route stripped it. Its neighbour ``_01585_`` took a new hold buffer. Since f00df27 the stage lists every net that had wires at its start and has none after the incremental global route, and routes these with the changed nets::
+
+    eco: 4 unchanged nets lost their wires in the incremental global route: _01584_, _11822_, _11823_, _14572_
+    FAIL   route        2 markers between the ECO's wiring and other nets (build/flow/reports/eco_route_check_1.rpt)
+    PASS   route        no marker between the ECO's wiring and other nets (build/flow/reports/eco_route_check_2.rpt)
+    eco: router minutes 7.68
+    eco: nets routed 78
+    PASS   wires        only the ECO's 78 nets differ from build/flow/scratch/edited.def
+    eco: no pin over the library's 320 ps slew on the extracted wiring
+
+The stage took 21.4 minutes at a peak of 8.8 GB, with the picture step passing. That run is the first of the stage with the guides and the slew check to finish.
+
 Not run or not checked
 ----------------------
 
-- No run of the stage with the guides and the slew check (8753727) has finished. Its setup and hold figures, stage minutes and sign-off are not known.
+- On release-6's database no run of the stage with the guides and the slew check finished. Release-8 ran it on release 1.2's database.
 - Sign-off's routing check did not run to its end on any database of this change.
-- The in-stage slew check has not run in the stage. The same count (``sta::max_slew_violation_count`` at 320 ps) gave 42 on eco-stage-2's database and SPEF in a session of its own.
-- Release 1.1's stage (``9_tready``) was not run again with the shared proc, and it would now start from this stage's database.
+- The in-stage slew check has been seen to pass (release-8) but not to fail inside the stage. The same count (``sta::max_slew_violation_count`` at 320 ps) gave 42 on eco-stage-2's database and SPEF in a session of its own.
+- Release 1.1's stage (``9_tready``) left main, and was not run with the shared proc.
 - The 124 markers left in eco-stage-2's check window were not compared with the same boxes on ``7_final``.
-- The views, own checks and pictures of ``8_eco`` were not built.
-- bcce855's hunk for ``flow/eco.tcl`` is not on main. 4a1012e took bcce855's ``flow/hold.tcl`` back out, and its one-argument ``repair_hold_by_path`` stops on ``repair_hold_by_path 10 0`` with ``wrong # args``. The hunk waits on the branch ``eco-hold-margin``.
+- bcce855's hunk for ``flow/eco.tcl`` is on main since 8fb4124, together with bcce855's two-argument ``repair_hold_by_path`` in ``flow/hold.tcl``.
