@@ -67,3 +67,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | eco-stage-4 | 2026-12-24 | eco-stage-3 with the stage's slew check: killed by hand during round 2's check, to keep the memory for release-8's detailed route | | | | | | | 20.5 (stopped) | 8.7 | [eco_stage.rst](eco_stage.rst) |
 | cts-6a to cts-6e | 2026-12-24 | release 1.2's tree stage on release-6's placement, to global route: ports-1 and clock-trace-1 fixes (6a), then BUFx6f register leaves of 20 (6b, kept) or 30 sinks (6d, 6e) and a shorter gate tree (6c); standard-cell power 17.13 (release-6) to 14.63 mW (6b) on the estimate at global route | +61.7 (SS, at global route, cts-6b) | | +14.5 (FF, at global route, cts-6b) | 0 | | | | | [cts.rst](cts.rst) |
 | release-7 | 2026-12-24 | `make signoff` from a clean checkout at 0731edd (release 1.2 with cts-6d's leaves of 30 sinks), stopped by hand in detailed route, because cts-6d's leaves put 71.3 ps of clock slew on register pins at TT on the global routes, over sign-off's 60 ps | +72.1 (SS, at global route) | | +14.8 (FF, at global route) | | | | | | [cts.rst](cts.rst) |
+| release-8 | 2026-12-24 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at 7ca597f (release 1.2), fast-forwarded to 9003c44 (the ECO stage's guides and slew check) during detailed route; its ECO stage stopped on four nets that the incremental global route stripped; fixed in f00df27 and `make signoff` again in the same clone from the ECO stage: 78 nets in two scratch rounds, 7.68 router minutes; sign-off running | +99.2 (SS, extracted, before the ECO stage) | 0 | -12.4 (FF, extracted, before the ECO stage) | 0 | 0 (router) | | 74.5 (detailed route), 21.4 (ECO stage) | 38.2 | [eco_stage.rst](eco_stage.rst) |
