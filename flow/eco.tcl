@@ -129,27 +129,6 @@ for {set round 1} {1} {incr round} {
 }
 puts "eco: $swapped drivers moved to a faster threshold and [llength $sized] buffers sized up for slew"
 
-# CLOCK SLEW AT TT
-# Sign-off holds the register clock pins to 60 ps at TT, a corner that this session does not load. Release-8
-# left u_gb4.compare_data at 60.06 ps, on an upper tree net far from its neighbours. A session of its own
-# lists the drivers of pins over 57 ps at TT, and each takes the next faster threshold, whose footprint and
-# pins are the same, so no wire changes.
-exec openroad -no_init -no_splash -threads 2 -exit flow/clock_slew.tcl > $build/logs/clock_slew.log 2>@ stderr
-if {![regexp {clock_slew: (\d+) drivers} [exec cat $build/logs/clock_slew.log] -> count]} {
-    error "eco: the clock slew session gave no count (see $build/logs/clock_slew.log)"
-}
-set clock_swaps 0
-foreach name [split [string trim [exec cat $build/clock_slew_drivers.txt]] \n] {
-    set master [get_property [get_cells $name] ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
-        error "eco: clock driver $name ($master) has no faster threshold"
-    }
-    replace_cell [get_cells $name] $stem[dict get {R L L SL} $vt]
-    puts "eco: $name from $master to $stem[dict get {R L L SL} $vt] for clock slew at TT"
-    incr clock_swaps
-}
-puts "eco: $clock_swaps clock drivers moved to a faster threshold for clock slew at TT"
-
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: extracted setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
