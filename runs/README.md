@@ -67,4 +67,5 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | eco-stage-4 | 2026-12-24 | eco-stage-3 with the stage's slew check: killed by hand during round 2's check, to keep the memory for release-8's detailed route | | | | | | | 20.5 (stopped) | 8.7 | [eco_stage.rst](eco_stage.rst) |
 | cts-6a to cts-6e | 2026-12-24 | release 1.2's tree stage on release-6's placement, to global route: ports-1 and clock-trace-1 fixes (6a), then BUFx6f register leaves of 20 (6b, kept) or 30 sinks (6d, 6e) and a shorter gate tree (6c); standard-cell power 17.13 (release-6) to 14.63 mW (6b) on the estimate at global route | +61.7 (SS, at global route, cts-6b) | | +14.5 (FF, at global route, cts-6b) | 0 | | | | | [cts.rst](cts.rst) |
 | release-7 | 2026-12-24 | `make signoff` from a clean checkout at 0731edd (release 1.2 with cts-6d's leaves of 30 sinks), stopped by hand in detailed route, because cts-6d's leaves put 71.3 ps of clock slew on register pins at TT on the global routes, over sign-off's 60 ps | +72.1 (SS, at global route) | | +14.8 (FF, at global route) | | | | | | [cts.rst](cts.rst) |
-| release-8 | 2026-12-24 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at 7ca597f (release 1.2), fast-forwarded to 9003c44 (the ECO stage's guides and slew check) during detailed route; its ECO stage stopped on four nets that the incremental global route stripped; fixed in f00df27 and `make signoff` again in the same clone from the ECO stage: 78 nets in two scratch rounds, 7.68 router minutes; sign-off running | +99.2 (SS, extracted, before the ECO stage) | 0 | -12.4 (FF, extracted, before the ECO stage) | 0 | 0 (router) | | 74.5 (detailed route), 21.4 (ECO stage) | 38.2 | [eco_stage.rst](eco_stage.rst) |
+| release-8 | 2026-12-24 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at 7ca597f (release 1.2), fast-forwarded to 9003c44 (the ECO stage's guides and slew check) during detailed route; its ECO stage stopped on four nets that the incremental global route stripped, fixed in f00df27, and `make signoff` ran again in the same clone from the ECO stage: SIGNOFF FAIL on one clock pin at 60.063 ps against 60 ps at TT (u_gb4.compare_data) and on four stale pending rows; every goal met (standard cells 14.29 mW, total 96.90 mW); every own check passes | +99.1 (SS, sign-off) | 0 | +4.2 (FF, sign-off) | 0 | routing and drc pass | 11,173 | 74.5 (detailed route), 21.4 (ECO stage), 107 and 119 (the two makes) | 38.2 | [release.rst](release.rst) |
+| clock-slew-1 | 2026-12-24 | ECO stage with a threshold swap for register clock pins over 57 ps at TT, on release-8's 7_final in a scratch copy: stopped, since u_gb4.compare_data's driver is already a BUFx16f on SLVT; reverted | | | | | | | | | [release.rst](release.rst) |
