@@ -12,7 +12,7 @@ include flow/backend.mk
 include scripts/gate/gate.mk
 include scripts/layout_checks.mk
 
-.PHONY: all test model cases formal eco-test signoff-function signoff-early signoff clean
+.PHONY: all test model cases formal eco-test reset-edges signoff-function signoff-early signoff clean
 
 all: test
 
@@ -59,9 +59,18 @@ formal:
 eco-test:
 	@tests/eco/run.sh
 
+# The clock edge after each reset's fall from which the ports that it must hold are low, as the interface
+# states it
+reset-edges:
+	@mkdir -p build/reset
+	iverilog -g2012 -s edges_tb -o build/reset/edges.vvp tests/reset/edges_tb.sv tb/models/*.v \
+		$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+	vvp -n build/reset/edges.vvp | tee build/reset/edges.log
+	@grep -qx 'RESULT PASS' build/reset/edges.log
+
 # CONTINUOUS INTEGRATION
 # The sign-off checks of the RTL and the flow through placement are independent, so CI runs them side by side.
-test: model formal signoff-function eco-test place check-floorplan signoff-early
+test: model formal signoff-function eco-test reset-edges place check-floorplan signoff-early
 
 clean:
 	rm -rf build/*

@@ -93,8 +93,10 @@ set_output_delay {*}$tck_outside -max 16000 [get_ports tdo]
 set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 
 # RESETS
-# Each reset is asserted asynchronously and released through its own synchronizer (trst_n clears the TAP
-# directly), so it keeps a bound of one period of its clock and no hold or removal check.
+# Each reset clears its own synchronizer at once (trst_n clears the TAP) and is released through it, so it
+# keeps a bound of one period of its clock and no removal check. In shift and capture, test_mode takes
+# rst_n and presetn around the synchronizers, and the tester holds them steady through every capture, so
+# they get no hold check there either.
 foreach {port clock period} [list rst_n clk $clk_period presetn pclk 10000 trst_n tck 40000] {
     set_input_delay {*}[set ${clock}_outside] -max [expr {$period / 2}] [get_ports $port]
     set_input_delay {*}[set ${clock}_outside] -min 0 [get_ports $port]

@@ -110,7 +110,7 @@ In mission mode ``test_mode``, ``scan_en`` and every ``scan_in`` must be held lo
 Resets
 ------
 
-Each reset is active low and can be asserted at any time and for any length. ``rst_n`` and ``presetn`` pass through two-flop synchronizers in both directions, so each acts two edges of its clock after it changes, and the chip may assert and release them at any time. ``trst_n`` acts on the TAP flops directly, so its release must meet their recovery time to the next rising edge of tck. The chip should hold tms high while it releases ``trst_n``, which keeps the TAP in Test-Logic-Reset whatever edge comes first.
+Each reset is active low and can be asserted at any time and for any length. ``rst_n`` and ``presetn`` reset their domains as soon as they fall and are released through two-flop synchronizers, so the chip may assert and release them at any time. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first rising clk edge after ``rst_n`` falls, and ``pready`` from the first rising pclk edge after ``presetn`` falls. Each domain leaves reset two edges of its clock after its reset rises. ``trst_n`` acts on the TAP flops directly, so its release must meet their recovery time to the next rising edge of tck. The chip should hold tms high while it releases ``trst_n``, which keeps the TAP in Test-Logic-Reset whatever edge comes first.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ The block has 16 scan chains, one for each channel of the SoC test controller, f
 
 A scan test goes as follows:
 
-1. Raise ``test_mode`` and keep it high for the whole test. The TAP is held in Test-Logic-Reset, the macros stay on their functional path, and tck has no effect.
+1. Raise ``test_mode`` and keep it high for the whole test. The TAP is held in Test-Logic-Reset, the macros stay on their functional path, and tck has no effect. ``rst_n`` and ``presetn`` then drive the clk and pclk resets directly, around their synchronizers, so they must be held high through every shift and capture.
 2. Raise ``scan_en`` and shift 988 cycles of clk and pclk, in phase from the 100 MHz test clock.
 3. Lower ``scan_en`` and give the capture pulses, following the rule below.
 4. Raise ``scan_en`` and shift the response out while the next pattern shifts in.
@@ -167,7 +167,7 @@ bit       name      meaning
 [15]      running   March C- or its flush is in progress
 ========= ========= ==================================================================
 
-The status reaches tck through a two-flop synchronizer. The pass bits settle one clk cycle before done rises, so the first capture that shows done holds them (review finding R3-1). ``tdo`` changes on the falling edge of tck. It is driven low outside Shift-IR and Shift-DR and has no enable, so the chip must select it when several TAPs share its test access.
+The status reaches tck through a two-flop synchronizer. The pass bits settle one clk cycle before done rises and running falls one clk cycle after it, so the first capture that shows done holds the final pass bits, and one that shows running clear also shows done. ``tdo`` changes on the falling edge of tck. It is driven low outside Shift-IR and Shift-DR and has no enable, so the chip must select it when several TAPs share its test access.
 
 A BIST run goes as follows, with clk at 800 MHz:
 

@@ -16,8 +16,9 @@ tck       40 ns      TAP, asynchronous to clk and pclk
 
 Each domain has an active-low reset input (``rst_n``, ``presetn``, ``trst_n``). The SoC may assert any of them at any time and hold it for any length.
 
-- ``rst_n`` is released into the clk domain through a two-flop synchronizer, so the clk domain is held in reset for two clk edges after ``rst_n`` rises. The clk domain also stays in reset until the APB side has seen the reset and has no request outstanding (see `APB during a clk reset`_). With pclk running this adds at most four pclk periods.
-- ``presetn`` is released into the pclk domain through a two-flop synchronizer. Both clocks must run while their resets are asserted, because every register in these two domains has a synchronous reset.
+- ``rst_n`` puts the clk domain in reset as soon as it falls, however short the pulse. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first rising clk edge after the fall. The release passes through a two-flop synchronizer, so the clk domain is held in reset for two clk edges after ``rst_n`` rises. The clk domain also stays in reset until the APB side has seen the reset and has no request outstanding (see `APB during a clk reset`_). With pclk running this adds at most four pclk periods.
+- ``presetn`` puts the pclk domain in reset as soon as it falls, however short the pulse, and ``pready`` is low from the first rising pclk edge after the fall. The release passes through a two-flop synchronizer, so the pclk domain is held in reset for two pclk edges after ``presetn`` rises.
+- Every other register of these two domains has a synchronous reset, which it takes on each clock edge while its domain is in reset.
 - ``trst_n`` acts on the TAP at once, without tck, as IEEE 1149.1 requires. A tck edge that meets the recovery time after ``trst_n`` rises is already taken by the TAP.
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low while the clk domain is in reset, and ``pready`` is low while the pclk domain is in reset.
@@ -264,11 +265,11 @@ others      BYPASS       1       bypass
 
 Macro numbers are GB0 to GB7 (0 to 7), WS0 to WS2 (8 to 10), AT0 and AT1 (11 and 12) and LB (13). Update-IR of MBIST_START puts every macro on its BIST path and starts March C- on all of them at once. The macros stay on the BIST path, and the status holds, until the TAP passes through Test-Logic-Reset or ``trst_n`` is asserted. BIST is run only while the encoder is stopped and idle. It leaves every macro filled with zeros. ``test_mode`` high holds the TAP in Test-Logic-Reset.
 
-March C- walks N = 2048 addresses, the depth of the largest macros, and a smaller macro ignores the addresses beyond its depth. We count the first rising clk edge after the falling tck edge in Update-IR of MBIST_START as edge 1. done is set, and running cleared, on edge::
+March C- walks N = 2048 addresses, the depth of the largest macros, and a smaller macro ignores the addresses beyond its depth. We count the first rising clk edge after the falling tck edge in Update-IR of MBIST_START as edge 1. done is set on edge::
 
     D = 2 + 2 + 10 N + 16 + 1 = 10 N + 21
 
-The terms are the start synchronizer, the engine's idle and clear states, ten operations on every word, the flush that lets the last compare reach the pass bits, and the done register. With N = 2048 this gives D = 20,501 clk cycles (25.6 us). A start bit that changes close to edge 1 may be taken one edge later. The status passes into tck through a two-flop synchronizer, so Capture-DR of MBIST_STATUS loads done and running as they were on the rising tck edge two edges earlier. A capture therefore shows done if that tck edge comes after clk edge D, and not done if it comes before.
+The terms are the start synchronizer, the engine's idle and clear states, ten operations on every word, the flush that lets the last compare reach the pass bits, and the done register. With N = 2048 this gives D = 20,501 clk cycles (25.6 us). A start bit that changes close to edge 1 may be taken one edge later. The pass bits are loaded on edge D - 1 and running is cleared on edge D + 1, so only one status bit changes on any clk edge. The status passes into tck through a two-flop synchronizer, so Capture-DR of MBIST_STATUS loads it as it was on the rising tck edge two edges earlier. A capture therefore shows done if that tck edge comes after clk edge D, and not done if it comes before. A capture that shows running clear also shows done and the final pass bits.
 
 Scan
 ----

@@ -255,7 +255,7 @@ Crossings go only through synchronizers and handshakes, and the constraints boun
 Resets
 ~~~~~~
 
-Each domain has its own active-low reset, asserted asynchronously by the SoC and released through a two-flop synchronizer. Inside the clk and pclk domains every register has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
+Each domain has its own active-low reset, asserted asynchronously by the SoC. The reset pin clears both flops of its domain's two-flop synchronizer at once, so the domain enters reset as the pin falls, however short the pulse, and leaves it two edges of its clock after the pin rises. These four synchronizer flops have an asynchronous clear, and because no ASAP7 scan flop has one, they are not scanned. ``test_mode`` takes ``rst_n`` and ``presetn`` around them to ``rst`` and ``prst``, so that scan controls both resets. Every other register in the clk and pclk domains has a synchronous reset or none.
 
 =========== ======= ===========================================================================
 reset       domain  what a reset of this domain alone does
@@ -335,7 +335,7 @@ Test
 Scan
 ~~~~
 
-Every flop but the TAP's is a scan flop (SDFHx1), and every clock gate is an ICGx1 with its test enable on ``scan_en``. Release-3 has 15,793 scan flops (``build/flow/logs/stitch.log``), 5,757 um2 of SDFHx1 at 0.3645 um2 each, against about 15,500 flops and 5,650 um2 in the estimate. Sixteen chains of 15,793 / 16 = 987.1 flops come out as one chain of 986, thirteen of 987 and two of 988 (``build/flow/chains_stitch.txt``), so a load takes 988 shift cycles, 9.88 us at 100 MHz.
+Every flop but the TAP's and the four of the reset synchronizers is a scan flop (SDFHx1), and every clock gate is an ICGx1 with its test enable on ``scan_en``. Release-3 has 15,793 scan flops (``build/flow/logs/stitch.log``), 5,757 um2 of SDFHx1 at 0.3645 um2 each, against about 15,500 flops and 5,650 um2 in the estimate. Sixteen chains of 15,793 / 16 = 987.1 flops come out as one chain of 986, thirteen of 987 and two of 988 (``build/flow/chains_stitch.txt``), so a load takes 988 shift cycles, 9.88 us at 100 MHz.
 
 The tree is built before the chains are stitched, and the chains are ordered by its leaf nets (``flow/stitch.tcl``, ``scripts/scan_chains.py``). Consecutive flops then share a leaf or a clock gate wherever they can, so a shift hop sees almost no skew. Ordered by placement alone, cts-3 needed 10,624 hold buffers on scan paths, and cts-4, the first build ordered by leaf, needed 1,522 (``runs/cts.rst``). The order is built as follows:
 

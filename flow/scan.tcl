@@ -54,9 +54,12 @@ foreach inst [$block getInsts] {
 puts "SCAN: $swapped scan flops"
 
 # CHECKS
+# The reset synchronizers clear from their pins, and the kit has no scan flop with an asynchronous clear,
+# so their four flops stay plain. test_mode takes each reset pin around them.
 set failures {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[regexp {^u_(reset|preset)_sync\.stage[12]\$} [$inst getName]] && [string match DFFASRHQNx1_* $master]} continue
     if {[regexp {^(DFF|DH|DL|ASYNC)} $master] && [clock_port $inst] ne $unscanned_clock} {
         lappend failures "[$inst getName] ($master) has no scan twin"
     }

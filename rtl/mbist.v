@@ -149,10 +149,11 @@ module mbist (
       running <= 1'b0;
       pass    <= 14'd0;
     end else begin
-      // pass is loaded on the last flush cycle and done rises one clk cycle later, so a tck capture that
-      // shows done also shows the new pass bits (review finding R3-1).
+      // pass is loaded on the last flush cycle, done rises one clk cycle later and running falls one more
+      // cycle later. Only one status bit changes on any clk edge, so a tck capture never reads a status
+      // between two of the described ones (review finding R3-1).
       done    <= (state == DONE);
-      running <= (state == CLEAR) || (state == RUN) || (state == FLUSH);
+      running <= (state == CLEAR) || (state == RUN) || (state == FLUSH) || ((state == DONE) && !done);
       if ((state == FLUSH) && (flush_count == FLUSH_CYCLES))
         pass <= ~fail_stage2;
     end

@@ -51,17 +51,19 @@ module pukaki_ans #(
   wire reset_extend;
 
   reset_sync u_reset_sync (
-    .clk     (clk),
-    .reset_n (rst_n),
-    .extend  (reset_extend),
-    .rst     (rst)
+    .clk       (clk),
+    .reset_n   (rst_n),
+    .test_mode (test_mode),
+    .extend    (reset_extend),
+    .rst       (rst)
   );
 
   reset_sync u_preset_sync (
-    .clk     (pclk),
-    .reset_n (presetn),
-    .extend  (1'b0),
-    .rst     (prst)
+    .clk       (pclk),
+    .reset_n   (presetn),
+    .test_mode (test_mode),
+    .extend    (1'b0),
+    .rst       (prst)
   );
 
   // APB AND CONFIGURATION

@@ -60,7 +60,7 @@ reason = "single-bit levels of the APB request and acknowledge handshake, the cl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.running", "u_mbist.pass"]
-reason = "BIST status into tck through a two-flop synchronizer. The bits hold from the end of a run until the next MBIST_START, and pass is loaded one clk cycle before done rises, so a capture that shows done shows the settled pass bits"
+reason = "BIST status into tck through a two-flop synchronizer. The bits hold from the end of a run until the next MBIST_START. pass is loaded one clk cycle before done rises and running falls one clk cycle after it, so only one status bit changes on any clk edge. A capture that shows done then shows the settled pass bits, and one that shows running clear shows done"
 
 [[crossing]]
 scheme = "qualified"
@@ -75,16 +75,24 @@ to = ["u_apb_regs.prdata", "u_apb_regs.pslverr"]
 reason = "the clk side holds the read data and error from before ack rises until req falls, and pclk loads them only on the synchronized ack"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "test_mode takes rst_n and presetn around their synchronizers to the clk and pclk resets, so that scan controls them. The tester holds both pins steady through every shift and capture"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.u_sync.stage1"]
-reason = "rst_n is asserted asynchronously and released into clk through the reset synchronizer"
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "rst_n clears both stages of the reset synchronizer at once and is released into clk through them"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_preset_sync.u_sync.stage1"]
-reason = "presetn is asserted asynchronously and released into pclk through the reset synchronizer"
+to = ["u_preset_sync.stage1", "u_preset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "presetn clears both stages of the reset synchronizer at once and is released into pclk through them"
 
 [[crossing]]
 scheme = "other"
