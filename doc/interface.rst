@@ -44,15 +44,15 @@ m_axis_tlast       out   clk   last beat of a group's packet
 m_axis_tuser       out   clk   with tlast, the packet is not decodable (error or reset marker)
 m_axis_tvalid      out   clk   beat valid
 m_axis_tready      in    clk   beat accepted when high with tvalid
-paddr[15:0]        in    pclk byte address
-psel               in    pclk APB select
-penable            in    pclk APB enable
-pwrite             in    pclk write when high
-pwdata[31:0]       in    pclk write data
-prdata[31:0]       out   pclk read data, valid with pready
-pready             out   pclk access complete
-pslverr            out   pclk access refused, valid with pready
-irq                out   pclk interrupt, active high level
+paddr[15:0]        in    pclk  byte address
+psel               in    pclk  APB select
+penable            in    pclk  APB enable
+pwrite             in    pclk  write when high
+pwdata[31:0]       in    pclk  write data
+prdata[31:0]       out   pclk  read data, valid with pready
+pready             out   pclk  access complete
+pslverr            out   pclk  access refused, valid with pready
+irq                out   pclk  interrupt, active high level
 test_mode          in          scan test mode, low in mission mode
 scan_en            in          scan shift enable, low in mission mode
 scan_in[15:0]      in          scan chain inputs
@@ -72,11 +72,12 @@ Pixel stream in
 The sensor side delivers each frame as a sequence of groups, each group in raster order, one sample per beat. The groups of a frame that this copy codes are group ``GROUP_FIRST``, then every ``GROUP_STEP``-th group after it, in the frame's raster order of groups. A group is 128x128 samples, except that the groups of the last column are ``((FRAME_WIDTH - 1) mod 128) + 1`` wide and those of the last row ``((FRAME_HEIGHT - 1) mod 128) + 1`` tall. ``GROUP_STEP`` must not exceed the number of groups in a row.
 
 - ``s_axis_tuser`` marks the first sample of a frame. The ingest then starts again at group ``GROUP_FIRST``.
-- The ingest counts each group's samples from the frame geometry. ``s_axis_tlast`` is expected on the last sample of each group. If it comes early or is missing, ``EVENT.align`` is set and the geometry is still followed.
+- The ingest counts each group's samples from the frame geometry. ``s_axis_tlast`` is expected on the last sample of each group. If it comes early or is missing, ``EVENT.align`` is set and the geometry is still followed. ``s_axis_tlast`` on a discarded sample is ignored.
+- A frame start inside a group drops that group, which gives no packet, and sets ``EVENT.align``.
 - After the last group of a frame that this copy codes, samples up to the next ``s_axis_tuser`` are accepted and discarded.
 - After the clk domain leaves reset, the ingest accepts and discards samples up to the next ``s_axis_tuser``, so that a frame is never coded from its middle.
-- ``s_axis_tready`` is low while ``CTRL.enable`` is clear, while the clk domain is in reset, and while both halves of the group buffer hold groups that are not yet coded. It may also be low for a few cycles at the start of each row.
-- Clearing ``CTRL.enable`` takes effect after the last sample of the group that is being received, so a group is always coded with one set of tables. Between groups it takes effect at once.
+- ``s_axis_tready`` is low while ``CTRL.enable`` is clear, while the clk domain is in reset, and while both halves of the group buffer hold groups that are not yet coded. The ingest decides ready for the beat after next, which gives three more kinds of low. While the next group can't start yet (``CTRL.enable`` clear, no free buffer half, or the next group's position not yet computed), ``s_axis_tready`` is low for one cycle before the last sample of a group if that sample is not offered in the first cycle that could take it. A group of two to five samples has its last sample taken no earlier than five cycles after its first, and the sample after a group of one sample waits as long, so ``s_axis_tready`` is low for up to four cycles around such a group. Only the frame's last group can be that small. When ``GROUP_FIRST`` names a group of one or two samples, ``s_axis_tready`` is low in every other cycle outside that group.
+- Clearing ``CTRL.enable`` takes effect after the last sample of the group that is being received, so a group is always coded with one set of tables. Between groups it takes effect at once. Setting it again goes on with the frame's next group.
 
 A frame must span at least two groups (wider or taller than 128 samples), because a frame of one group carries its data in the global section, which this block does not write.
 
@@ -118,7 +119,7 @@ address      name            access fields
 0x0008       STATUS          RO     [0] enable as applied, [1] idle, [2] receiving a group
 0x000C       EVENT           W1C    [0] overflow, [1] uncodable, [2] align, [3] group_done, [31:16] number of the last error group (read only)
 0x0010       IRQ_ENABLE      RW     [3:0] one enable for each EVENT bit
-0x0014       GROUP_COUNT     RO     [15:0] packets sent since the clk reset
+0x0014       GROUP_COUNT     RO     [15:0] good and error packets sent since the clk reset, not the reset marker
 0x0020       FRAME_SIZE      table  [15:0] FRAME_WIDTH, [31:16] FRAME_HEIGHT, each 1 or more
 0x0024       GROUP_SEQ       table  [15:0] GROUP_FIRST, [23:16] GROUP_STEP, 1 or more
 0x0028       STREAM_FIRST    table  [14:0] stream index of group GROUP_FIRST, [31:15] zero
@@ -139,7 +140,7 @@ Accesses marked ``table`` are accepted only while ``CTRL.enable`` is clear as ap
 
 A write of ALIAS_LO is held in a staging register. A write of ALIAS_HI writes the whole 64-bit word, its high half from the write and its low half from the staging register. Firmware writes ALIAS_LO then ALIAS_HI for each word. A read of either half reads the memory.
 
-The tables keep their contents through a clk reset. BIST overwrites the alias tables with zeros, so they must be loaded again after it.
+The tables keep their contents through a clk reset. A clk reset clears CTRL, EVENT with its number, IRQ_ENABLE and GROUP_COUNT. presetn changes no register. BIST overwrites the alias tables with zeros, so they must be loaded again after it.
 
 Wait states
 ~~~~~~~~~~~
@@ -164,7 +165,7 @@ back-to-back, extra                 S + 1 = 3     1          0          0
 any, while the clk reset is seen    \-            \-         1          1
 =================================== ============= ========== ========== ==========
 
-A table read is an accepted read of TREE, CONTEXT_MAP, CLUSTER_CFG, PIECE, ALIAS_LO or ALIAS_HI. A refused read is answered as a register access. Outside a clk reset every access therefore completes after 4 or 5 wait states, and only a table read can take 5, when its acknowledge rises at a pclk edge. While the APB side sees the clk domain in reset, ``pready`` is registered on the first edge that sees ``penable`` high, which gives 1 wait state. An access in progress while a reset of either domain asserts or is released follows `Requests that meet`_ instead.
+A table read is an accepted read of TREE, CONTEXT_MAP, CLUSTER_CFG, PIECE, ALIAS_LO or ALIAS_HI. A refused read is answered as a register access. Outside a clk reset every access therefore completes after 4 or 5 wait states, and only a table read can take 5, when its acknowledge rises at a pclk edge. While the APB side sees the clk domain in reset, ``pready`` is registered on the first edge that sees ``penable`` high, which gives 1 wait state. An access whose setup phase comes within two pclk edges after presetn rises waits for the pclk domain's release, which adds up to two wait states. An access in progress while a reset of either domain asserts or is released follows `Requests that meet`_ instead.
 
 Tree node
 ~~~~~~~~~
@@ -182,6 +183,8 @@ bits         node      field
 [21:16]      leaf      multiplier minus one, must be 0
 [15:0]       leaf      offset, signed, -4096 to 4095
 ============ ========= ================================================================
+
+A node reads back the whole word as written. The walk ignores the fields of the other kind.
 
 Properties are those of the JPEG XL modular mode (ISO/IEC 18181-1, the MA tree properties): 0 channel (always 0), 1 stream index, 2 y and 3 x within the group, 4 abs(N), 5 abs(W), 6 N, 7 W, 8 W less property 9 of the previous sample of the row (0 at the row start), 9 W + N - NW, 10 W - NW, 11 NW - N, 12 N - NE, 13 N - NN, 14 W - WW. Property 1 of the k-th group of a frame that this copy codes is STREAM_FIRST + k x GROUP_STEP. Neighbors at the group's edges are replaced as the decoder does.
 
@@ -224,7 +227,7 @@ uncodable      a token reads an alias word with cutoff 0                        
 align          s_axis_tlast not on the last sample of a group                          coded as usual
 ============== ======================================================================= =====================
 
-An erroring group is still read to its end at five cycles a token, so a group's coding time does not depend on its content. EVENT[31:16] gives the number of the group (GROUP_COUNT at its packet) that last erred.
+An erroring group is still read to its end at five cycles a token, so a group's coding time does not depend on its content. EVENT[31:16] gives the number of the group that last erred, which is GROUP_COUNT before the error packet is counted, so 0 for the first packet after a clk reset. Only overflow and uncodable set the number, and align does not.
 
 Requests that meet
 ------------------
@@ -239,7 +242,7 @@ STATUS or EVENT read while a bit changes     the value in the clk cycle in which
 EVENT write-one-to-clear with a new event    the new event wins and the bit stays set
 APB access when presetn asserts              the access is abandoned, and a write may or may not have taken effect
 APB access when rst_n asserts                completes with pslverr; a write has not taken effect and will not later
-rst_n during a group                         the group is dropped, the packer sends the reset marker beat
+rst_n during a group                         every group not yet sent is dropped, whether it is being received, waits in the buffer or waits to be sent, and the packer sends the reset marker beat
 trst_n during a BIST run                     the run stops and every macro returns to its functional path
 ============================================ ===========================================================================
 
@@ -263,7 +266,7 @@ code        instruction  length  data register
 others      BYPASS       1       bypass
 =========== ============ ======= ================================================================
 
-Macro numbers are GB0 to GB7 (0 to 7), WS0 to WS2 (8 to 10), AT0 and AT1 (11 and 12) and LB (13). Update-IR of MBIST_START puts every macro on its BIST path and starts March C- on all of them at once. The macros stay on the BIST path, and the status holds, until the TAP passes through Test-Logic-Reset or ``trst_n`` is asserted. BIST is run only while the encoder is stopped and idle. It leaves every macro filled with zeros. ``test_mode`` high holds the TAP in Test-Logic-Reset.
+Macro numbers are GB0 to GB7 (0 to 7), WS0 to WS2 (8 to 10), AT0 and AT1 (11 and 12) and LB (13). Update-IR of MBIST_START puts every macro on its BIST path and starts March C- on all of them at once. A run starts at the first Update-IR of MBIST_START after Test-Logic-Reset. A later one changes nothing. The macros stay on the BIST path, and the status holds, until the TAP passes through Test-Logic-Reset or ``trst_n`` is asserted, and then reads zero. BIST is run only while the encoder is stopped and idle. It leaves every macro filled with zeros. ``test_mode`` high holds the TAP in Test-Logic-Reset.
 
 March C- walks N = 2048 addresses, the depth of the largest macros, and a smaller macro ignores the addresses beyond its depth. We count the first rising clk edge after the falling tck edge in Update-IR of MBIST_START as edge 1. done is set on edge::
 

@@ -27,7 +27,7 @@ A UHD frame has 30 x 17 = 510 groups, 255 for each copy, so a copy is busy for a
 
 The stack is interleaved over three macros because a drain of one word a cycle takes 6,144 cycles, which gives about 88,100 cycles a group and leaves only 2.1% of margin. If the margin is eaten later, the fallback is two stacks that grow toward each other in the same 6,144 words, so that the packer drains group n while the coder starts group n+1.
 
-The forward half accepts one sample a cycle, with a few bubbles at row starts, and fills a buffer half in about 16,500 cycles. It is never the limit. The coder's time does not depend on the content, because a group that errs is still read to its end at five cycles a token. Only the drain does, and the table above takes a full stack.
+The forward half accepts one sample a cycle, with no bubble inside a group of six samples or more, and fills a buffer half in about 16,500 cycles. It is never the limit. The coder's time does not depend on the content, because a group that errs is still read to its end at five cycles a token. Only the drain does, and the table above takes a full stack.
 
 Data flow
 ---------
@@ -426,6 +426,8 @@ commit     change                                                        reason
 0317bfd    ``mbist``: pass loaded one clk cycle before done rises         review finding R3-1
 77dcada    ``apb_regs``: RELEASE returns to IDLE at once                  bench wait-state check fails in the eight runs with APB traffic (``runs/bench.rst``)
 77dcada    ``predictor``: delay line kept as one plain register           rtl check, 48 delay-line words without a partner (``runs/logic.rst``)
+c595348    ``reset_sync``: both stages cleared from the pin               bench runs rst_n and presetn fail, a reset pulse between two clock edges is lost
+c595348    ``mbist``: running cleared one clk edge after done rises      bench runs bist and bist_fault fail, a capture can read neither done nor running
 ========== ============================================================= ===================================================
 
 Every netlist since the freeze has given the same S of 355.86 um: the trial netlist at 53.05% (place-2), the R3-1 netlist at 53.04% (route-5), release-1 at 53.08% and release-3 at 53.05% (``build/flow/reports/floorplan.txt``). The outline stands.
