@@ -5,7 +5,7 @@ Each finding below came with a concrete failing case worked through the plan, an
 
 The first review also worked the inverse alias mapping by hand for the histogram {3000, 1000, 96}. Symbol 0 at r = 2999 gives K = 896, i = 7, bucket 1 and slot 255, which is the decoder's entry. No fault was found in the renormalization, the start state or the push order.
 
-Bench runs are named by their ``+test`` value, and cases are the files in ``tests/cases/``. Every bench run passes on the current RTL (function-2 and mutants-6, ``runs/bench.rst``, and the sign-off run of release-3), which since R3-1 also returns ``rtl/apb_regs.v`` from RELEASE to IDLE at once and keeps the predictor's delay line in plain registers. ``make model`` runs the model's proofs and decodes every case with djxl. It runs in CI and has no record in ``runs/``. Sign-off checks are named as the ``signoff`` command names them, each with the run that last judged it.
+Bench runs are named by their ``+test`` value, and cases are the files in ``tests/cases/``. Every bench run passes on the current RTL (function-7, ``runs/bench.rst``), which since R3-1 also returns ``rtl/apb_regs.v`` from RELEASE to IDLE at once and keeps the predictor's delay line in plain registers. ``make model`` runs the model's proofs and decodes every case with djxl. It runs in CI and has no record in ``runs/``. Sign-off checks are named as the ``signoff`` command names them, each with the run that last judged it.
 
 .. list-table::
    :header-rows: 1
@@ -109,5 +109,5 @@ Bench runs are named by their ``+test`` value, and cases are the files in ``test
    * - R3-1
      - The BIST pass bits are loaded on the clk edge that sets done, and both cross into tck through one two-flop synchronizer. A MBIST_STATUS capture that catches done rising can hold the previous pass bits, so a good run can read as a failure.
      - medium
-     - ``rtl/mbist.v`` now loads pass on the last flush cycle and sets done one clk cycle later, with running held through that cycle. The pass bits have then settled for a clk cycle when done rises, so the tck capture that first shows done holds them. done rises one clk cycle later than before.
-     - partly: gate-bist on the routed netlist (gate-3) judges the pass bits in the capture that first shows done and requires the next to equal it. tck runs at exactly 32 clk periods, so the old race is not exercised (``runs/gate.rst``), and the bench reads the pass bits from a later capture
+     - ``rtl/mbist.v`` now loads pass on the last flush cycle, sets done one clk cycle later and clears running one clk cycle after that (c595348), so only one status bit changes on any clk edge. The pass bits have then settled for a clk cycle when done rises, so the tck capture that first shows done holds them, and a capture that shows running clear also shows done.
+     - run bist, whose third BIST run samples the status half a clk period after edges D - 1, D and D + 1 and expects running through edge D and clear after D + 1 (function-7, ``runs/bench.rst``). gate-bist on the routed netlist judges the pass bits in the capture that first shows done and requires the next to hold the same pass bits with running clear. tck runs at exactly 32 clk periods there, so the race itself is not exercised at gate level

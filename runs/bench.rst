@@ -190,3 +190,32 @@ A frame start that ingest drops while ``first_in_frame`` is low cuts a group wit
 The proofs were seen to fail on a bad input. ``tests/formal/run.sh fault`` copies the RTL and makes the writer ignore ``res_first``. The induction then fails on a strengthening assertion at step 5, and a bounded run of the property alone (depth 40, run only here) fails the main assertion at step 29 with the watched word at half 0, word 0. A one-sample group is written at word 0 and read, the half is released, the next group for half 0 is flagged first but lands at words 1 to 3, and word 0 is read again without a write. The fault run passes only when the proofs fail, and ``make test`` runs both (35 s on one core).
 
 The proofs use k-induction because ``abc pdr`` ran 10 minutes without a result. Read by ``read_slang``, the ``anyconst`` attribute was ignored and gave an address that changed, so the watch registers hold their first value instead. Survivor 17 (``clock_gate.v:9``) was not taken up in formal.
+
+Short reset pulses and the BIST status (function-7)
+---------------------------------------------------
+
+The locked bench added four ``rst_n`` pulses of 0.3 clk periods that hold no rising clk edge, four ``presetn`` pulses of 1.5 ns during a write, and a third BIST run that samples the status half a clk period after edges D - 1, D and D + 1. On a2a4bc2, the RTL before the mend, ``--only bench -j 8`` fails four runs:
+
+.. code-block:: text
+
+   FAIL  bench        11 of 15 items passed, 58 s
+           fail run/test=bist: ... ERROR MBIST_STATUS 7fff sampled half a clk period after cycle 20501 from Update-IR, expected done and still running
+           fail run/test=bist_fault,macro_fault: ... ERROR MBIST_STATUS 0001 sampled half a clk period after cycle 20501 from Update-IR, expected done and still running
+           fail run/test=rst_n: ... ERROR CTRL after a rst_n pulse that held no clk edge: read 0004, expected 00000000, got 00000001
+           fail run/test=presetn: ... ERROR IRQ_ENABLE after a presetn pulse that held no pclk edge: read 0010, expected 00000005, got 0000000a
+
+``reset_sync`` fed the pin only into the D input of a two-flop synchronizer without reset, so a domain entered reset only when a rising edge sampled the pin low. Both stages now clear from the pin and release through both flops. ``mbist`` set done and cleared running on one edge, and the two bits cross into tck independently, so a capture could read 7ffe or ffff. running now clears on edge D + 1. Both changes are in c595348.
+
+On c595348, ``make signoff-function`` passes lock, design, bench (15 of 15, 84 s), coverage and mutants (441 s, with survivors 17 and 106 as before). ``bench_group_cycles`` is 84,881 and ``bench_bist_cycles`` 20,501, as before. ``crossings`` passes on the placed netlist of c595348 with the reset entries split by mode (14 of 14 items).
+
+``make reset-edges`` counts the rising edges from each reset's fall until the ports it must hold read low:
+
+=============================================== ============ ============
+port, after the fall of                          a2a4bc2      c595348
+=============================================== ============ ============
+``s_axis_tready``, ``rst_n``                     3            1
+``m_axis_tvalid``, ``rst_n``                     3            1
+``pready``, ``presetn``                          2            1
+=============================================== ============ ============
+
+The interface states the c595348 figures, and the check fails on a2a4bc2's RTL. The gate-level runs of the new netlist are in the release record.

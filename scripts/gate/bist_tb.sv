@@ -193,14 +193,14 @@ module bist_tb;
     end
 
     // The pass bits are judged in the capture that first shows done: pass is loaded one clk cycle before
-    // done rises (review finding R3-1). The next capture must hold the same status.
+    // done rises (review finding R3-1). running clears one clk cycle after done, so that capture may still
+    // show it, and the next one must show the same done and pass bits with running clear.
     first_status = status;
     read_status(status);
-    if (status !== first_status) begin
+    if (status !== {1'b0, first_status[14:0]}) begin
       $display("bist: status %h in the capture after done, %h in the first that showed done", status, first_status);
       errors = errors + 1;
     end
-    status = first_status;
 
     failed = 0;
     for (macro = 0; macro < MACROS; macro = macro + 1) begin
@@ -209,7 +209,7 @@ module bist_tb;
         failed = failed + 1;
     end
     if (status[15]) begin
-      $display("bist: running is still set with done");
+      $display("bist: running is still set a capture after done");
       errors = errors + 1;
     end
     $display("bist: done in poll %0d (status %h), %0d clk cycles from Update-IR to its capture (limit %0d)",
