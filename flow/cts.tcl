@@ -43,6 +43,74 @@ set leaf_buffer BUFx6f_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_buffer $leaf_buffer -sink_clustering_size 20 -sink_clustering_max_diameter 50 -dont_use_dummy_load
 
+# REGISTERS OFF THE LEAVES
+# The builder leaves a few registers on nets that also drive tree buffers, some behind its wire repair
+# buffers at the end of a long wire. Release-8's sign-off failed on one of them, u_gb4.compare_data, with
+# 60.063 ps of slew at TT under wire5619, a BUFx16f already on SLVT. The registers of such nets, and those
+# of any leaf with a pin over 60 ps at the slow corner on this estimate, move to leaf buffers of their own,
+# each shared by up to 20 registers within leaf_reach of the first.
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins] { dict set register_pins [[sta::sta_to_db_pin $pin] getName] $pin }
+set stray_nets [dict create]
+set checked_nets [dict create]
+foreach pin [dict values $register_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $checked_nets [$net getName]]} {
+        dict set checked_nets [$net getName] 1
+        set driver [$net getFirstOutput]
+        set leaf [expr {$driver eq "NULL" || ![string match wire* [[$driver getInst] getName]]}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![dict exists $register_pins [$iterm getName]]} { set leaf 0 }
+        }
+        if {!$leaf} { dict set stray_nets [$net getName] $net }
+    }
+    if {[get_property $pin slew_max] > 60.0} { dict set stray_nets [$net getName] $net }
+}
+
+set leaf_reach 25.0
+set new_leaves 0
+set moved_registers 0
+dict for {net_name net} $stray_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![dict exists $register_pins [$iterm getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [dict get $register_pins [$iterm getName]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    while {[llength $loads]} {
+        lassign [lindex $loads 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach load $loads {
+            lassign $load pin x y
+            if {[llength $group] < 20 && abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_reach} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set loads $rest
+        set pins [lmap load $group { lindex $load 0 }]
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+        set worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        # The tool appends a serial number to each name.
+        insert_buffer -load_pins $pins -buffer_cell $leaf_buffer -buffer_name register_leaf_ \
+            -net_name register_leaf_net_ -location [list $centre_x $centre_y]
+        set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        $leaf_net setSigType CLOCK
+        puts [format "cts: %s on %s takes %d registers with %s, worst slew %.1f ps before" \
+            [[[$leaf_net getFirstOutput] getInst] getName] $net_name [llength $pins] [get_full_name [lindex $pins 0]] $worst]
+        incr new_leaves
+        incr moved_registers [llength $pins]
+    }
+}
+estimate_parasitics -placement
+puts "cts: $moved_registers registers on [dict size $stray_nets] nets moved to $new_leaves leaves of their own"
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets follow the mean clock arrival, so the constraints are read again once the tree exists, and
 # once more after the estimate, because the register that the budgets count from is chosen as they are
@@ -191,7 +259,6 @@ proc remove_feeds {} {
     }
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set feed_span 100.0
 set feed_buffer BUFx12_ASAP7_75t_L
 set candidates {}

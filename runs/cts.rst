@@ -336,3 +336,60 @@ Not run or not checked
 - The slews were read at SS on ``6_grt``'s estimate for release-6, cts-6b and cts-6d. Apart from the two ``compare_data`` flops, the worst is 67.4 ps in release-6 and cts-6b and 73.7 ps on a ``load_clk`` leaf in cts-6d, with 11, 12 and 383 pins over 60 ps. Hold at FF was read only on the estimate and the global routes.
 - The workload's activity comes from release 1.1's netlist. The clock network's activity follows the clock gates, but the registers' and logic's may differ on a new netlist.
 - cts-6a and cts-6c were not read on the global routes for slew, and cts-6e's worst BUFx6f leaf was not read.
+
+Registers off the leaves (cts-7a)
+---------------------------------
+
+Release-8's sign-off failed its clock check on one pin, ``u_gb4.compare_data`` at 60.063 ps of slew at TT against 60 ps (``runs/release.rst``). The tree builder hangs this BIST compare flop and ``u_ws2.compare_data`` on ``net5619``, the net of the wire repair buffer ``wire5619``, which also drives two leaf buffers of the tree. So both flops sit about 42 and 70 um from that driver on an upper tree wire instead of on a register leaf. The driver is a BUFx16f on SLVT already, so a threshold swap cannot help.
+
+``flow/cts.tcl`` now looks at every register clock pin right after ``clock_tree_synthesis``. A pin is moved when its net also drives tree cells or is driven by a wire repair buffer, or when a pin of its leaf has over 60 ps of slew at the slow corner on the placement estimate. Every register of such a net goes to a BUFx6f leaf of its own, placed at the middle of its flops, with up to 20 flops within 25 um of the first flop in each group. The new nets are CLOCK nets. ``scripts/clock_slew.tcl`` reports the worst register clock pin of a checkpoint at TT in func, on the placement estimate for ``4_cts`` and on the global routes for ``6_grt``, with the driver and kind of net of every pin over 50 ps or on an upper tree net.
+
+Both builds ran ``make global-route THREADS=4`` from the same ``3_place``, in clones of their own. The base run is e2830ce unchanged, and cts-7a adds this change. The tree stage of cts-7a moved 18 registers from 2 nets to 5 new leaves::
+
+    cts: register_leaf_5622 on net5619 takes 1 registers with u_ws2.compare_data$_DFF_P_/CLK, worst slew 108.2 ps before
+    cts: register_leaf_5623 on net5619 takes 1 registers with u_gb4.compare_data$_DFF_P_/CLK, worst slew 155.4 ps before
+    cts: register_leaf_5624 on clknet_2_3_0_u_rans_coder.stage4_clk takes 2 registers with u_rans_coder.key[8]$_DFF_P_/CLK, worst slew 32.9 ps before
+    cts: register_leaf_5625 on clknet_2_3_0_u_rans_coder.stage4_clk takes 12 registers with u_rans_coder.quotient_down[12]$_DFF_P_/CLK, worst slew 64.3 ps before
+    cts: register_leaf_5626 on clknet_2_3_0_u_rans_coder.stage4_clk takes 2 registers with u_rans_coder.remainder[8]$_DFF_P_/CLK, worst slew 26.2 ps before
+    cts: 18 registers on 2 nets moved to 5 leaves of their own
+
+``scripts/clock_slew.tcl`` on the base run's ``6_grt`` and on cts-7a's::
+
+    clock_slew: 6_grt at TT, worst register clock pin 87.537 ps at u_gb4.compare_data$_DFF_P_/CLK
+    clock_slew: 24 of 15899 pins over 50 ps, 7 over 60 ps, 2 on upper tree nets
+
+    clock_slew: 6_grt at TT, worst register clock pin 52.926 ps at u_rans_coder.quotient_down[17]$_DFF_P_/CLK
+    clock_slew: 14 of 15899 pins over 50 ps, 0 over 60 ps, 0 on upper tree nets
+
+========================================== ============================ ============================
+figure                                     base (e2830ce)               cts-7a
+========================================== ============================ ============================
+worst register clock pin, TT, 4_cts        151.2 ps (u_gb4)             50.9 ps (quotient_down[17])
+pins over 60 / 50 ps, TT, 4_cts            8 / 16                       0 / 2
+worst register clock pin, TT, 6_grt        87.5 ps (u_gb4)              52.9 ps (quotient_down[17])
+pins over 60 / 50 ps, TT, 6_grt            7 / 24                       0 / 14
+u_gb4 / u_ws2 compare_data, TT, 6_grt      87.5 / 63.8 ps               8.4 / 7.4 ps
+register pins on upper tree nets           2                            0
+tree stage setup, SS / FF                  +115.4 / +342.1 ps           +115.4 / +342.1 ps
+stitch setup SS, hold SS / FF              +79.4, +32.1 / +14.2 ps      +79.4, +29.2 / +14.2 ps
+global route setup, SS / FF                +61.7 / +292.4 ps            +64.4 / +292.5 ps
+global route hold, SS / FF                 +27.9 / +14.5 ps             +26.5 / +14.7 ps
+hold buffers, stitch / global route        2,407 / 2,706                2,397 / 2,694
+global route wirelength                    682,868 um                   682,930 um
+========================================== ============================ ============================
+
+The base run reproduces cts-6b's figures at the stitch and at global route. The five moved flops that were read are clocked 10.9 to 21.0 ps later at TT on the global routes, ``u_gb4.compare_data`` by 21.0 ps, and the latest free register at SS on the estimate falls from 456.6 to 427.6 ps, because the two compare flops were the latest. The new leaves on ``net5619`` see 60.0 and 84.1 ps at their inputs at TT on the global routes, against the kit's 320 ps. The committed ``flow/cts.tcl`` was run once more from the same placement in a second clone and printed the same ``cts:`` lines. The figures at the stitch and global route come from the first run, whose ``flow/cts.tcl`` differed from the committed one only in a comment.
+
+Commands::
+
+    env -i PATH=$PATH HOME=<empty folder> TMPDIR=/tmp FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk THREADS=4 make global-route
+    CHECKPOINT=4_cts openroad -no_init -no_splash -exit scripts/clock_slew.tcl
+    CHECKPOINT=6_grt openroad -no_init -no_splash -exit scripts/clock_slew.tcl
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing was routed in detail, extracted or signed off. Release-8's 60.063 ps came from the extraction, where the estimate and the global routes read higher, so the sign-off figure waits for the next full build.
+- The slews were read at TT only, and power was not estimated for the five new buffers.
+- Hold at SS after the stitch fell by 2.9 ps, which was not traced. FF hold, which sets the margin, did not change.
+- The 14 pins still over 50 ps at TT on the global routes sit on untouched leaves, the BUFx12 leaves of ``u_rans_coder.stage4_clk`` and ``clknet_leaf_48_clk_regs``.
