@@ -45,10 +45,9 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
 
 # REGISTERS OFF THE LEAVES
 # The builder leaves a few registers on nets that also drive tree buffers, some behind its wire repair
-# buffers at the end of a long wire. Release-8's sign-off failed on one of them, u_gb4.compare_data, with
-# 60.063 ps of slew at TT under wire5619, a BUFx16f already on SLVT. The registers of such nets, and those
-# of any leaf with a pin over 60 ps at the slow corner on this estimate, move to leaf buffers of their own,
-# each shared by up to 20 registers within leaf_reach of the first.
+# buffers at the end of a long wire, where the clock slew at TT can pass sign-off's 60 ps. The registers of
+# such nets, and those of any leaf with a pin over 60 ps at the slow corner on this estimate, move to leaf
+# buffers of their own, each shared by up to 20 registers within leaf_reach of the first.
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 set register_pins [dict create]
