@@ -69,3 +69,5 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | release-7 | 2026-12-24 | `make signoff` from a clean checkout at 0731edd (release 1.2 with cts-6d's leaves of 30 sinks), stopped by hand in detailed route, because cts-6d's leaves put 71.3 ps of clock slew on register pins at TT on the global routes, over sign-off's 60 ps | +72.1 (SS, at global route) | | +14.8 (FF, at global route) | | | | | | [cts.rst](cts.rst) |
 | release-8 | 2026-12-24 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at 7ca597f (release 1.2), fast-forwarded to 9003c44 (the ECO stage's guides and slew check) during detailed route; its ECO stage stopped on four nets that the incremental global route stripped, fixed in f00df27, and `make signoff` ran again in the same clone from the ECO stage: SIGNOFF FAIL on one clock pin at 60.063 ps against 60 ps at TT (u_gb4.compare_data) and on four stale pending rows; every goal met (standard cells 14.29 mW, total 96.90 mW); every own check passes | +99.1 (SS, sign-off) | 0 | +4.2 (FF, sign-off) | 0 | routing and drc pass | 11,173 | 74.5 (detailed route), 21.4 (ECO stage), 107 and 119 (the two makes) | 38.2 | [release.rst](release.rst) |
 | clock-slew-1 | 2026-12-24 | ECO stage with a threshold swap for register clock pins over 57 ps at TT, on release-8's 7_final in a scratch copy: stopped, since u_gb4.compare_data's driver is already a BUFx16f on SLVT; reverted | | | | | | | | | [release.rst](release.rst) |
+| function-7 | 2026-12-25 | lock, design, bench, coverage and mutants with the locked bench's short reset pulses and third BIST run: four runs fail on a2a4bc2, all pass on c595348 (asynchronous reset synchronizers, running cleared on edge D + 1); crossings passes on c595348's placed netlist | | | | | | | | | [bench.rst](bench.rst) |
+| cts-7a | 2026-12-25 | tree stage to global route with registers off upper tree nets and wire repair nets moved to BUFx6f leaves of their own: worst register clock pin at TT on the global routes 52.9 ps (u_rans_coder.quotient_down[17]) against 87.5 ps (u_gb4.compare_data), none over 60 ps against 7 | +64.4 (SS, at global route) | | +14.7 (FF, at global route) | | | | | | [cts.rst](cts.rst) |
