@@ -82,6 +82,8 @@ set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 set_max_transition 304 [current_design]
 set swapped 0
 set sized {}
+set split {}
+set dbu [$block getDbUnitsPerMicron]
 for {set round 1} {1} {incr round} {
     set text ""
     tee -variable text { report_check_types -max_slew -violators }
@@ -118,6 +120,32 @@ for {set round 1} {1} {incr round} {
             puts "eco: $name from $master to $new_master for slew"
             lappend sized $name
             incr edits
+        } elseif {$size >= 0 && [llength $split] < 8} {
+            # A buffer at the largest size whose loads still see too much slew drives too many of them. A
+            # second buffer of its size beside it takes the loads that lie farthest from it.
+            if {!$incremental} {
+                remove_fillers
+                global_route -start_incremental
+                set incremental 1
+            }
+            set driver [$block findInst $name]
+            lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+            set loads {}
+            foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+            }
+            set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+            set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]) / $dbu}]
+            set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / $dbu}]
+            # The tool appends a serial number to each name.
+            insert_buffer -load_pins [lmap load $far { lindex $load 3 }] -buffer_cell $master -buffer_name eco_split_ \
+                -net_name eco_split_net_ -location [list $centre_x $centre_y]
+            set added [[[sta::sta_to_db_pin [lindex $far 0 3]] getNet] getFirstOutput]
+            lappend split [[$added getInst] getName]
+            lappend sized [[$added getInst] getName]
+            puts "eco: [[$added getInst] getName] ($master) takes [llength $far] of the [llength $loads] loads of $name for slew"
+            incr edits
         } elseif {[dict get $drivers $name] > 320} {
             error "eco: slew [dict get $drivers $name] ps at a load of $master $name, which has no faster threshold or size"
         } else {
@@ -127,7 +155,7 @@ for {set round 1} {1} {incr round} {
     if {!$edits} break
     if {$round > 6} { error "eco: slew still over 304 ps at [dict size $drivers] drivers after six rounds" }
 }
-puts "eco: $swapped drivers moved to a faster threshold and [llength $sized] buffers sized up for slew"
+puts "eco: $swapped drivers moved to a faster threshold, [expr {[llength $sized] - [llength $split]}] buffers sized up and [llength $split] added for slew"
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
