@@ -119,6 +119,27 @@ Four nets had lost their wires although their pins were as before: ``_01584_``, 
 
 The stage took 21.4 minutes at a peak of 8.8 GB, with the picture step passing. That run is the first of the stage with the guides and the slew check to finish.
 
+In release-9 (a second buffer for a crowded net)
+------------------------------------------------
+
+Release-9's ECO stage, at ae0399a, stopped in its slew step after 150 s. ``place5575``, a placement repair buffer, drives 80 loads within a box of 24 by 23 um, and the extraction gave 348.7 ps of slew at SS at its farthest loads. Four sizings took it to BUFx12 on SLVT and left 325.6 ps::
+
+    eco: place5575 from BUFx10_ASAP7_75t_SL to BUFx12_ASAP7_75t_SL for slew
+    Error: eco.tcl, 129 eco: slew 325.55 ps at a load of BUFx12_ASAP7_75t_SL place5575, which has no faster threshold or size
+
+The loads are the wire's problem only in part, since the box is small. The net has too many of them for one buffer. Since 871d70c a buffer at the largest size whose loads still see too much slew gets a second buffer of its size, placed at the middle of the half of its loads that lie farthest from it, which takes that half. On release-9's ``7_final`` the stage then finished::
+
+    eco: eco_split_10540 (BUFx12_ASAP7_75t_SL) takes 40 of the 80 loads of place5575 for slew
+    eco: extracted setup WNS 65.7 ps, hold WNS -8.3 ps
+    FAIL   route        4 markers between the ECO's wiring and other nets (build/flow/reports/eco_route_check_1.rpt)
+    PASS   route        no marker between the ECO's wiring and other nets (build/flow/reports/eco_route_check_2.rpt)
+    eco: router minutes 15.07
+    eco: nets routed 72
+    PASS   wires        only the ECO's 72 nets differ from build/flow/scratch/edited.def
+    eco: no pin over the library's 320 ps slew on the extracted wiring
+
+The stage took 34.5 minutes at a peak of 9.4 GB. The split was run once, on this database, and the step has no test of its own.
+
 Not run or not checked
 ----------------------
 
