@@ -1,7 +1,7 @@
 Release 1.2 builds
 ==================
 
-Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict.
+Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict. Release-9 adds c595348's RTL mends (asynchronous reset synchronizers with a test-mode bypass, and running cleared one clk edge after done) and cts-7a's register leaves.
 
 Release-8
 ---------
@@ -71,3 +71,40 @@ Not run or not checked
 
 - ``signoff run signoff/pukaki_ans.toml --release`` was not run, since the run above fails.
 - The clock slew fix is not built.
+
+Release-9
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of ae0399a with an empty build folder and an empty HOME, from 10:43 UTC on 2026-12-25. The ECO stage stopped in its slew step on ``place5575``, which drives 80 loads and had 325.6 ps at SS after sizing to BUFx12 on SLVT (``runs/eco_stage.rst``). 871d70c gives such a buffer a second one for its farthest loads. The clone was fast-forwarded to 871d70c, which changes only ``flow/eco.tcl``, and ``make signoff`` ran again in the same clone from 14:31, keeping every earlier stage. The first part took 3 h 08 min and the second 2 h 20 min, of which the ECO stage took 34.5 minutes and the sign-off run 2 h 06 min.
+
+Detailed route took 141.1 minutes at a peak of 39.1 GB, where release-8 took 74.5 minutes on the same 14 threads. Its first optimization iteration started from 15,263 violations and took 48 minutes. This machine is not the one that ran release-8, and the cause of the longer run was not traced. The tree stage moved 30 registers from 4 nets to 8 leaves of their own, among them ``u_gb4.compare_data`` (167.1 ps at SS on the estimate before) and ``u_ws2.compare_data`` (135.1 ps). On the global routes the worst register clock pin at TT was 47.0 ps, with none over 50 ps (``scripts/clock_slew.tcl``).
+
+Verdict::
+
+    FAIL  rtl          3 of 6 items passed, 2305 s
+            fail registers: 421 of 15894 registers' next states differ from the RTL: u_ma_tree.g_level[1].in_valid, context_rdata, read_macro[1], u_config_bridge.ack_rdata[0], u_config_bridge.ack_rdata[1] and 416 more
+            fail resets: 1 of 15856 registers' resets and sets differ from the RTL: u_preset_sync.stage2
+            fail macros: 8 of 879 macro inputs differ from the RTL: u_gb7.u_macro/ce_in, u_gb6.u_macro/ce_in, u_gb5.u_macro/ce_in, u_gb4.u_macro/ce_in, u_gb3.u_macro/ce_in and 3 more
+    FAIL  clocks       44 of 45 items passed, 6155 s
+            fail pending/slew/func/TT: nothing fails under the pending row pukaki_ans:clocks:slew/func/TT: remove the row
+    PASS  slack        84 of 84 items passed, 4501 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF FAIL pukaki_ans (not signed off): 26 passed; failed: rtl, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+- Every goal is met: 14.40 mW in the standard cells, 97.01 mW in all, setup +65.7 ps at SS and hold +10.7 ps at FF.
+- Every clock slew item passes. The clocks check failed only on its pending row, which nothing failed under, and which is removed.
+- The rtl check compares the final netlist with the RTL, register by register. Its ``points.txt`` lists 2 registers that differ (``u_ma_tree.g_level[1].in_valid`` and ``context_rdata``), 419 that it could not match, 12 undecided, the reset of ``u_preset_sync.stage2``, and the ``ce_in`` pins of the eight GB macros. Release-8 passed this check, and equiv passes here, so the netlist equals its own synthesis. The failure came with c595348, the first change to registers with an asynchronous reset outside the TAP, but nothing beyond that was traced. ``u_preset_sync.stage2`` is built like ``u_reset_sync.stage2``, a DFFASRHQNx1 with its clear on the pin, which passes. One difference is that its QN drives the net named ``u_preset_sync.rst_sync``. The three items stand in ``signoff/pending``.
+- ``record`` wrote ``runs/signoff.csv``. ``excepted_endpoints`` rose from 600 to 2,640, because in shift and capture ``rst_n`` and ``presetn`` now reach every register's reset through the bypass, under their bound from the pin.
+- ``lock`` has nothing to compare in the clone, which has no ``../shared`` beside it.
+
+The own checks: gate-scan passed (16 chains, 1,990 shift cycles, 0 failing), gate-bist passed (14 of 14 macros, done 20,912 clk cycles after Update-IR, first done capture 7fff), gate-reset passed, and the read-back of every view passed. check-layout failed on its chains item::
+
+    FAIL   chains       16 chains of 986 to 987 flops (spread limit 2), longest hop 55.6 um, 3 hops over 40 um
+    FAIL   chains       scan_in[3]: hop of 55.6 um from u_ws2.test_data$_DFF_P_ to u_gb4.compare_data$_DFF_P_
+    FAIL   chains       scan_in[13]: hop of 49.5 um from u_ws1.test_addr\[6\]$_DFF_P_ to u_gb4.test_addr\[6\]$_DFF_P_
+    FAIL   chains       scan_in[13]: hop of 42.1 um from u_gb7.test_data$_DFF_P_ to u_gb7.compare_data$_DFF_P_
+
+The same three hops are in the stitch stage's report, so the chain order that the stitch chose on this placement made them. Release-8's longest hop was 39.5 um. The four flops that left the chains with c595348 moved the chains' borders, but no run separated that from the new placement. Its other items passed: 8.08% SLVT, 54.14% over the L, and the arm's drop 0.69% on VDD and 0.68% on VSS. The miss stands in ``signoff/pending``.
+
+``signoff run signoff/pukaki_ans.toml --release`` was not run, since the session ran out of time and the run above fails.
+

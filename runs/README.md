@@ -71,3 +71,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | clock-slew-1 | 2026-12-24 | ECO stage with a threshold swap for register clock pins over 57 ps at TT, on release-8's 7_final in a scratch copy: stopped, since u_gb4.compare_data's driver is already a BUFx16f on SLVT; reverted | | | | | | | | | [release.rst](release.rst) |
 | function-7 | 2026-12-25 | lock, design, bench, coverage and mutants with the locked bench's short reset pulses and third BIST run: four runs fail on a2a4bc2, all pass on c595348 (asynchronous reset synchronizers, running cleared on edge D + 1); crossings passes on c595348's placed netlist | | | | | | | | | [bench.rst](bench.rst) |
 | cts-7a | 2026-12-25 | tree stage to global route with registers off upper tree nets and wire repair nets moved to BUFx6f leaves of their own: worst register clock pin at TT on the global routes 52.9 ps (u_rans_coder.quotient_down[17]) against 87.5 ps (u_gb4.compare_data), none over 60 ps against 7 | +64.4 (SS, at global route) | | +14.7 (FF, at global route) | | | | | | [cts.rst](cts.rst) |
+| release-9 | 2026-12-25 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at ae0399a (release 1.2 with c595348's reset and BIST mends and cts-7a's leaves); its ECO stage stopped on place5575's slew, fixed in 871d70c, and `make signoff` ran again in the same clone from the ECO stage: SIGNOFF FAIL on rtl (421 registers, one reset and 8 macro inputs, cause not traced) and on the stale clock slew row; every goal met (standard cells 14.40 mW, total 97.01 mW); check-layout fails on 3 scan hops over 40 um, the other own checks pass | +65.7 (SS, sign-off) | 0 | +10.7 (FF, sign-off) | 0 | routing and drc pass | 11,239 | 141.1 (detailed route), 34.5 (ECO stage), 188 and 140 (the two makes) | 39.1 | [release.rst](release.rst) |
