@@ -6,7 +6,7 @@ Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera proc
 
 The picture shows release 1.0's final database, rebuilt on 2026-12-23, which release 1.1 shares cell for cell: the standard cells coloured by unit, the 14 macros in grey, the northeast notch in light grey, and the pins in red on the west and south edges and on the notch's west edge (the input stream). `scripts/unit_picture.tcl` draws it (`make picture`). The plan drawn from release 1.0's DEF, with rows and pins by interface, is `runs/signoff/plan.png`, and the routed layouts are `runs/signoff/layout.png` and `runs/eco/layout.png`.
 
-**Status: the current release is 1.1, commit 333ef89, signed off.** A clean `make signoff` of that commit (release-6, 2026-12-24) gave SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, and `signoff run signoff/pukaki_ans_eco.toml --release` gave SIGNOFF PASS with 31 checks. Every own check passed on its database, and it has no open item.
+**Status: the current release is 1.1, commit 333ef89, signed off.** A clean `make signoff` of that commit (release-6, 2026-12-24) gave SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, and `signoff run signoff/pukaki_ans_eco.toml --release` gave SIGNOFF PASS with 31 checks. Every own check passed on its database, and it has no open item. It has the two RTL defects that c595348 mends on main: a `rst_n` or `presetn` pulse that no rising edge of its clock samples is lost, and a BIST status capture at the end of a run can read neither done nor running.
 
 Main builds release 1.2, which is not signed off. Its second build (release-9, `runs/release.rst`), from ae0399a with the ECO stage of 871d70c, has c595348's two RTL mends (each reset clears its synchronizer at once, with a bypass in test mode, and the BIST engine clears running one clk edge after done) and cts-7a's register leaves. It meets every goal, and every clock slew item of sign-off passes. Sign-off failed on three items of the rtl check, which stand in `signoff/pending` with their figures and no traced cause, and on the clock slew row that nothing failed under any more, now removed. The own layout check failed on three scan hops over 40 um, listed there too. `signoff run --release` was not run.
 
@@ -72,7 +72,7 @@ Release 1.0 is built from 0ea747e.
 
 Weaknesses that stand beside the pass, each in `runs/`: two mutant survivors that no port sequence shows (`runs/bench.rst`), where the property that hides survivor 106 is proven on the group buffer's writer and reader with two of its four assumptions unproven (formal-1); the setup margin of the `m_axis_tready` paths, 8.8 ps at SS, which ports-1 (`runs/signoff.rst`) traced to port budgets chosen before the wire estimate in the tree, stitch and global-route stages and to hold cells ahead of the port's buffer, with a fix that gave +96.3 ps at the stitch but is not in this release because no clean run of it has a verdict; the macro clock pins 19 to 84 ps ahead of the register mean at SS on the extraction, against the tree's estimate of within 18 ps, which clock-trace-1 (`runs/cts.rst`) traced to the tree stage timing its macro feeds as signal wires and comparing late arrivals with a midpoint mean, with a fix for the next full build; and an ECO repair that costs a whole router run (58.8 minutes in release-3 for 18 changed nets). Release 1.1's ECO routes only its own nets, in 2.7 minutes.
 
-RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. Two were made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`), and commit 77dcada ends the APB handshake's release state at once, for the wait-state check of the testbench, and makes the predictor's delay line a plain register, for the rtl check (`runs/bench.rst`).
+RTL freeze: the RTL was frozen at commit c3bdd64, and the outline with it: a 355.86 um square die less its northeast quarter, 94,977 um2 of die and 92,685 um2 of core in the L, 53.05% utilization over the L at the floorplan (`doc/plan.rst`, Outline). Later RTL changes need a reason from a report, a review finding or a failing test. Three were made since: commit 0317bfd loads the BIST pass bits one clk cycle before done, for review finding R3-1 (`doc/design_review.rst`), and commit 77dcada ends the APB handshake's release state at once, for the wait-state check of the testbench, and makes the predictor's delay line a plain register, for the rtl check (`runs/bench.rst`). Commit c595348 clears each reset synchronizer from its pin, with a bypass in test mode, and clears the BIST engine's running one clk edge after done, for the bench runs rst_n, presetn, bist and bist_fault (`runs/bench.rst`, function-7).
 
 The figures below are from release-3 (`runs/signoff.rst`) unless another run is named.
 
