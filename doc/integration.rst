@@ -110,7 +110,7 @@ In mission mode ``test_mode``, ``scan_en`` and every ``scan_in`` must be held lo
 Resets
 ------
 
-Each reset is active low and can be asserted at any time and for any length. ``rst_n`` and ``presetn`` reset their domains as soon as they fall and are released through two-flop synchronizers, so the chip may assert and release them at any time. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first rising clk edge after ``rst_n`` falls, and ``pready`` from the first rising pclk edge after ``presetn`` falls. Each domain leaves reset two edges of its clock after its reset rises. ``trst_n`` acts on the TAP flops directly, so its release must meet their recovery time to the next rising edge of tck. The chip should hold tms high while it releases ``trst_n``, which keeps the TAP in Test-Logic-Reset whatever edge comes first.
+Each reset is active low and can be asserted at any time and for any length. ``rst_n`` and ``presetn`` reset their domains as soon as they fall and are released through two-flop synchronizers, so the chip may assert and release them at any time. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first rising clk edge after ``rst_n`` falls, and ``pready`` from the first rising pclk edge after ``presetn`` falls. The pclk domain leaves reset two pclk edges after ``presetn`` rises, and the clk domain as the interface's Clocks and resets describes. ``trst_n`` acts on the TAP flops directly, so its release must meet their recovery time to the next rising edge of tck. The chip should hold tms high while it releases ``trst_n``, which keeps the TAP in Test-Logic-Reset whatever edge comes first.
 
 .. list-table::
    :header-rows: 1

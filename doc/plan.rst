@@ -255,7 +255,7 @@ Crossings go only through synchronizers and handshakes, and the constraints boun
 Resets
 ~~~~~~
 
-Each domain has its own active-low reset, asserted asynchronously by the SoC. The reset pin clears both flops of its domain's two-flop synchronizer at once, so the domain enters reset as the pin falls, however short the pulse, and leaves it two edges of its clock after the pin rises. These four synchronizer flops have an asynchronous clear, and because no ASAP7 scan flop has one, they are not scanned. ``test_mode`` takes ``rst_n`` and ``presetn`` around them to ``rst`` and ``prst``, so that scan controls both resets. Every other register in the clk and pclk domains has a synchronous reset or none.
+Each domain has its own active-low reset, asserted asynchronously by the SoC. The reset pin clears both flops of its domain's two-flop synchronizer at once, so the domain enters reset as the pin falls, however short the pulse, and the synchronizer releases it two edges of its clock after the pin rises. These four synchronizer flops have an asynchronous clear, and because no ASAP7 scan flop has one, they are not scanned. ``test_mode`` takes ``rst_n`` and ``presetn`` around them to ``rst`` and ``prst``, so that scan controls both resets. Every other register in the clk and pclk domains has a synchronous reset or none.
 
 =========== ======= ===========================================================================
 reset       domain  what a reset of this domain alone does
