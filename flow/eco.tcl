@@ -27,6 +27,32 @@ foreach {from to} {clk pclk pclk clk} {
     set_clock_uncertainty -hold 108 -from [get_clocks $from] -to [get_clocks $to]
 }
 
+# NAMES
+# A flop's inverted output keeps no name from the RTL (flow/synth.tcl). A netlist synthesized before that
+# rule gets it here: each net on a flop's QN that synthesis named after an RTL wire takes a name of the
+# tools' kind. Release-9's rtl check named u_preset_sync.stage2 by its QN net u_preset_sync.rst_sync, the
+# RTL's ~stage2, and failed the flop's reset and 421 registers' next states; with the seven such nets of
+# release-9 renamed, the check passed on its database.
+set channel [open $build/1_synth.v]
+set rtl_names [dict create]
+foreach {match name} [regexp -all -inline {\.QN\(\s*(\\\S+|[^\s)]+)\s*\)} [read $channel]] {
+    set name [string trimleft $name \\]
+    if {![regexp {^_\d+_$} $name]} { dict set rtl_names $name 1 }
+}
+close $channel
+set renamed 0
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm QN]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    if {[llength [$net getBTerms]] > 0 || ![dict exists $rtl_names [string map {\\ ""} [$net getName]]]} continue
+    set name "_qn_hidden_${renamed}_"
+    puts "eco: [$net getName] on [$inst getName]/QN renamed $name"
+    $net rename $name
+    incr renamed
+}
+puts "eco: $renamed flop outputs renamed"
+
 # Each net's pins, their places and their shapes, to find the nets that an edit touches. A buffer sized in
 # place keeps its pins' names and place, but their shapes move within the cell, so its nets count as changed.
 # A threshold swap keeps the shapes and changes no net.

@@ -48,6 +48,12 @@ close $channel_id
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -constr $constraints -D 1250
 splitnets
 opt_clean -purge
+# A flop's inverted output keeps no name from the RTL. Mapping puts an inverter after each flop's QN, and ABC
+# folds it into a wire that the RTL defines as the register's inverse, so the QN net took that wire's name.
+# The rtl check names a register by its output net, and in release-9 u_preset_sync.stage2, whose QN drove
+# u_preset_sync.rst_sync (~stage2 in the RTL), failed its reset; the start states that followed from it left
+# 421 registers and the eight group buffers' ce_in unproved. Ports keep their names.
+renames -hide t:*DFF* {%x:+[QN]} t:*DFF* %d x:* %d
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 
 # CELLS BY UNIT
