@@ -27,7 +27,7 @@ final: eco
 $(FLOW)/cts.inputs: $(FLOW)/3_place.odb flow/cts.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
-$(FLOW)/stitch.inputs: $(FLOW)/4_cts.odb flow/stitch.tcl flow/hold.tcl scripts/scan_chains.py $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
+$(FLOW)/stitch.inputs: $(FLOW)/4_cts.odb flow/stitch.tcl flow/hold.tcl scripts/scan_chains.py scripts/scan_reach.py $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version; python3 --version)
 
 $(FLOW)/grt.inputs: $(FLOW)/5_stitch.odb flow/global_route.tcl flow/hold.tcl $(BACKEND_COMMON) $(CONSTRAINTS) FORCE
@@ -46,7 +46,7 @@ $(FLOW)/finish.inputs: $(FLOW)/6_route.odb flow/finish.tcl $(BACKEND_COMMON) FOR
 ECO_ROUTE_SCRIPTS := eco/route_rounds.tcl eco/route_nets.tcl eco/route_check.tcl eco/route_markers.py eco/def_wires.py
 
 $(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef $(FLOW)/1_synth.v flow/eco.tcl flow/layout_image.py flow/hold.tcl \
-		$(ECO_ROUTE_SCRIPTS) \
+		scripts/scan_chains.py scripts/scan_reach.py $(ECO_ROUTE_SCRIPTS) \
 		$(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version; klayout -v; python3 --version)
 

@@ -183,6 +183,43 @@ for {set round 1} {1} {incr round} {
 }
 puts "eco: $swapped drivers moved to a faster threshold, [expr {[llength $sized] - [llength $split]}] buffers sized up and [llength $split] added for slew"
 
+# Edits that move cells or change nets free the fillers' sites and open the incremental global route first.
+proc start_incremental {} {
+    global incremental
+    if {!$incremental} {
+        remove_fillers
+        global_route -start_incremental
+        set incremental 1
+    }
+}
+
+# SCAN REACH
+# As in the tree and stitch stages, every group of scan flops must lie within reach of the rest. Release-9's
+# compare_data flops of GB5 to GB7 lay 40.6 um from the nearest other flop after the placement's legalizer
+# had taken their move back.
+set scratch $build/scratch
+file mkdir $scratch
+set reach_moved [reach_scan_flops $block $scratch/scan_reach_flops.txt $scratch/scan_reach_moves.txt 36.0 4 \
+    start_incremental]
+puts "eco: [llength $reach_moved] scan flops moved to within reach: [join [lmap inst $reach_moved { $inst getName }] {, }]"
+
+# SCAN ORDER
+# The flops around a hop over the limit are ordered again (scripts/scan_chains.py --repair), and only the
+# scan inputs whose predecessor changes are joined anew. Release-9's stitch left three hops over 40 um.
+lassign [trace_scan_chains $block $scratch/chains_start.txt] faults long_hops
+if {[llength $faults]} { error "eco: chain faults before the order step: [join $faults {; }]" }
+if {[llength $long_hops]} {
+    foreach hop $long_hops { puts "eco: before the order step, $hop" }
+    write_scan_flop_table $block $scratch/scan_flops.tsv
+    puts [exec python3 scripts/scan_chains.py $scratch/scan_flops.tsv $build/scan_ports.tsv $scratch/scan_plan.txt \
+        --repair $scratch/chains_start.txt 2>@ stderr]
+    start_incremental
+    set joined [restitch_scan_chains $block $scratch/scan_plan.txt $scratch/chains_start.txt]
+    lassign [trace_scan_chains $block $scratch/chains_ordered.txt] faults long_hops
+    if {[llength $faults]} { error "eco: chain faults after the order step: [join $faults {; }]" }
+    puts "eco: $joined scan connections made anew, [llength $long_hops] hops over the limit left"
+}
+
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: extracted setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]

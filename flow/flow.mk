@@ -40,7 +40,7 @@ $(FLOW)/floorplan.inputs: $(FLOW)/1_scan.odb flow/floorplan.tcl $(FLOW_COMMON) F
 $(FLOW)/pdn.inputs: $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/check_grid.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
-$(FLOW)/place.inputs: $(FLOW)/2_pdn.odb flow/place.tcl flow/image.py scripts/scan_reach.py $(wildcard constraints/*.sdc) $(FLOW_COMMON) FORCE
+$(FLOW)/place.inputs: $(FLOW)/2_pdn.odb flow/place.tcl flow/image.py scripts/scan_reach.py scripts/scan_chains.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON) FORCE
 	$(call stamp,$(OPENROAD) -version)
 
 $(FLOW)/timing.inputs: $(FLOW)/3_place.odb flow/report_timing.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON) FORCE

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/scan_chains.tcl
 source flow/checks.tcl
 
 read_db $build/2_pdn.odb
@@ -40,27 +41,10 @@ detailed_placement
 # SCAN REACH
 # The BIST collar registers sit at their memory's pins, and some groups of them lie beyond a scan hop
 # (40 um) of any other flop: in release-2 the 44 test_addr flops of GB0 to GB3 were 70.6 um away. Each
-# such group moves as one piece toward the nearest flop of the rest, to within 32 um, and is legalized.
-set dbu [$block getDbUnitsPerMicron]
-set flop_table [open $build/scan_reach_flops.txt w]
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    puts $flop_table [format "%s %.3f %.3f" [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-close $flop_table
-puts [exec python3 scripts/scan_reach.py $build/scan_reach_flops.txt $build/scan_reach_moves.txt]
-set move_table [open $build/scan_reach_moves.txt]
-foreach line [split [string trim [read $move_table]] \n] {
-    if {$line eq ""} continue
-    lassign [split $line " "] name dx dy
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] inst_x inst_y
-    $inst setLocation [expr {$inst_x + round($dx * $dbu)}] [expr {$inst_y + round($dy * $dbu)}]
-}
-close $move_table
-detailed_placement
+# such group moves as one piece toward the nearest flop of the rest, to within 32 um, and is legalized,
+# again until every group is within reach (scripts/scan_chains.tcl).
+set reach_moved [reach_scan_flops $block $build/scan_reach_flops.txt $build/scan_reach_moves.txt]
+puts "placement: [llength $reach_moved] scan flops moved to within reach"
 check_placement -verbose
 global_connect
 

@@ -24,6 +24,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 
+# SCAN REACH
+# The placement's reach step (flow/place.tcl) runs again on the tree stage's placement, since the order below
+# can only join flops that some hop within the limit reaches.
+set reach_moved [reach_scan_flops $block $build/scan_reach_stitch_flops.txt $build/scan_reach_stitch_moves.txt]
+puts "stitch: [llength $reach_moved] scan flops moved to within reach"
+
 # FLOPS AND PORTS
 set flop_table [open $build/scan_flops.tsv w]
 set clock_of [dict create]
@@ -75,16 +81,6 @@ proc place_between {inst a b} {
     set dbu [[$inst getBlock] getDbUnitsPerMicron]
     $inst setLocation [expr {round(($x0 + $x1) / 2.0 * $dbu)}] [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
     $inst setPlacementStatus PLACED
-}
-
-proc output_net {block inst pin name} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $iterm connect $net
-    }
-    return $net
 }
 
 set plan [open $build/scan_plan.txt]

@@ -567,6 +567,286 @@ def cut(path, points, clocks, leaves, ends, forced, chains, limit, tries=3):
     return best[0]
 
 
+# REPAIR
+# Chains can still hold a hop over the limit where several flops that can only lie at a chain's end, or a
+# narrow group of flops, meet in one corner: release-9's collar flops of GB4 to GB7 left three such hops,
+# since the cuts, about 986 flops apart along the path, could take only one of them. A repair takes the
+# sparse part of the placement around such a hop and orders its flops again, along every pass that the
+# chains make through it. Each pass keeps the flops it enters from and leaves to, so the rest of each chain
+# stays as it is; a pass at a chain's end may end anywhere. Stretches of flops then move between chains
+# where they pass close, until the chains' lengths differ by two flops at most.
+
+def region_passes(chains, inside):
+    """Each maximal run of region flops in a chain, as (chain, first position, last position)."""
+    runs = []
+    for k, chain in enumerate(chains):
+        i = 0
+        while i < len(chain):
+            if not inside[chain[i]]:
+                i += 1
+                continue
+            j = i
+            while j + 1 < len(chain) and inside[chain[j + 1]]:
+                j += 1
+            runs.append((k, i, j))
+            i = j + 1
+    return runs
+
+
+def route_passes(nodes, passes, points, limit, first_stage, budget=100000):
+    """Orders of the region's flops along its passes, with every hop within limit.
+
+    passes holds (entry, exit, size) for each pass: the flops outside the region that it comes from and goes
+    to (None at a chain's end) and its length now. A pass may take another length, which the chains' lengths
+    settle later. A depth-first search, which takes the free flop with the fewest free neighbours first
+    (Warnsdorff's rule) and ends a pass once it has its length and can. Returns a list of orders, or None.
+    """
+    count = len(nodes)
+    xy = points[nodes]
+    near = [np.flatnonzero(row) for row in (manhattan(xy[:, None, :], xy[None, :, :]) <= limit)]
+    near = [row[row != m] for m, row in enumerate(near)]
+
+    def reach(outside):
+        return None if outside is None else set(np.flatnonzero(manhattan(xy, points[outside]) <= limit).tolist())
+
+    entries = [reach(entry) for entry, _, _ in passes]
+    exits = [reach(exit_flop) for _, exit_flop, _ in passes]
+    # Passes that must end beside a flop go first, and those at a chain's end take what is left.
+    order = sorted(range(len(passes)), key=lambda p: (exits[p] is None, entries[p] is None, -passes[p][2]))
+    used = np.zeros(count, dtype=bool)
+    free_degree = np.array([len(row) for row in near])
+    routes = [None] * len(passes)
+    steps = [0]
+
+    def take(m):
+        used[m] = True
+        free_degree[near[m]] -= 1
+
+    def give(m):
+        used[m] = False
+        free_degree[near[m]] += 1
+
+    def hopeless(current, rest):
+        # A free flop with no free neighbour must come next or start a pass, and one with a single free
+        # neighbour must be next, start a pass or end one.
+        free = np.flatnonzero(~used)
+        if len(free) == 0:
+            return False
+        degree = free_degree[free]
+        nexts = set(near[current].tolist()) if current is not None else set()
+        lonely = sum(1 for m in free[degree == 0] if m not in nexts)
+        return lonely > len(rest) or int(np.sum(degree == 1)) > 2 * len(rest) + 2
+
+    def stranded(rest):
+        # Each group of free flops must touch the entry of a pass still to come, or hold a pass's start.
+        free = set(np.flatnonzero(~used).tolist())
+        starts = set()
+        for p in rest:
+            starts |= set(range(count)) if entries[p] is None else entries[p]
+        while free:
+            seed = free.pop()
+            group, frontier = {seed}, [seed]
+            while frontier:
+                found = [int(w) for m in frontier for w in near[m] if int(w) in free]
+                free.difference_update(found)
+                group.update(found)
+                frontier = found
+            if not group & starts:
+                return True
+        return False
+
+    def extend(slot, path):
+        steps[0] += 1
+        if steps[0] > budget:
+            raise TimeoutError
+        p = order[slot]
+        entry, exit_flop, size = passes[p]
+        remaining = int(np.sum(~used))
+        last_slot = slot == len(order) - 1
+        if path:
+            end = path[-1]
+            can_end = end in exits[p] if exits[p] is not None else not first_stage[nodes[end]]
+        else:
+            # An empty pass joins its entry to its exit, or leaves the chain to end or start beside it.
+            can_end = (entry is None or exit_flop is None or
+                       float(manhattan(points[entry], points[exit_flop])) <= limit) and \
+                (exit_flop is not None or entry is None or not first_stage[entry])
+        can_end = can_end and (not last_slot or remaining == 0)
+
+        def finish():
+            routes[p] = list(path)
+            if last_slot or (not stranded(order[slot + 1:]) and extend(slot + 1, [])):
+                return True
+            routes[p] = None
+            return False
+
+        if can_end and len(path) >= size and finish():
+            return True
+        if remaining > 0:
+            if path:
+                options = [int(m) for m in near[path[-1]] if not used[m]]
+            elif entries[p] is not None:
+                options = [m for m in entries[p] if not used[m]]
+            else:
+                options = [int(m) for m in np.flatnonzero(~used)]
+            last = xy[path[-1]] if path else (points[entry] if entry is not None else None)
+            if exit_flop is not None and len(path) + 1 >= size:
+                goal = points[exit_flop]
+                options.sort(key=lambda m: (float(manhattan(xy[m], goal)) > limit, free_degree[m]))
+            else:
+                options.sort(key=lambda m: (free_degree[m], 0.0 if last is None else float(manhattan(xy[m], last))))
+            for m in options:
+                take(m)
+                path.append(m)
+                if not hopeless(m, order[slot + 1:]) and extend(slot, path):
+                    return True
+                path.pop()
+                give(m)
+        if can_end and len(path) < size and finish():
+            return True
+        return False
+
+    try:
+        found = extend(0, [])
+    except TimeoutError:
+        return None
+    if not found or not used.all():
+        return None
+    return [[int(nodes[m]) for m in route] for route in routes]
+
+
+def balance(chains, points, clocks, fixed, limit, spread=2):
+    """Stretches of flops move from the longest chain to the shortest, where the longer one can close over
+    the gap and the shorter one passes within limit of both ends of the stretch, until the lengths differ
+    by spread at most. Returns False if no such move is left."""
+    while True:
+        sizes = [len(chain) for chain in chains]
+        if max(sizes) - min(sizes) <= spread:
+            return True
+        long_k, short_k = int(np.argmax(sizes)), int(np.argmin(sizes))
+        source, target = chains[long_k], chains[short_k]
+        sx, tx = points[source], points[target]
+        # A stretch holds no flop beside a change of clock, so it is of one clock, and goes between two flops
+        # of that clock.
+        fixed_source = fixed[source]
+        target_ok = ~fixed[target]
+        target_clocks = clocks[target]
+        best = None
+        for count in range(max(1, (sizes[long_k] - sizes[short_k]) // 2), 0, -1):
+            # A stretch source[i:i + count], taken out where source[i - 1] and source[i + count] join
+            i = np.arange(1, len(source) - count)
+            joins = manhattan(sx[i - 1], sx[i + count]) <= limit
+            blocked = np.convolve(fixed_source.astype(int), np.ones(count, dtype=int), "valid")[i] > 0
+            starts = i[joins & ~blocked]
+            if len(starts) == 0:
+                continue
+            # Set in between target[j] and target[j + 1], either way round
+            for i in starts:
+                head, tail = sx[i], sx[i + count - 1]
+                same = (target_clocks[:-1] == clocks[source[i]]) & (target_clocks[1:] == clocks[source[i]])
+                ahead = manhattan(tx[:-1], head) + manhattan(tx[1:], tail)
+                turned = manhattan(tx[:-1], tail) + manhattan(tx[1:], head)
+                for cost, flip in ((ahead, False), (turned, True)):
+                    first_hop = manhattan(tx[:-1], tail if flip else head)
+                    second_hop = manhattan(tx[1:], head if flip else tail)
+                    ok = (first_hop <= limit) & (second_hop <= limit) & target_ok[:-1] & target_ok[1:] & same
+                    if ok.any():
+                        j = int(np.flatnonzero(ok)[np.argmin(cost[ok])])
+                        if best is None or cost[j] < best[0]:
+                            best = (float(cost[j]), int(i), j, flip)
+            if best is not None:
+                break
+        if best is None:
+            return False
+        _, i, j, flip = best
+        stretch = source[i:i + count]
+        del source[i:i + count]
+        target[j + 1:j + 1] = stretch[::-1] if flip else stretch
+
+
+def sparse_region(seeds, near, degree, clocks, fixed, threshold):
+    """The flops reached from seeds through flops of one clock with fewer than threshold others in reach."""
+    inside = np.zeros(len(degree), dtype=bool)
+    inside[seeds] = True
+    frontier = list(seeds)
+    while frontier:
+        found = []
+        for m in frontier:
+            for w in near[m]:
+                if not inside[w] and degree[w] < threshold and clocks[w] == clocks[seeds[0]] and not fixed[w]:
+                    inside[w] = True
+                    found.append(int(w))
+        frontier = found
+    return inside
+
+
+def repair(chains, points, clocks, first_stage, limit, thresholds=(48, 96, 160, 240)):
+    """Order again the flops around each hop over limit. Returns the chains and the hops left over limit.
+
+    The region is the sparse part of the placement that holds the hop: the flops reached from its two ends
+    through flops with few others in reach, for a growing bound on that number.
+    """
+    chains = [list(chain) for chain in chains]
+    clocks = np.asarray(clocks)
+    first_stage = np.asarray(first_stage)
+    near = near_lists(points, limit)
+    degree = np.array([len(row) for row in near])
+    failed = set()
+    while True:
+        hops = [(float(manhattan(points[c[i]], points[c[i + 1]])), k, i) for k, c in enumerate(chains)
+                for i in range(len(c) - 1)]
+        long_hops = sorted((h for h in hops if h[0] > limit and
+                            frozenset((chains[h[1]][h[2]], chains[h[1]][h[2] + 1])) not in failed), reverse=True)
+        if not long_hops:
+            break
+        _, k, i = long_hops[0]
+        a, b = chains[k][i], chains[k][i + 1]
+        # Flops beside a change of clock keep their place, since a lockup latch stands there.
+        fixed = np.zeros(len(points), dtype=bool)
+        for chain in chains:
+            for j in range(len(chain) - 1):
+                if clocks[chain[j]] != clocks[chain[j + 1]]:
+                    fixed[chain[j]] = fixed[chain[j + 1]] = True
+        done = False
+        for threshold in thresholds:
+            if clocks[a] != clocks[b] or fixed[a] or fixed[b]:
+                break
+            inside = sparse_region([a, b], near, degree, clocks, fixed, threshold)
+            runs = region_passes(chains, inside)
+            passes = []
+            for c, first, last in runs:
+                chain = chains[c]
+                entry = chain[first - 1] if first > 0 else None
+                exit_flop = chain[last + 1] if last + 1 < len(chain) else None
+                passes.append((entry, exit_flop, last - first + 1))
+            routes = route_passes(np.flatnonzero(inside), passes, points, limit, first_stage)
+            if routes is None:
+                continue
+            rebuilt = [list(chain) for chain in chains]
+            for c in sorted({run[0] for run in runs}):
+                pieces = []
+                position = 0
+                for (run_chain, first, last), route in zip(runs, routes):
+                    if run_chain != c:
+                        continue
+                    pieces += chains[c][position:first] + route
+                    position = last + 1
+                pieces += chains[c][position:]
+                rebuilt[c] = pieces
+            if not balance(rebuilt, points, clocks, fixed, limit):
+                continue
+            print(f"scan_chains: hop of {float(manhattan(points[a], points[b])):.1f} um "
+                  f"ordered again in a region of {int(inside.sum())} flops and {len(runs)} passes")
+            chains = rebuilt
+            done = True
+            break
+        if not done:
+            failed.add(frozenset((a, b)))
+    left = [(k, i) for k, c in enumerate(chains) for i in range(len(c) - 1)
+            if manhattan(points[c[i]], points[c[i + 1]]) > limit]
+    return chains, left
+
+
 def plan(args):
     flops = read_table(args.flops)
     ports = read_table(args.ports)
@@ -599,6 +879,11 @@ def plan(args):
     clock_ids = np.unique(clocks, return_inverse=True)[1]
     leaf_ids = np.unique(leaves, return_inverse=True)[1] if leaves else np.arange(len(names))
     segments = cut(path, points, clock_ids, leaf_ids, ends, forced, chains, args.max_hop)
+    segments, left = repair(segments, points, clock_ids, first_stage, args.max_hop)
+    for k, i in left:
+        a, b = segments[k][i], segments[k][i + 1]
+        print(f"scan_chains: hop of {float(manhattan(points[a], points[b])):.1f} um from {names[a]} to {names[b]} "
+              "left over the limit")
 
     # Each chain takes the port nearest to its flops along the edge
     inputs = np.array([scan_in[name] for name in scan_in])
@@ -626,6 +911,43 @@ def plan(args):
     return 0
 
 
+def repair_plan(args):
+    """The chains traced from a database, with the flops around each hop over the limit ordered again."""
+    flops = read_table(args.flops)
+    names = [row[0] for row in flops]
+    index = {name: m for m, name in enumerate(names)}
+    points = np.array([[float(row[1]), float(row[2])] for row in flops])
+    clocks = [row[3] for row in flops]
+    first_stage = [row[4] == "1" for row in flops]
+    ports, chains = [], []
+    with open(args.repair) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0] == "#":
+                continue
+            if fields[0] == "chain":
+                ports.append((fields[2], fields[3]))
+                chains.append([])
+            elif "lockup" not in fields[4:]:
+                if fields[1] not in index:
+                    sys.exit(f"scan_chains: {fields[1]} of the traced chains is not in {args.flops}")
+                chains[-1].append(index[fields[1]])
+    if sorted(m for chain in chains for m in chain) != list(range(len(names))):
+        sys.exit(f"scan_chains: the traced chains and {args.flops} hold different flops")
+    clock_ids = np.unique(clocks, return_inverse=True)[1]
+    repaired, left = repair(chains, points, clock_ids, first_stage, args.max_hop)
+    for k, i in left:
+        a, b = repaired[k][i], repaired[k][i + 1]
+        print(f"scan_chains: hop of {float(manhattan(points[a], points[b])):.1f} um from {names[a]} to {names[b]} "
+              "left over the limit")
+    with open(args.plan, "w") as out:
+        for (port_in, port_out), chain in zip(ports, repaired):
+            out.write(f"chain {port_in} {port_out}\n")
+            for m in chain:
+                out.write(f"{names[m]} {clocks[m]}\n")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flops")
@@ -636,7 +958,10 @@ def main():
     parser.add_argument("--port-clock", default="clk")
     parser.add_argument("--by-leaf", action="store_true", help="keep the flops of each leaf net together (sixth column)")
     parser.add_argument("--max-hop", type=float, default=40.0)
-    return plan(parser.parse_args())
+    parser.add_argument("--repair", help="chains traced from a database (scripts/scan_chains.tcl): order again "
+                        "only the flops around each hop over the limit")
+    args = parser.parse_args()
+    return repair_plan(args) if args.repair else plan(args)
 
 
 if __name__ == "__main__":

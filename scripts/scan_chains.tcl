@@ -222,3 +222,229 @@ proc trace_scan_chains {block file {chains 16} {max_hop 40.0} {max_spread 2}} {
     }
     return [list $faults $long_hops]
 }
+
+# SCAN REACH
+# Moves of the groups of scan flops that lie beyond reach of the rest (scripts/scan_reach.py), applied with
+# the legalizer on the moved flops alone, again until no group is left or rounds run out, since the
+# legalizer can take a move back: in release-9 it put the compare_data flops of GB5 to GB7 back beside
+# their macros' edge, 40.6 um from the nearest other flop. Returns the moved instances.
+proc reach_scan_flops {block table moves {reach 36.0} {rounds 4} {before_move ""}} {
+    set dbu [$block getDbUnitsPerMicron]
+    set moved {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set channel [open $table w]
+        foreach inst [$block getInsts] {
+            if {[scan_cell_kind [[$inst getMaster] getName]] ne "flop"} continue
+            if {[clock_root [$inst findITerm CLK]] eq $::unscanned_clock} continue
+            lassign [instance_centre $inst] x y
+            puts $channel [format "%s %.3f %.3f" [$inst getName] $x $y]
+        }
+        close $channel
+        puts [exec python3 scripts/scan_reach.py $table $moves --reach $reach 2>@ stderr]
+        set channel [open $moves]
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        if {[llength $lines] == 0 || [lindex $lines 0] eq ""} { return $moved }
+        if {$before_move ne ""} { uplevel #0 $before_move }
+        set round_moved {}
+        foreach line $lines {
+            lassign [split $line " "] name dx dy
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]
+            lappend round_moved $inst
+            if {$inst ni $moved} { lappend moved $inst }
+        }
+        legalize_only $block $round_moved
+    }
+    error "scan reach: groups of scan flops still beyond $reach um after $rounds rounds"
+}
+
+# The legalizer on the given instances alone, every other placed instance locked where it is
+proc legalize_only {block insts} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst in $insts || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    foreach inst $insts { $inst setPlacementStatus PLACED }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Name, centre, clock, synchronizer first stage and clock net of each scan flop, for scripts/scan_chains.py
+proc write_scan_flop_table {block file} {
+    set channel [open $file w]
+    foreach {inst clock} [scan_flops $block] {
+        if {$clock eq $::unscanned_clock} continue
+        lassign [instance_centre $inst] x y
+        puts $channel [format "%s %.3f %.3f %s %d %s" [$inst getName] $x $y $clock [first_stage $inst $clock] \
+            [[[$inst findITerm CLK] getNet] getName]]
+    }
+    close $channel
+}
+
+# The flop, latch or port that drives a scan input, through buffers and inverters
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq {}} { return {} }
+        lassign $driver type object
+        if {$type eq "port"} { return "port $object" }
+        set inst [$object getInst]
+        if {[scan_cell_kind [[$inst getMaster] getName]] in {buffer inverter}} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        return "cell [$inst getName]"
+    }
+    return {}
+}
+
+# CONNECTIONS OF A NEW ORDER
+# Each flop whose scan input is not fed by its new predecessor is joined to that flop's QN net, the first of
+# a chain to the net that fed the old first flop from scan_in, and each scan_out gate to the new last flop.
+# Buffers and inverters left with no load, hold buffers of the old hops, are taken out. Lockup latches stay,
+# since the order changes no clock crossing. Returns the count of scan inputs joined anew.
+proc restitch_scan_chains {block plan old_chains} {
+    # The pin that the port feeds at each chain's first flop, from the traced chains
+    set port_nets [dict create]
+    set channel [open $old_chains]
+    foreach line [split [read $channel] \n] {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[lindex $fields 0] eq "chain"} {
+            set port [lindex $fields 2]
+            set first 1
+            continue
+        }
+        if {[llength $fields] >= 4 && [lindex $fields 0] ne "#" && $first} {
+            set inst [$block findInst [lindex $fields 1]]
+            dict set port_nets $port [$inst findITerm [expr {[lindex $fields 4] eq "lockup" ? "D" : "SI"}]]
+            set first 0
+        }
+    }
+    close $channel
+
+    set channel [open $plan]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    lappend lines "chain end end"
+    set joined 0
+    set released {}
+    set previous {}
+    foreach line $lines {
+        lassign [split $line] first second third
+        if {$first eq "chain"} {
+            if {$previous ne {}} {
+                set gate [$block findInst "scan_out_gate_$index"]
+                set pin [$gate findITerm A]
+                if {[scan_source $pin] ne "cell [$previous getName]"} {
+                    # The new last flop takes over the repeaters to the port at the one nearest to it.
+                    set pin [nearest_tap $pin $previous input]
+                    lappend released [$pin getNet]
+                    $pin disconnect
+                    $pin connect [output_net $block $previous QN "[$previous getName]_scan_q"]
+                    incr joined
+                }
+            }
+            if {$second eq "end"} break
+            regexp {\[(\d+)\]} $second -> index
+            set port $second
+            set previous {}
+            continue
+        }
+        set inst [$block findInst $first]
+        if {$inst eq "NULL"} { error "restitch: $first of the plan is not in the database" }
+        # A flop after a lockup latch keeps it: the latch feeds the flop, and its own input is the predecessor's.
+        set pin [$inst findITerm SI]
+        set source [scan_source $pin]
+        if {$previous eq {}} {
+            # The new first flop is fed by the repeater from the port that lies nearest to it.
+            set wanted "port $port"
+            set feed [nearest_tap [dict get $port_nets $port] $inst output]
+        } else {
+            set wanted "cell [$previous getName]"
+            set feed [output_net $block $previous QN "[$previous getName]_scan_q"]
+        }
+        if {[string match "cell scan_lockup_*" $source]} {
+            set latch [$block findInst [lindex $source 1]]
+            set pin [$latch findITerm D]
+            set source [scan_source $pin]
+        }
+        if {$source ne $wanted} {
+            lappend released [$pin getNet]
+            $pin disconnect
+            $pin connect $feed
+            incr joined
+        }
+        set previous $inst
+    }
+
+    # Buffers and inverters of the old hops that drive nothing now, back to the old predecessor
+    while {[llength $released]} {
+        set net [lindex $released 0]
+        set released [lrange $released 1 end]
+        if {[llength [$net getBTerms]] > 0} continue
+        set loads 0
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads } else { set driver [$iterm getInst] }
+        }
+        if {$loads > 0 || $driver eq {}} continue
+        if {[scan_cell_kind [[$driver getMaster] getName]] ni {buffer inverter}} continue
+        set input [[$driver findITerm A] getNet]
+        puts "restitch: [$driver getName] drives nothing now and is taken out"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$input ne "NULL"} { lappend released $input }
+    }
+    return $joined
+}
+
+# The buffers and inverters that feed a pin from a flop or port and feed nothing else, nearest the pin first.
+# A new flop at a chain's end takes over this path at the repeater nearest to it (side input: the pin to
+# connect), and a new first flop is fed from it (side output: the net to connect to), so that a long path to
+# a port keeps its repeaters. Without repeaters the pin itself or its net is the tap.
+proc nearest_tap {pin flop side} {
+    set path {}
+    set net [$pin getNet]
+    while {[llength $path] < 256} {
+        set driver [net_driver $net]
+        if {$driver eq {} || [lindex $driver 0] eq "port"} break
+        set inst [[lindex $driver 1] getInst]
+        if {[scan_cell_kind [[$inst getMaster] getName]] ni {buffer inverter}} break
+        set loads [llength [lsearch -all -not [lmap iterm [$net getITerms] { $iterm isInputSignal }] 0]]
+        if {$loads != 1 || [llength [$net getBTerms]] > 0} break
+        lappend path $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    lassign [instance_centre $flop] fx fy
+    set best [expr {$side eq "input" ? $pin : [$pin getNet]}]
+    lassign [instance_centre [$pin getInst]] bx by
+    set best_distance [expr {abs($bx - $fx) + abs($by - $fy)}]
+    set tap [[$pin getInst] getName]
+    foreach inst $path {
+        lassign [instance_centre $inst] x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [expr {$side eq "input" ? [$inst findITerm A] : [[$inst findITerm Y] getNet]}]
+            set tap [$inst getName]
+        }
+    }
+    puts [format "restitch: %s joins the port's path at %s, %.1f um away, of %d repeaters" [$flop getName] $tap \
+        $best_distance [llength $path]]
+    return $best
+}
+
+proc output_net {block inst pin name} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $iterm connect $net
+    }
+    return $net
+}
