@@ -12,7 +12,7 @@ include flow/backend.mk
 include scripts/gate/gate.mk
 include scripts/layout_checks.mk
 
-.PHONY: all test model cases formal eco-test reset-edges signoff-function signoff-early signoff clean
+.PHONY: all test model cases formal eco-test scan-order reset-edges signoff-function signoff-early signoff clean
 
 all: test
 
@@ -59,6 +59,11 @@ formal:
 eco-test:
 	@tests/eco/run.sh
 
+# The scan order's repair on a small placement written in the test: no hop over 40 um after it, and a flop
+# out of reach left with its hop, reported
+scan-order:
+	@$(PYTHON) tests/scan/repair_test.py
+
 # The clock edge after each reset's fall from which the ports that it must hold are low, as the interface
 # states it
 reset-edges:
@@ -70,7 +75,7 @@ reset-edges:
 
 # CONTINUOUS INTEGRATION
 # The sign-off checks of the RTL and the flow through placement are independent, so CI runs them side by side.
-test: model formal signoff-function eco-test reset-edges place check-floorplan signoff-early
+test: model formal signoff-function eco-test scan-order reset-edges place check-floorplan signoff-early
 
 clean:
 	rm -rf build/*

@@ -791,7 +791,10 @@ def repair(chains, points, clocks, first_stage, limit, thresholds=(48, 96, 160, 
     first_stage = np.asarray(first_stage)
     near = near_lists(points, limit)
     degree = np.array([len(row) for row in near])
-    failed = set()
+    # A flop that no other reaches keeps its hops, which the placement forces; a pass that comes from or goes
+    # to it is free at that side.
+    alone = degree == 0
+    failed = {frozenset((c[i], c[i + 1])) for c in chains for i in range(len(c) - 1) if alone[c[i]] or alone[c[i + 1]]}
     while True:
         hops = [(float(manhattan(points[c[i]], points[c[i + 1]])), k, i) for k, c in enumerate(chains)
                 for i in range(len(c) - 1)]
@@ -816,8 +819,8 @@ def repair(chains, points, clocks, first_stage, limit, thresholds=(48, 96, 160, 
             passes = []
             for c, first, last in runs:
                 chain = chains[c]
-                entry = chain[first - 1] if first > 0 else None
-                exit_flop = chain[last + 1] if last + 1 < len(chain) else None
+                entry = chain[first - 1] if first > 0 and not alone[chain[first - 1]] else None
+                exit_flop = chain[last + 1] if last + 1 < len(chain) and not alone[chain[last + 1]] else None
                 passes.append((entry, exit_flop, last - first + 1))
             routes = route_passes(np.flatnonzero(inside), passes, points, limit, first_stage)
             if routes is None:
