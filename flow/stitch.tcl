@@ -65,8 +65,8 @@ close $port_table
 # ORDER
 # Consecutive flops share a leaf net of the built tree wherever they can, so that a shift hop sees almost
 # no skew. Ordered by place alone, cts-3 needed 10,624 hold buffers on scan paths.
-exec python3 scripts/scan_chains.py $build/scan_flops.tsv $build/scan_ports.tsv $build/scan_plan.txt --chains $chain_count \
-    --by-leaf
+puts [exec python3 scripts/scan_chains.py $build/scan_flops.tsv $build/scan_ports.tsv $build/scan_plan.txt \
+    --chains $chain_count --by-leaf 2>@ stderr]
 
 # CONNECT
 set test_mode [[$block findBTerm test_mode] getNet]

@@ -333,6 +333,7 @@ proc restitch_scan_chains {block plan old_chains} {
     lappend lines "chain end end"
     set joined 0
     set released {}
+    set repeaters {}
     set previous {}
     foreach line $lines {
         lassign [split $line] first second third
@@ -345,7 +346,9 @@ proc restitch_scan_chains {block plan old_chains} {
                     set pin [nearest_tap $pin $previous input]
                     lappend released [$pin getNet]
                     $pin disconnect
-                    $pin connect [output_net $block $previous QN "[$previous getName]_scan_q"]
+                    lappend repeaters {*}[join_with_repeaters $block \
+                        [output_net $block $previous QN "[$previous getName]_scan_q"] $pin \
+                        [instance_centre $previous] [instance_centre [$pin getInst]]]
                     incr joined
                 }
             }
@@ -360,14 +363,7 @@ proc restitch_scan_chains {block plan old_chains} {
         # A flop after a lockup latch keeps it: the latch feeds the flop, and its own input is the predecessor's.
         set pin [$inst findITerm SI]
         set source [scan_source $pin]
-        if {$previous eq {}} {
-            # The new first flop is fed by the repeater from the port that lies nearest to it.
-            set wanted "port $port"
-            set feed [nearest_tap [dict get $port_nets $port] $inst output]
-        } else {
-            set wanted "cell [$previous getName]"
-            set feed [output_net $block $previous QN "[$previous getName]_scan_q"]
-        }
+        set wanted [expr {$previous eq {} ? "port $port" : "cell [$previous getName]"}]
         if {[string match "cell scan_lockup_*" $source]} {
             set latch [$block findInst [lindex $source 1]]
             set pin [$latch findITerm D]
@@ -376,7 +372,22 @@ proc restitch_scan_chains {block plan old_chains} {
         if {$source ne $wanted} {
             lappend released [$pin getNet]
             $pin disconnect
-            $pin connect $feed
+            if {$previous eq {}} {
+                # The new first flop is fed by the repeater from the port that lies nearest to it.
+                set feed [nearest_tap [dict get $port_nets $port] $inst output]
+                lassign [net_driver $feed] kind object
+                if {$kind eq "pin"} {
+                    set from [instance_centre [$object getInst]]
+                } else {
+                    set box [[$block findBTerm $object] getBBox]
+                    set dbu [$block getDbUnitsPerMicron]
+                    set from [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                }
+                lappend repeaters {*}[join_with_repeaters $block $feed $pin $from [instance_centre $inst]]
+            } else {
+                $pin connect [output_net $block $previous QN "[$previous getName]_scan_q"]
+            }
             incr joined
         }
         set previous $inst
@@ -400,7 +411,38 @@ proc restitch_scan_chains {block plan old_chains} {
         odb::dbNet_destroy $net
         if {$input ne "NULL"} { lappend released $input }
     }
+    if {[llength $repeaters]} { legalize_only $block $repeaters }
     return $joined
+}
+
+# A new join of a chain's end to its port's path: buffers of the kind that repair_design puts on long wires,
+# one for each 45 um, evenly between the two points. Returns the buffers.
+proc join_with_repeaters {block net pin from to {spacing 45.0}} {
+    global scan_repeater_count
+    if {![info exists scan_repeater_count]} { set scan_repeater_count 0 }
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)}]
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    set dbu [$block getDbUnitsPerMicron]
+    set added {}
+    for {set k 1} {$k <= $count} {incr k} {
+        set name "scan_repeater_$scan_repeater_count"
+        incr scan_repeater_count
+        set buffer [odb::dbInst_create $block $master $name]
+        set x [expr {$x0 + ($x1 - $x0) * $k / double($count + 1)}]
+        set y [expr {$y0 + ($y1 - $y0) * $k / double($count + 1)}]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm Y] connect $net
+        lappend added $buffer
+    }
+    $pin connect $net
+    if {$count} { puts [format "restitch: %d repeaters over %.1f um to [[$pin getInst] getName]" $count \
+        [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] }
+    return $added
 }
 
 # The buffers and inverters that feed a pin from a flop or port and feed nothing else, nearest the pin first.
