@@ -822,7 +822,12 @@ def repair(chains, points, clocks, first_stage, limit, thresholds=(48, 96, 160, 
                 entry = chain[first - 1] if first > 0 and not alone[chain[first - 1]] else None
                 exit_flop = chain[last + 1] if last + 1 < len(chain) and not alone[chain[last + 1]] else None
                 passes.append((entry, exit_flop, last - first + 1))
+            # The search can find an order from one end of the passes and not from the other.
             routes = route_passes(np.flatnonzero(inside), passes, points, limit, first_stage)
+            if routes is None:
+                turned = route_passes(np.flatnonzero(inside), [(out, into, size) for into, out, size in passes],
+                                      points, limit, first_stage)
+                routes = None if turned is None else [route[::-1] for route in turned]
             if routes is None:
                 continue
             rebuilt = [list(chain) for chain in chains]
