@@ -344,9 +344,10 @@ The tree is built before the chains are stitched, and the chains are ordered by 
 - A flop with fewer than two other flops within 40 um can only lie at a chain end. Such flops are peeled off, working inwards, and hung beside their nearest flop.
 - A small group of flops (16 at most) that meets the rest within 40 um through a single flop is a dead end as well, since a chain that enters it can't leave it within reach. It is found as a leaf of the block tree of the 40 um neighbour graph, and hung from that flop as an open path. If that flop is then left in a corridor, with two flops in reach of which one has only two itself, it goes with the group, and the corridor is peeled further. In release-3 this makes ``u_gb7.compare_data`` and ``u_gb6.compare_data``, whose one way out is ``u_gb5.compare_data``, the last cells of chain 11, after ``u_gb4.test_data``.
 - The pclk path is set into the clk path where its two joins are shortest, with no synchronizer's first stage on either side of a join. The path is cut into 16 parts that differ by at most two flops, and each hop still over 40 um is taken onto a cut by reversing a stretch of the path. The parts take the scan inputs in order along the west edge, by the mean position of their flops, and each starts at the end nearer to its port.
+- Cuts lie about 986 flops apart along the path, so hops over 40 um that lie close together can't all reach one. Each hop still over 40 um is then repaired in the sparse part of the placement around it: the flops reached from its two ends through flops with few others within 40 um. Those flops are ordered again by a depth-first search along every pass that the chains make through the region. Each pass keeps the flops it enters from and leaves to, so the rest of each chain stays as it is, and a pass at a chain's end may end anywhere. Stretches of flops then move between chains where they pass close, until the lengths differ by two flops at most. A flop that no other reaches keeps its hops, and they are reported.
 - A chain that crosses clocks starts on the clk side, because the scan ports are timed on clk, and no chain ends on a synchronizer's first stage.
 
-A chain can't reach a group of flops that lies over 40 um from every other flop. The BIST collar registers sit at their memory's pins, and in release-2 the 44 ``test_addr`` flops of GB0 to GB3 lay 70.6 um from the rest. The placement stage therefore moves each group beyond 36 um of the rest toward it, to within 32.4 um, before the tree is built (``scripts/scan_reach.py``). That step and the planner above came after release-2 (scan-hops-3 and scan-hops-4 in ``runs/scan_hops.rst``). In release-3 the step moved 49 flops in three groups, at most 38.2 um, among them the 44 ``test_addr`` flops (``build/flow/logs/place.log``, ``build/flow/scan_reach_moves.txt``).
+A chain can't reach a group of flops that lies over 40 um from every other flop. The BIST collar registers sit at their memory's pins, and in release-2 the 44 ``test_addr`` flops of GB0 to GB3 lay 70.6 um from the rest. The placement stage therefore moves each group beyond 36 um of the rest toward it, to within 32.4 um, before the tree is built (``scripts/scan_reach.py``). That step and the planner above came after release-2 (scan-hops-3 and scan-hops-4 in ``runs/scan_hops.rst``). In release-3 the step moved 49 flops in three groups, at most 38.2 um, among them the 44 ``test_addr`` flops (``build/flow/logs/place.log``, ``build/flow/scan_reach_moves.txt``). The legalizer can take such a move back: in release-9 it put the ``compare_data`` flops of GB5 to GB7 back beside their macros' edge, 40.6 um from the nearest other flop. The step therefore legalizes the moved flops alone and runs again until no group is left, and the stitch stage runs it once more on the tree's placement (``scripts/scan_chains.tcl``).
 
 A DLLx1 lockup latch, clocked by the previous flop's clock, is placed wherever a chain passes from one clock to the other. In release-3 chain 12 crosses into pclk and back, with two lockup latches (``build/flow/chains_stitch.txt``). Each hop runs from QN to SI and inverts, so the chain description gives each cell's parity. The scan outputs are ANDed with ``test_mode``, so they stay low in mission mode.
 

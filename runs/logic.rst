@@ -45,3 +45,23 @@ We ran the rtl check alone on that scratch netlist after the scan stage (``1_sca
             note: not a full proof: 1 of 49050 compare points rest on 20000 random cycles (u_rans_coder.check_sum[13])
 
 So the merged broadcast was the cause of all 445 registers and 96 macro inputs, and the register names were not. The netlist gains 14 flops (15,883 against 15,869 before mapping). The routed netlist of release-2 is the first to carry the change.
+
+Release-9's rtl failures traced to one net (rtl-trace-1)
+--------------------------------------------------------
+
+Release-9's rtl check failed three items: 421 registers whose next states differ or have no partner, the reset of ``u_preset_sync.stage2``, and the ``ce_in`` pins of the eight GB macros (``runs/release.rst``). Release-8 passed the same check, and c595348 had changed only ``reset_sync`` and ``mbist``.
+
+In release-9's final netlist, seven flops drive from QN a net that synthesis named after an RTL wire. Mapping puts an inverter after each flop's QN, and ABC folds it into a wire that the RTL defines as the register's inverse. One of the seven is ``u_preset_sync.stage2``, whose QN was the net ``u_preset_sync.rst_sync``. In the RTL that wire is ``~stage2 | rst_hold``, and ``rst_hold`` is constant for the APB side, whose ``extend`` is tied low. ``u_reset_sync.stage2`` is the same cell, but its QN feeds an OR with its live ``rst_hold`` and kept a tool name. The check names a register by its instance or its output net.
+
+We ran the rtl check alone on two copies of release-9's ``8_eco.odb``, with a copy of the configuration that names each (``--only rtl``):
+
+========================================================= ======== =================== ======
+copy                                                      result   items               time
+========================================================= ======== =================== ======
+``u_preset_sync.rst_sync`` renamed (v1)                   pass     7 of 7              638 s
+all seven RTL-named QN nets renamed (v2)                  pass     7 of 7              691 s
+========================================================= ======== =================== ======
+
+So that one net caused all three items: the check took the flop by a net that carries the name of its inverse, and the 421 registers and the eight ``ce_in`` pins followed from that one register. With the name changed, no item of the check finds a difference between the netlist and the RTL. Both copies rest 2 of 49,053 compare points on random cycles (``u_rans_coder.check_sum[13]``, ``u_rans_coder.product_sum[51]``).
+
+The synthesis script now gives each net on a flop's QN a private name, ports aside (``renames -hide``, e3ae00a). A synthesis of main with it (``/var/cache`` scratch clone, 2026-12-25) has no RTL name on a QN net and the same 15,883 flops and 47,405.3 um2 of Liberty area as release-9's. The rtl check alone on its scan netlist (``1_scan.odb``) passed 7 of 7 items in 601 s. The ECO stage gives the same rule to a netlist synthesized before it, by renaming each QN net whose name ``1_synth.v`` took from the RTL. Release-10 carries that rename.

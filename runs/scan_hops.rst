@@ -115,7 +115,7 @@ groups moved, new planner           1             48.5          +85.5           
 The 44 ``test_addr`` flops of GB0 to GB3 moved 38.1 um down their channels, the four ``compare_data`` flops of GB4 to GB7 7.9 um up, and ``u_gb0.compare_data`` 11.8 um down and 1.2 um across. The one hop left is not set by reach. ``u_gb6.compare_data`` and ``u_gb7.compare_data`` lie 3.3 um apart, and their only other neighbour within 40 um is ``u_gb5.compare_data``, so the three form a dead end with one way out, which a chain can enter only at its end. Neither the planner's rule (fewer than two neighbours) nor the reach rule finds such a group, and it is left open. Setup after the tree fell from +114.2 to +85.5 ps at SS. We did not trace whether that comes from the moved collar flops or from the second legalization. None of this has been routed.
 
 Dead ends hung as chain ends, in a clean run (scan-hops-5)
----------------------------------------------------------
+----------------------------------------------------------
 
 The planner now also finds a small group that meets the rest within 40 um through a single flop. It builds the 40 um neighbour graph of each clock's flops, takes each leaf of its block tree with at most 16 flops besides the cut vertex, and hangs the group from that vertex as an open path, which must then lie at a chain end. If the cut vertex is left with two flops in reach, one of which has only two itself, the vertex is in a corridor that the chain must walk to its end, so it goes with the group and peeling goes on from there. Offline on scan-hops-4's tables (``/usr/bin/python3``, NumPy 2.2.4), the first rule alone moved the hop elsewhere (53.7 um from ``u_ws2.compare_data`` to ``u_gb4.compare_data``), because ``u_gb5.compare_data`` then carried the group and sat next to ``u_ws1.compare_data``'s chain end. With the corridor rule the group became one sequence from ``u_gb4.test_data``::
 
@@ -134,3 +134,18 @@ release-3                           0                           +85.5           
 =================================== ============= ============= ==================== ==================
 
 Chains differ by two flops at most, as the rule allows. The layout check of release-3's final database is in ``runs/signoff.rst``.
+
+Release-9's three hops (scan-hops-6)
+------------------------------------
+
+Release-9's stitch left three hops over 40 um, all among the BIST collar flops of GB4 to GB7 and WS1 and WS2: 55.6 um from ``u_ws2.test_data`` to ``u_gb4.compare_data``, 49.5 um from ``u_ws1.test_addr[6]`` to ``u_gb4.test_addr[6]``, and 42.1 um from ``u_gb7.test_data`` to ``u_gb7.compare_data`` (``runs/release.rst``). The planner, run offline on the stage's own tables (``scan_flops.tsv``, ``scan_ports.tsv``), wrote the stage's plan byte for byte in 1 min 42 s, so the causes were traced on those tables.
+
+- The ``compare_data`` flops of GB5 to GB7 formed a group of their own, 40.6 um from ``u_gb4.compare_data`` and 42.1 um from ``u_gb7.test_data``, its nearest other flops. The placement's reach step had moved the group by (-8.3, +8.5) um toward ``u_gb4.compare_data``, and the legalizer that followed took the x part back, since the flops sit in the channel beside their macros' edge. Nothing checked the reach after legalization, so the 42.1 um hop was set by the placement.
+- The flops of the collar region right of WS1 have 1 to 38 others within 40 um, and the region meets the rest of the die only past ``u_ws1.test_data`` and ``u_ws2.test_data``. The planner hung ``u_gb4.compare_data`` (one flop in reach) beside ``u_gb4.test_data``, and its mend left ``u_ws1.test_addr[6]`` to ``u_gb4.test_addr[6]`` in the path. The two hops lay 52 flops apart along the path, where the cuts lie about 986 apart, so only one of the region's long hops could take a cut.
+
+The fix has two parts. The reach step legalizes the moved flops alone and runs again until no group is beyond 36 um, in the placement, stitch and ECO stages. A repair then orders again the sparse region around each remaining hop, along every pass that the chains make through it (``doc/plan.rst``, Scan). Offline, with the three ``compare_data`` flops 3.3 um higher, the repair took release-9's plan to no hop over 40 um in 6.2 s, in a region of 54 flops and two passes, with chains of 986 and 987 flops. With the flops where release-9 left them it finds no order, since the group is out of reach, and leaves the chains as they are.
+
+Two runs on release-9's databases, outside the release:
+
+- Stitch stage of this flow on release-9's ``4_cts.odb`` (scratch clone, 4 threads): the reach step moved the three flops in two rounds and then none, 15,789 scan flops in 16 chains with 2 lockup latches, setup WNS +46.7 ps at SS and hold WNS +14.8 ps at FF on the estimate, 1,478 hold buffers on scan paths and 925 on functional ones. Its plan still had one hop of 40.8 um, ``u_ws2.test_data`` to ``u_gb4.test_addr[0]``. The repair's search had failed within its budget on the chains as cut and succeeded on the same chains reversed. It now tries both ways round (f778a6e), and the planner on that stage's tables then writes chains of 986 and 987 flops with no hop over 40 um. The stage was not run again.
+- The ECO stage's new steps on release-9's ``7_final.odb``, without routing (a scratch script): the reach step moved the three flops up by 5.1 um in two rounds, the repair ordered 54 flops along two passes, 38 scan inputs or scan-out gates were joined anew, and two repeaters and four hold buffers of the old hops drove nothing and were taken out. The traced chains had no fault and no hop over 40 um. Chain 13's new end, ``u_gb7.test_addr[10]``, took over its port's path at a repeater 124.8 um away, and the stage now puts a repeater on such a join for each 45 um (two here).
