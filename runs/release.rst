@@ -1,7 +1,7 @@
 Release 1.2 builds
 ==================
 
-Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict. Release-9 adds c595348's RTL mends (asynchronous reset synchronizers with a test-mode bypass, and running cleared one clk edge after done) and cts-7a's register leaves.
+Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict. Release-9 adds c595348's RTL mends (asynchronous reset synchronizers with a test-mode bypass, and running cleared one clk edge after done) and cts-7a's register leaves. Release-10 is an ECO on release-9's database that takes out the causes of release-9's rtl failures and scan hops, and is the first build of release 1.2 to pass sign-off.
 
 Release-8
 ---------
@@ -108,3 +108,57 @@ The same three hops are in the stitch stage's report, so the chain order that th
 
 ``signoff run signoff/pukaki_ans.toml --release`` was not run, since the session ran out of time and the run above fails.
 
+Release-10
+----------
+
+Release-10 is an ECO on release-9's database, with the mends of issue 35 for the rtl check and the scan hops (``runs/logic.rst``, rtl-trace-1; ``runs/scan_hops.rst``, scan-hops-6). A fresh clone of a20badb got a copy of release-9's ``build/flow``, whose stages up to ``7_final`` are those of ae0399a. From 19:31 UTC on 2026-12-25, with an empty HOME::
+
+    make -o build/flow/7_final.odb -o build/flow/7_final.spef -o build/flow/1_synth.v signoff SIGNOFF_FLAGS=--record
+
+``-o`` keeps those three files, so make did not rebuild the stages before them, whose inputs (the synthesis script, the placement's and the stitch's reach step, the planner) changed in the same commits and would build a new layout. The ECO stage ran again from ``7_final`` since its inputs had changed, and then the views, the pictures, the sign-off run and the own checks. A first start at e1f3bc5 was stopped by hand in the ECO stage before routing, since chain 13's new end joined its port's path 124.8 um away with no repeater (a20badb adds them). During the ECO stage the clone was fast-forwarded to ffd94f2, which removes the rtl rows from ``signoff/pending`` and gives the repair a second search direction; on the stage's own inputs that repair writes the same plan byte for byte.
+
+The ECO stage took 48.9 minutes at a peak of 9.9 GB:
+
+- The slew step repeated release-9's: ``place5575`` to BUFx12 on SLVT, and ``eco_split_10540`` for 40 of its 80 loads.
+- The seven QN nets that synthesis had named after RTL wires took tool names (``_qn_hidden_0_`` to ``_qn_hidden_6_``), among them ``u_preset_sync.rst_sync``.
+- The reach step moved the ``compare_data`` flops of GB5 to GB7 up by 5.1 um in two rounds of legalization, which ended the 42.1 um hop.
+- The repair ordered 54 flops along two passes for the two hops left (55.6 and 49.5 um). 38 scan inputs or scan-out gates were joined anew, two repeaters and four hold buffers of the old hops were taken out, and chain 13's new end got two repeaters over its 124.8 um join.
+- Hold on the edited database, with ``7_final``'s extraction, was -20.5 ps, and the repair added 52 hold buffers (32 for functional endpoints, 20 for scan inputs).
+- 131 nets were routed alone in two scratch rounds, 23.08 router minutes. The first round's check found 5 markers next to other nets, and the second, with those 5 nets kept as regular wiring, none. No pin was over 320 ps of slew on the stage's extraction.
+- The traced chains have 3 of 986 and 13 of 987 flops and no hop over 40 um (``eco_scan_hops.rpt`` is empty).
+
+Verdict of the sign-off run, which started at 20:39 and ended at 23:06 (``build/signoff/pukaki_ans/report.json``)::
+
+    PASS  rtl          7 of 7 items passed, 1159 s
+            note: not a full proof: 2 of 49053 compare points rest on 20000 random cycles (u_rans_coder.check_sum[13], u_rans_coder.product_sum[51])
+    PASS  slack        84 of 84 items passed, 5310 s
+    PASS  clocks       44 of 44 items passed, 7134 s
+    PASS  routing      6 of 6 items passed, 8027 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 894 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pukaki_ans: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+- Every goal is met: 14.40 mW in the standard cells, 97.02 mW in all, setup +65.7 ps at SS in func and bist, and hold at FF +10.7 ps in func, shift and capture and +9.4 ps in bist (release-9: +10.7 ps in every mode).
+- ``record`` wrote ``runs/signoff.csv``: against release-9, cell area 11,239.9 um2 (11,238.6), wire length 545,558 um (545,529), hold 9.44 ps (10.71), and the rest unchanged. ``excepted_endpoints`` is 2,640 as in release-9.
+- ``lock`` had nothing to compare, since the clone had no ``../shared`` beside it when this run started. The ``--release`` run below compared it.
+
+``make signoff`` ended with exit status 0 at 23:10, 3 h 39 min after the restart. The own checks passed on the new netlist and database: gate-scan (16 chains, 1,990 shift cycles, 0 failing), gate-bist (14 of 14 macros, done 20,912 clk cycles after Update-IR, first done capture 7fff), gate-reset, the read-back of every view, and check-layout::
+
+    PASS   slvt         8.07% SLVT (5035 of 62359 cells; LVT 22037, RVT 35287), limit 32%
+    PASS   utilization  54.14% over the L (cells 11240 um2, macros 38942 um2, L 92685 um2; taps, fill and decap 37866 um2 left out), notch blocked
+    PASS   chains       16 chains of 986 to 987 flops (spread limit 2), longest hop 39.9 um, 0 hops over 40 um
+    PASS   chain_description build/flow/chains.txt matches the traced chains
+    PASS   ir_arm       VDD drop 0.69% (4.8 mV) at (330.7, 173.6) FILLER_635_6083/VDD, limit 2.40%; 0.86% at 1.25 times the power, limit 3.00%; 146677 of 1375395 pins in the arm, 2.18% worst over the die
+
+The two tests of issue 35, the rtl check and check-layout's chains item, failed on release-9 and pass here. ``signoff/pending`` is empty.
+
+``signoff run signoff/pukaki_ans.toml --release --out build/signoff/release -j 6`` ran in the same clone at ffd94f2, with ``../shared`` linked beside it so that ``lock`` compared the locked limits. It started at 21:06, 27 minutes after the sign-off run above, and ended at 23:32 with exit status 0. Its ``record`` item ran after the run above had renewed ``runs/signoff.csv``, and compared against release-10's own figures::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 1815 s
+    PASS  faults       4 of 4 items passed, 811 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pukaki_ans: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.2's database therefore passes sign-off, but it was not rebuilt by one clean ``make signoff`` of one commit, which the requirements ask of a signed-off release. Main's flow now carries both mends at the stages where their causes lie, and would build a new layout from synthesis on. That build has not been run.

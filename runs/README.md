@@ -72,3 +72,6 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | function-7 | 2026-12-25 | lock, design, bench, coverage and mutants with the locked bench's short reset pulses and third BIST run: four runs fail on a2a4bc2, all pass on c595348 (asynchronous reset synchronizers, running cleared on edge D + 1); crossings passes on c595348's placed netlist | | | | | | | | | [bench.rst](bench.rst) |
 | cts-7a | 2026-12-25 | tree stage to global route with registers off upper tree nets and wire repair nets moved to BUFx6f leaves of their own: worst register clock pin at TT on the global routes 52.9 ps (u_rans_coder.quotient_down[17]) against 87.5 ps (u_gb4.compare_data), none over 60 ps against 7 | +64.4 (SS, at global route) | | +14.7 (FF, at global route) | | | | | | [cts.rst](cts.rst) |
 | release-9 | 2026-12-25 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at ae0399a (release 1.2 with c595348's reset and BIST mends and cts-7a's leaves); its ECO stage stopped on place5575's slew, fixed in 871d70c, and `make signoff` ran again in the same clone from the ECO stage: SIGNOFF FAIL on rtl (421 registers, one reset and 8 macro inputs, cause not traced) and on the stale clock slew row; every goal met (standard cells 14.40 mW, total 97.01 mW); check-layout fails on 3 scan hops over 40 um, the other own checks pass | +65.7 (SS, sign-off) | 0 | +10.7 (FF, sign-off) | 0 | routing and drc pass | 11,239 | 141.1 (detailed route), 34.5 (ECO stage), 188 and 140 (the two makes) | 39.1 | [release.rst](release.rst) |
+| rtl-trace-1 | 2026-12-25 | rtl check alone on two copies of release-9's 8_eco.odb: with the QN net u_preset_sync.rst_sync renamed, pass 7 of 7 (638 s); with all seven RTL-named QN nets renamed, pass 7 of 7 (691 s); then on the scan netlist of main's synthesis with those names hidden (e3ae00a), pass 7 of 7 (601 s) | | | | | | | | | [logic.rst](logic.rst) |
+| scan-hops-6 | 2026-12-25 | release-9's three hops traced offline on its stitch tables; the stitch stage of this flow on release-9's 4_cts.odb (reach step moves 3 flops in two rounds, one hop of 40.8 um left, none after f778a6e's retry on its tables); the ECO stage's new steps on release-9's 7_final without routing (38 scan connections, no hop over 40 um) | +46.7 (SS, stitch estimate) | | +14.8 (FF, stitch estimate) | | | | | | [scan_hops.rst](scan_hops.rst) |
+| release-10 | 2026-12-25 | ECO on release-9's database: a fresh clone of a20badb with release-9's `build/flow`, `make -o build/flow/7_final.odb -o build/flow/7_final.spef -o build/flow/1_synth.v signoff SIGNOFF_FLAGS=--record` (ECO stage: seven RTL-named QN nets renamed, three compare_data flops moved 5.1 um into reach, 54 flops ordered again, 38 scan joins, 52 hold buffers, 131 nets routed): SIGNOFF PASS, 28 checks; every own check passes, longest scan hop 39.9 um; `--release` SIGNOFF PASS, 30 checks, lock and record compared | +65.7 (SS, sign-off) | 0 | +9.4 (FF bist, sign-off) | 0 | routing and drc pass | 11,240 | 48.9 (ECO stage), 219 (the make) | 9.9 | [release.rst](release.rst) |
