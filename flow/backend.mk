@@ -45,8 +45,8 @@ $(FLOW)/finish.inputs: $(FLOW)/6_route.odb flow/finish.tcl $(BACKEND_COMMON) FOR
 # The scripts that route the ECO stage's changed nets alone
 ECO_ROUTE_SCRIPTS := eco/route_rounds.tcl eco/route_nets.tcl eco/route_check.tcl eco/route_markers.py eco/def_wires.py
 
-$(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef $(FLOW)/1_synth.v flow/eco.tcl flow/layout_image.py flow/hold.tcl \
-		scripts/scan_chains.py scripts/scan_reach.py $(ECO_ROUTE_SCRIPTS) \
+$(FLOW)/eco.inputs: $(FLOW)/7_final.odb $(FLOW)/7_final.spef flow/eco.tcl flow/layout_image.py flow/hold.tcl \
+		$(ECO_ROUTE_SCRIPTS) \
 		$(BACKEND_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(OPENROAD) -version; klayout -v; python3 --version)
 
