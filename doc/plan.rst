@@ -353,7 +353,7 @@ A DLLx1 lockup latch, clocked by the previous flop's clock, is placed wherever a
 
 Shift hold is repaired on the scan inputs and the lockup latches only, never on a functional path. The stitch stage first repairs the functional endpoints with the hold checks of the scan endpoints set aside, and then the scan endpoints, whose buffers then drive the scan input alone. The repair at global route works the same way. Release-3 has 1,558 hold buffers on scan paths, 925 on functional paths and none that reach both after the stitch stage, and 1,618, 1,212 and none after global route (``build/flow/logs/stitch.log``, ``build/flow/logs/global_route.log``).
 
-No hop may be longer than 40 um. The stitch and finish stages list every longer hop without stopping (``build/flow/reports/stitch_scan_hops.rpt``, ``build/flow/reports/finish_scan_hops.rpt``). In release-3, with the planner's dead-end rule and the placement's reach step above, both lists are empty. Release-1 had five such hops, up to 65.7 um and all between BIST collar registers of the arms, and release-2 had seven, up to 75.1 um. On release-3's final database the layout check (``make check-layout``) finds 16 chains of 986 to 988 flops with the longest hop 37.3 um. The ECO stage runs the reach step and the repair again on the routed database, joins anew only the scan inputs whose predecessor changes, with repeaters on a new join to a port's path for each 45 um, and routes them with its other changed nets (``flow/eco.tcl``). Release-10 took release-9's three hops out that way, and its final database has 16 chains of 986 to 987 flops with the longest hop 39.9 um (``runs/release.rst``). The chain description is written by the flow with the final netlist.
+No hop may be longer than 40 um. The stitch and finish stages list every longer hop without stopping (``build/flow/reports/stitch_scan_hops.rpt``, ``build/flow/reports/finish_scan_hops.rpt``). In release-3, with the planner's dead-end rule and the placement's reach step above, both lists are empty. Release-1 had five such hops, up to 65.7 um and all between BIST collar registers of the arms, and release-2 had seven, up to 75.1 um. On release-3's final database the layout check (``make check-layout``) finds 16 chains of 986 to 988 flops with the longest hop 37.3 um. The ECO stage lists the hops of its database in the same way (``build/flow/reports/eco_scan_hops.rpt``). The chain description is written by the flow with the final netlist.
 
 BIST
 ~~~~

@@ -14,7 +14,7 @@ Main's flow builds release 1.2 with the two mends that release-10 took in by its
 
 | release | commit | how it is rebuilt | verdicts |
 |---|---|---|---|
-| 1.2 | ae0399a, then a20badb | `git checkout ae0399a`, `make build/flow/7_final.odb`; then `git checkout a20badb` (or main, whose ECO stage writes the same chain plan on this database) and `make -o build/flow/7_final.odb -o build/flow/7_final.spef -o build/flow/1_synth.v signoff` | SIGNOFF PASS `pukaki_ans`, 28 checks (release-10); `--release` 30 checks |
+| 1.2 | ae0399a, then a20badb | `git checkout ae0399a`, `make build/flow/7_final.odb`; then `git checkout a20badb` and `make -o build/flow/7_final.odb -o build/flow/7_final.spef -o build/flow/1_synth.v signoff` | SIGNOFF PASS `pukaki_ans`, 28 checks (release-10); `--release` 30 checks |
 | 1.1 | 333ef89 | `git checkout 333ef89`, then `make signoff` (builds release 1.0 and the ECO, and signs off both) | SIGNOFF PASS `pukaki_ans_eco`, 30 checks; `--release` 31 checks (release-6) |
 | 1.0 | 0ea747e | `git checkout 0ea747e`, then `make signoff` | SIGNOFF PASS `pukaki_ans`, 29 checks (release-3); `--release` 30 checks |
 
@@ -141,6 +141,6 @@ Tools used, all installed on the build machine: `signoff` (the project's sign-of
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the floorplan check, the scan chain planner and tracer, and the own gate-level and layout checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `eco/` | the ECO stage's scratch route of the changed nets: the DEF wiring tool, the scratch route, the router's check and its gate. Release 1.1's metal-only ECO (`eco/tready*.tcl`, `eco/eco.mk`, with `signoff/pukaki_ans_eco.toml`) stays beside them for reference; the Makefile includes none of it, and it runs at 333ef89 |
+| `eco/` | the ECO stage's scratch route of the changed nets: the DEF wiring tool, the scratch route, the router's check and its gate. Release 1.1's metal-only ECO (`eco/tready*.tcl`, `eco/eco.mk`, with `signoff/pukaki_ans_eco.toml`) stays beside them for reference, and runs at 333ef89. Release-10's ECO steps on release-9's database (`eco/release10.tcl`: the flop-name step, the scan reach step and the scan order's repair) ran inside `flow/eco.tcl` from a20badb to 838ace3, and release-10 ran them at a20badb. The Makefile includes neither, and CI runs neither |
 | `doc/` | the plan, the interface, the design review and the integration notes |
 | `runs/` | the run table and a record of each run that decided something |
