@@ -375,11 +375,27 @@ def hang(path, hung, points):
     return path
 
 
+def inward_ends(path, first_stage):
+    """The path with a synchronizer first stage at either end turned inward: the stretch from the last flop
+    that is no first stage to the end is reversed, so that flop ends the path, and likewise at the start."""
+    path = list(path)
+    for _ in range(2):
+        tail = len(path) - 1
+        while tail > 0 and first_stage[path[tail]]:
+            tail -= 1
+        path = path[:tail] + path[tail:][::-1]
+        path = path[::-1]
+    return path
+
+
 def join_domains(paths, points, first_stage):
-    """The smaller clocks' paths set into the largest, each where its two joins are shortest."""
+    """The smaller clocks' paths set into the largest, each where its two joins are shortest. A path that
+    ends on a synchronizer first stage could only go at the end of the whole path, so its ends are turned
+    inward first."""
     paths = sorted(paths, key=len, reverse=True)
     path = paths[0]
     for other in paths[1:]:
+        other = inward_ends(other, first_stage)
         best = None
         for piece in (other, other[::-1]):
             head, tail = points[piece[0]], points[piece[-1]]

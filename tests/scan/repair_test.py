@@ -6,6 +6,9 @@ column that only the column's last flop reaches, as the compare_data flops of re
 through the column in a bad order and ends there. The repair must leave no hop over 40 um, keep every flop on
 one chain once, and keep the lengths within two flops. Then a flop out of reach of every other must be left
 with its hop, reported.
+
+Then the join of a second clock's path into the first: that path ends on a synchronizer first stage, and no
+first stage may stand beside a join, so the path must still go in where its flops lie, with no hop over 40 um.
 """
 
 import sys
@@ -75,6 +78,19 @@ def main():
     stuck = [(repaired[k][i], repaired[k][i + 1]) for k, i in left]
     ok &= check("a flop out of reach keeps its hops, reported", bool(stuck) and all(lone in pair for pair in stuck),
                 f"left {stuck}")
+
+    # A row of 20 flops on clk, and 5 pclk flops above its middle whose path ends on a first stage
+    points = np.array([(4.0 * k, 0.0) for k in range(20)] + [(36.0 + 4.0 * k, 6.0) for k in range(5)])
+    first_stage = np.array([False] * 24 + [True])
+    clocks = np.array([0] * 20 + [1] * 5)
+    path = scan_chains.join_domains([list(range(20)), list(range(20, 25))], points, first_stage)
+    hops = [float(scan_chains.manhattan(points[a], points[b])) for a, b in zip(path, path[1:])]
+    joins = [i for i in range(len(path) - 1) if clocks[path[i]] != clocks[path[i + 1]]]
+    ok &= check("a path that ends on a first stage joins where it lies", max(hops) <= LIMIT,
+                f"longest {max(hops):.1f} um in {path}")
+    ok &= check("no first stage beside a join", not any(first_stage[path[i]] or first_stage[path[i + 1]]
+                                                        for i in joins), f"{path}")
+    ok &= check("every flop once after the join", sorted(path) == list(range(25)))
     print("RESULT", "PASS" if ok else "FAIL")
     return 0 if ok else 1
 

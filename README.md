@@ -124,7 +124,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `make formal` | SymbiYosys proofs on the group buffer's writer and reader: no word read twice in one full period without a write between, and the release rule that it assumes; then the same proofs on a writer that ignores the first flag, which must fail |
 | `make check-views` | each hand-off view read back: LEF and GDS against the DEF, Liberty against the netlist's ports and the block's port timing, each SDC on the final netlist, and the chain description |
 | `make reset-edges` | an Icarus run of the RTL that counts the clock edges from the fall of `rst_n` to `s_axis_tready` and `m_axis_tvalid` low, and from the fall of `presetn` to `pready` low, against the interface's first edge |
-| `make scan-order` | the scan order's repair (`scripts/scan_chains.py`) on a small placement written in the test: a column of flops behind one neck flop, run through in a bad order, must come out with no hop over 40 um and chain lengths within two flops, and a flop out of reach of every other must be left with its hops, reported |
+| `make scan-order` | the scan order's repair (`scripts/scan_chains.py`) on a small placement written in the test: a column of flops behind one neck flop, run through in a bad order, must come out with no hop over 40 um and chain lengths within two flops, and a flop out of reach of every other must be left with its hops, reported; a second clock's path that ends on a synchronizer first stage must join the first where its flops lie, with no hop over 40 um and no first stage beside the join |
 | `make eco-test` | the ECO stage's wiring tool on a hand-written DEF, including a DEF with another net moved, which it must refuse, and the gate on the router's check (`eco/route_markers.py`) on hand-written reports, including a corner marker against a held net, which it must refuse |
 
 Tools used, all installed on the build machine: `signoff` (the project's sign-off), Yosys, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy (the chain planner), GNU time (peak memory of each stage) and `djxl` from Debian's `libjxl-tools`; `.ci/run` installs the last two when they are missing. The ASAP7 platform of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
