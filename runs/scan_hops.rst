@@ -149,3 +149,12 @@ Two runs on release-9's databases, outside the release:
 
 - Stitch stage of this flow on release-9's ``4_cts.odb`` (scratch clone, 4 threads): the reach step moved the three flops in two rounds and then none, 15,789 scan flops in 16 chains with 2 lockup latches, setup WNS +46.7 ps at SS and hold WNS +14.8 ps at FF on the estimate, 1,478 hold buffers on scan paths and 925 on functional ones. Its plan still had one hop of 40.8 um, ``u_ws2.test_data`` to ``u_gb4.test_addr[0]``. The repair's search had failed within its budget on the chains as cut and succeeded on the same chains reversed. It now tries both ways round (f778a6e), and the planner on that stage's tables then writes chains of 986 and 987 flops with no hop over 40 um. The stage was not run again.
 - The ECO stage's new steps on release-9's ``7_final.odb``, without routing (a scratch script): the reach step moved the three flops up by 5.1 um in two rounds, the repair ordered 54 flops along two passes, 38 scan inputs or scan-out gates were joined anew, and two repeaters and four hold buffers of the old hops drove nothing and were taken out. The traced chains had no fault and no hop over 40 um. Chain 13's new end, ``u_gb7.test_addr[10]``, took over its port's path at a repeater 124.8 um away, and the stage now puts a repeater on such a join for each 45 um (two here).
+
+The pclk path's join (scan-hops-7)
+----------------------------------
+
+The first start of release-11 at e251646 (``runs/release.rst``) stitched one hop of 210.0 um, from ``u_rans_coder.product_sum[20]`` (clk) to ``u_apb_regs.u_sync.stage1[2]`` (pclk), and 1 lockup latch where release-9 had 2 (``build/flow/logs/stitch.log`` of that start). The planner, run offline on that stage's tables with ``/usr/bin/python3``, wrote the stage's plan byte for byte in 1 min 27 s.
+
+The 94 pclk flops lie together at x 4 to 25 um, y 140 to 150 um, and their path through the 40 um neighbour graph ended on ``u_apb_regs.u_sync.stage1[2]``, a synchronizer first stage. No first stage may stand beside a join between clocks, so the join could not put the path anywhere inside the clk path, and the cheapest place left was the clk path's start, 210 um away. The planner's cuts then kept that hop inside chain 7, and the repair found no order for it. Release-9's placement had ended the pclk path on a flop that is no first stage, so no run before showed it.
+
+The join now turns each end of a smaller clock's path inward when it stands on a first stage, as the writer already does at a chain's end: the stretch from the last flop that is no first stage to the end is reversed (``inward_ends`` in ``scripts/scan_chains.py``). On the same tables the plan then has no hop over 40 um (longest 39.9 um), 2 joins between clocks, no first stage beside a join or at a chain's end, and chains of 986 to 987 flops, in 57 s. ``make scan-order`` joins a pclk path that ends on a first stage into a row of clk flops. With ``inward_ends`` taken out it fails, with a hop of 42.0 um at the row's start, and with it it passes. The first start was stopped in global route, and release-11 started again from a clean checkout of 14d6d55.
