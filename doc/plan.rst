@@ -343,7 +343,7 @@ The tree is built before the chains are stitched, and the chains are ordered by 
 - A flop moves to another group only to mend a hop over 40 um.
 - A flop with fewer than two other flops within 40 um can only lie at a chain end. Such flops are peeled off, working inwards, and hung beside their nearest flop.
 - A small group of flops (16 at most) that meets the rest within 40 um through a single flop is a dead end as well, since a chain that enters it can't leave it within reach. It is found as a leaf of the block tree of the 40 um neighbour graph, and hung from that flop as an open path. If that flop is then left in a corridor, with two flops in reach of which one has only two itself, it goes with the group, and the corridor is peeled further. In release-3 this makes ``u_gb7.compare_data`` and ``u_gb6.compare_data``, whose one way out is ``u_gb5.compare_data``, the last cells of chain 11, after ``u_gb4.test_data``.
-- The pclk path is set into the clk path where its two joins are shortest, with no synchronizer's first stage on either side of a join. The path is cut into 16 parts that differ by at most two flops, and each hop still over 40 um is taken onto a cut by reversing a stretch of the path. The parts take the scan inputs in order along the west edge, by the mean position of their flops, and each starts at the end nearer to its port.
+- The pclk path is set into the clk path where its two joins are shortest, with no synchronizer's first stage on either side of a join. A first stage at an end of the pclk path is first turned inward, by reversing the stretch from the last flop that is no first stage, so that the path can go in where its flops lie. The path is cut into 16 parts that differ by at most two flops, and each hop still over 40 um is taken onto a cut by reversing a stretch of the path. The parts take the scan inputs in order along the west edge, by the mean position of their flops, and each starts at the end nearer to its port.
 - Cuts lie about 986 flops apart along the path, so hops over 40 um that lie close together can't all reach one. Each hop still over 40 um is then repaired in the sparse part of the placement around it: the flops reached from its two ends through flops with few others within 40 um. Those flops are ordered again by a depth-first search along every pass that the chains make through the region. Each pass keeps the flops it enters from and leaves to, so the rest of each chain stays as it is, and a pass at a chain's end may end anywhere. Stretches of flops then move between chains where they pass close, until the lengths differ by two flops at most. A flop that no other reaches keeps its hops, and they are reported.
 - A chain that crosses clocks starts on the clk side, because the scan ports are timed on clk, and no chain ends on a synchronizer's first stage.
 
