@@ -1,7 +1,7 @@
 Release 1.2 builds
 ==================
 
-Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict. Release-9 adds c595348's RTL mends (asynchronous reset synchronizers with a test-mode bypass, and running cleared one clk edge after done) and cts-7a's register leaves. Release-10 is an ECO on release-9's database that takes out the causes of release-9's rtl failures and scan hops, and is the first build of release 1.2 to pass sign-off.
+Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict. Release-9 adds c595348's RTL mends (asynchronous reset synchronizers with a test-mode bypass, and running cleared one clk edge after done) and cts-7a's register leaves. Release-10 is an ECO on release-9's database that takes out the causes of release-9's rtl failures and scan hops, and is the first build of release 1.2 to pass sign-off. Release-11 is the first clean ``make signoff`` of one commit with those mends in the stages where their causes lie.
 
 Release-8
 ---------
@@ -162,3 +162,34 @@ The two tests of issue 35, the rtl check and check-layout's chains item, failed 
     SIGNOFF PASS pukaki_ans: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Release 1.2's database therefore passes sign-off, but it was not rebuilt by one clean ``make signoff`` of one commit, which the requirements ask of a signed-off release. Main's flow now carries both mends at the stages where their causes lie, and would build a new layout from synthesis on. That build has not been run.
+
+Release-11
+----------
+
+Release-11 is a clean build of release 1.2 with the mends of issue 35 at their stages: synthesis gives no flop's QN net a name from the RTL (e3ae00a), and the placement and stitch stages run the scan reach step until every group is in reach and repair the scan order (e1f3bc5 to f778a6e). The ECO stage no longer carries release-10's steps (e251646, ``eco/release10.tcl``).
+
+A first start at e251646, from 00:38 UTC on 2026-12-26, was stopped by hand in global route: its stitch stage left one hop of 210.0 um, where the pclk path joined the clk path at its start (scan-hops-7, ``runs/scan_hops.rst``). 14d6d55 mends the join. ``make signoff SIGNOFF_FLAGS=--record`` then ran in a fresh clone of 14d6d55 with an empty build folder and an empty HOME, from 01:11 UTC, in one make. The commits after 14d6d55 change only the records, the plan and the README.
+
+Stages (``build/flow/times.txt``, minutes):
+
+========================= ======= ===========
+stage                     minutes peak GB
+========================= ======= ===========
+synthesis and scan        3.2     0.6
+floorplan and grid        1.6     0.3
+placement                 4.3     1.3
+clock tree                10.8    2.2
+stitch                    7.6     2.1
+global route              8.1     3.1
+detailed route            154.4   38.2
+finish                    3.3     2.3
+ECO stage                 20.5    6.4
+GDS view                  9.5     2.1
+========================= ======= ===========
+
+- The placement's reach step moved 48 flops in three groups (largest move 41.4 um), then none. The stitch stage's reach step moved none. The stitch wrote 15,789 scan flops in 16 chains with 2 lockup latches, and neither the stitch stage nor the finish stage lists a hop over 40 um. Setup WNS at SS was -24.4 ps on the stitch's estimate, all on the paths from ``u_tokenizer.token_cluster[3]`` to ``u_rans_coder.read_data``, and +3.5 ps after the global-route stage's repair. Hold buffers after global route: 1,503 on scan paths, 1,077 on functional paths, none on both.
+- Detailed route started iteration 0 from 14,826 violations and ended with none in 154.4 minutes on 14 threads.
+- The ECO stage moved four drivers to a faster threshold for slew. On ``7_final``'s extraction, setup WNS was +48.2 ps at SS and hold WNS -1.9 ps at FF. The hold repair added 29 buffers (28 on functional endpoints, 1 on a scan input), and 58 nets were routed alone in two scratch rounds, 6.38 router minutes, with no pin over 320 ps of slew on the stage's extraction. ``eco_scan_hops.rpt`` is empty.
+- On the stage's own extraction of the final database, setup WNS is +48.2 ps at SS in func and bist, and hold WNS at FF is +10.4 ps in func, shift and capture and +11.1 ps in bist (``build/flow/reports/8_eco_*.txt``).
+
+The sign-off run started at 05:04. The pictures of the final database are in ``runs/release-11/``.

@@ -10,7 +10,7 @@ The picture shows release 1.0's final database, rebuilt on 2026-12-23, which rel
 
 Release 1.1, commit 333ef89, is signed off: a clean `make signoff` of that commit (release-6, 2026-12-24) gave SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, and `--release` gave SIGNOFF PASS with 31 checks. It has the two RTL defects that c595348 mends: a `rst_n` or `presetn` pulse that no rising edge of its clock samples is lost, and a BIST status capture at the end of a run can read neither done nor running.
 
-Main's flow builds release 1.2 with the two mends that release-10 took in by its ECO stage already in the stages where their causes lie: synthesis gives no flop's QN net a name from the RTL (e3ae00a), and the placement and stitch stages run the scan reach step until the legalizer keeps every group within reach, with the repair of the scan order (e1f3bc5 to f778a6e). A clean `make signoff` of main therefore builds a new layout from synthesis on. That build has not been run; the stitch stage of this flow on release-9's tree database and the rtl check on main's synthesized scan netlist were (`runs/scan_hops.rst`, `runs/logic.rst`).
+Main's flow builds release 1.2 with the two mends that release-10 took in by its ECO stage already in the stages where their causes lie: synthesis gives no flop's QN net a name from the RTL (e3ae00a), and the placement and stitch stages run the scan reach step until the legalizer keeps every group within reach, with the repair of the scan order (e1f3bc5 to f778a6e) and the pclk path's join mended in 14d6d55. Release-11 (`runs/release.rst`) is a clean `make signoff` of 14d6d55, which builds that layout from synthesis on. Its stages up to the ECO stage and the GDS view ran in one make, with no hop over 40 um and setup +48.2 ps at SS and hold +10.4 ps at FF on the ECO stage's extraction. At this commit its sign-off run had started and given no verdict.
 
 | release | commit | how it is rebuilt | verdicts |
 |---|---|---|---|
