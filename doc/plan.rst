@@ -482,7 +482,7 @@ Once the tree exists, the constraints are read again, so that the port budgets c
 
 In shift and capture, clk and pclk come from one test clock, and pclk's small tree would run far ahead of clk's. Buffers are added at the pclk root until its mean arrival is within 10 ps of clk's at SS, or within half the last buffer's step. Release-3 took 15, which leave clk 19.9 ps behind pclk at SS and 5.4 ps behind it at FF.
 
-The tree stage also buffers every input port, because hold repair can't work on a net that a port drives. Each of the 112 functional outputs gets a BUFx2 of its own at its pin as well, so that a long output wire lies inside the block, where the timing views include it. Release-2b had none, and its Liberty arcs of ``s_axis_tready`` were 5.6 to 6.5 ps off (``runs/signoff.rst``). The output buffers are kept out of buffer removal, and the scan outputs get theirs in the stitch stage. Release-3 has 70 input and 112 output buffers from the tree stage. The stage repairs setup only. Hold is repaired after the chains are stitched and again at global route (see `Timing budget`_).
+The tree stage also buffers every input port, because hold repair can't work on a net that a port drives. Each of the 112 functional outputs gets a BUFx2 of its own at its pin as well, so that a long output wire lies inside the block, where the timing views include it. Release-2b had none, and its Liberty arcs of ``s_axis_tready`` were 5.6 to 6.5 ps off (``runs/signoff.rst``). The output buffers are kept out of buffer removal. The scan inputs, which drive nothing before the chains exist, and the scan outputs get theirs in the stitch stage. Release-3 has 70 input and 112 output buffers from the tree stage. The stage repairs setup only. Hold is repaired after the chains are stitched and again at global route (see `Timing budget`_).
 
 Release-3's arrivals are below, with the registers from the stitch stage and the macro clock pins from the tree stage, on the placement estimate:
 

@@ -326,7 +326,8 @@ puts [format "cts: %d buffers at the pclk root, mean arrival of clk less pclk %.
 # chains are stitched (flow/stitch.tcl).
 unset_case_analysis [get_pins u_mbist.bist_select*/QN]
 # Hold repair can't work on a net that a port drives, so every input gets a buffer first. Clock inputs
-# and those held by case analysis are left alone.
+# and those held by case analysis are left alone. The scan inputs drive nothing yet and get theirs when the
+# chains are stitched (flow/stitch.tcl).
 buffer_ports -inputs
 # Each functional output is driven by a buffer of its own at its pin, so that any long wire lies between
 # two cells of the block, where the timing views' arcs include it. The timing model scales only the last

@@ -124,11 +124,21 @@ foreach line $chains {
         set port_out $third
         regexp {\[(\d+)\]} $port_in -> index
         set bterm [$block findBTerm $port_in]
-        set net [$bterm getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block $port_in]
-            $bterm connect $net
+        set port_net [$bterm getNet]
+        if {$port_net eq "NULL"} {
+            set port_net [odb::dbNet_create $block $port_in]
+            $bterm connect $port_net
         }
+        # A buffer stands between each scan input and its chain's first flop, which sign-off's port check
+        # wants for every input. The tree stage buffers the inputs before the chains exist, and in release-11
+        # scan_in[10] drove its first flop's SI alone, since hold repair put no buffer on it.
+        set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$index"]
+        set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        set box [$bterm getBBox]
+        set port_xy [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        place_between $buffer $port_xy $port_xy
         set previous {}
         set previous_clock {}
         continue
