@@ -192,4 +192,35 @@ GDS view                  9.5     2.1
 - The ECO stage moved four drivers to a faster threshold for slew. On ``7_final``'s extraction, setup WNS was +48.2 ps at SS and hold WNS -1.9 ps at FF. The hold repair added 29 buffers (28 on functional endpoints, 1 on a scan input), and 58 nets were routed alone in two scratch rounds, 6.38 router minutes, with no pin over 320 ps of slew on the stage's extraction. ``eco_scan_hops.rpt`` is empty.
 - On the stage's own extraction of the final database, setup WNS is +48.2 ps at SS in func and bist, and hold WNS at FF is +10.4 ps in func, shift and capture and +11.1 ps in bist (``build/flow/reports/8_eco_*.txt``).
 
-The sign-off run started at 05:04. The pictures of the final database are in ``runs/release-11/``.
+The pictures of the final database are in ``runs/release-11/``.
+
+Verdict of the sign-off run, which started at 05:04 and wrote its report at 07:32 (``build/signoff/pukaki_ans/report.json``)::
+
+    PASS  rtl          7 of 7 items passed, 1565 s
+    PASS  gatesim      20 of 20 items passed, 907 s
+    FAIL  electrical   24 of 25 items passed, 5003 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[10]
+    PASS  slack        84 of 84 items passed, 5010 s
+    PASS  clocks       44 of 44 items passed, 7652 s
+    PASS  routing      6 of 6 items passed, 7945 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 914 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pukaki_ans (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+- Every goal is met: 14.40 mW in the standard cells, 97.02 mW in all, setup +48.2 ps at SS in func and bist, and hold at FF +10.4 ps in func, shift and capture and +11.1 ps in bist. Cell area is 11,188.6 um2, with 61,853 placed cells and 544,854 um of wire.
+- ``scan_in[10]`` drives the SI of ``u_gb2.compare_data``, its chain's first flop, with nothing between. The tree stage buffers every input port, but the scan inputs drive nothing before the chains exist, so it skips them, and the stitch stage connected each scan input straight to its first flop. In every earlier build, hold repair had put a hold buffer on each scan input, so the port check found a buffer. In release-11 the first flop of chain 10 needed none. 68e6b0b puts a BUFx2 between each scan input and its chain's first flop in the stitch stage. That stage, run in scratch on release-11's ``4_cts.odb``, leaves every scan input driving one buffer (8 of them the new buffers, and 8 hold buffers that repair put ahead of theirs) and lists no hop over 40 um. Nothing after the stitch stage was built with it. The item stands in ``signoff/pending``.
+- ``lock`` compared the locked limits (3 of 3), since the clone has ``../shared`` beside it. ``record`` wrote ``runs/signoff.csv`` in the clone. The project keeps release-10's figures there, since release-11 is not signed off.
+
+``make signoff`` ended at 07:35 with exit status 2, 6 h 24 min after its start, on the sign-off run's failure. The own checks passed on the final netlist and database: gate-scan (16 chains, 1,990 shift cycles, 0 failing), gate-bist (14 of 14 macros, done 20,912 clk cycles after Update-IR, status 7fff), gate-reset, the read-back of every view, and check-layout::
+
+    PASS   slvt         8.15% SLVT (5038 of 61853 cells; LVT 21973, RVT 34842), limit 32%
+    PASS   utilization  54.09% over the L (cells 11189 um2, macros 38942 um2, L 92685 um2; taps, fill and decap 37917 um2 left out), notch blocked
+    PASS   chains       16 chains of 986 to 987 flops (spread limit 2), longest hop 39.9 um, 0 hops over 40 um
+    PASS   chain_description build/flow/chains.txt matches the traced chains
+    PASS   ir_arm       VDD drop 0.69% (4.8 mV) at (342.5, 92.0) u_gb7.u_macro/VDD, limit 2.40%; 0.86% at 1.25 times the power, limit 3.00%; 146558 of 1376436 pins in the arm, 2.18% worst over the die
+    PASS   ir_arm       VSS rise 0.68% (4.8 mV) at (342.5, 91.6) u_gb7.u_macro/VSS, limit 2.40%; 0.85% at 1.25 times the power, limit 3.00%; 146558 of 1376436 pins in the arm, 1.26% worst over the die
+
+So the clean build of 14d6d55 meets every goal and passes every own check, but is not signed off, on one port. ``make signoff`` took 6 h 24 min against the goal of 4 h 30 min: detailed route took 154.4 minutes and the sign-off run 2 h 28 min. Release-9's detailed route took 141.1 minutes on this machine and release-8's 74.5 minutes on another, and the cause was not traced.
+
+``signoff run signoff/pukaki_ans.toml --release --out build/signoff/release -j 6`` started in the same clone at 05:22, beside the sign-off run, on the same database.

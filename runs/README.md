@@ -76,4 +76,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | scan-hops-6 | 2026-12-25 | release-9's three hops traced offline on its stitch tables; the stitch stage of this flow on release-9's 4_cts.odb (reach step moves 3 flops in two rounds, one hop of 40.8 um left, none after f778a6e's retry on its tables); the ECO stage's new steps on release-9's 7_final without routing (38 scan connections, no hop over 40 um) | +46.7 (SS, stitch estimate) | | +14.8 (FF, stitch estimate) | | | | | | [scan_hops.rst](scan_hops.rst) |
 | release-10 | 2026-12-25 | ECO on release-9's database: a fresh clone of a20badb with release-9's `build/flow`, `make -o build/flow/7_final.odb -o build/flow/7_final.spef -o build/flow/1_synth.v signoff SIGNOFF_FLAGS=--record` (ECO stage: seven RTL-named QN nets renamed, three compare_data flops moved 5.1 um into reach, 54 flops ordered again, 38 scan joins, 52 hold buffers, 131 nets routed): SIGNOFF PASS, 28 checks; every own check passes, longest scan hop 39.9 um; `--release` SIGNOFF PASS, 30 checks, lock and record compared | +65.7 (SS, sign-off) | 0 | +9.4 (FF bist, sign-off) | 0 | routing and drc pass | 11,240 | 48.9 (ECO stage), 219 (the make) | 9.9 | [release.rst](release.rst) |
 | scan-hops-7 | 2026-12-26 | release-11's first start at e251646 stitched one hop of 210.0 um, the pclk path joined at the clk path's start because it ended on a synchronizer first stage; the join turns such ends inward (14d6d55): on that stage's tables offline, no hop over 40 um, longest 39.9 um, chains of 986 to 987 | -24.4 (SS, stitch estimate, first start) | | +14.9 (FF, stitch estimate, first start) | | | | 1.0 (planner, offline) | | [scan_hops.rst](scan_hops.rst) |
-| release-11 | 2026-12-26 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at 14d6d55 (release 1.2 with the mends of issue 35 at their stages), after a first start at e251646 was stopped in global route on a 210 um stitch hop (scan-hops-7): stages to the ECO stage and the GDS view in one make, no hop over 40 um, ECO stage 29 hold buffers and 58 nets routed; sign-off run started at 05:04 | +48.2 (SS, ECO stage extraction) | 0 | +10.4 (FF, ECO stage extraction) | 0 at global route | 0 after detailed route | | 154.4 (detailed route), 20.5 (ECO stage) | 38.2 | [release.rst](release.rst) |
+| release-11 | 2026-12-26 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at 14d6d55 (release 1.2 with the mends of issue 35 at their stages), after a first start at e251646 was stopped in global route on a 210 um stitch hop (scan-hops-7): stages to the ECO stage and the GDS view in one make, no hop over 40 um, ECO stage 29 hold buffers and 58 nets routed: SIGNOFF FAIL, 28 passed, electrical failed on port_buffers (scan_in[10] drives its first flop's SI with no buffer, mended in 68e6b0b, not built); every goal met (standard cells 14.40 mW, total 97.02 mW); every own check passes, longest scan hop 39.9 um; the make took 6 h 24 min | +48.2 (SS, sign-off) | 0 | +10.4 (FF, sign-off) | 0 at global route | 0 after detailed route; drc passes | 11,189 | 154.4 (detailed route), 20.5 (ECO stage), 384 (the make) | 38.2 | [release.rst](release.rst) |
