@@ -223,4 +223,10 @@ Verdict of the sign-off run, which started at 05:04 and wrote its report at 07:3
 
 So the clean build of 14d6d55 meets every goal and passes every own check, but is not signed off, on one port. ``make signoff`` took 6 h 24 min against the goal of 4 h 30 min: detailed route took 154.4 minutes and the sign-off run 2 h 28 min. Release-9's detailed route took 141.1 minutes on this machine and release-8's 74.5 minutes on another, and the cause was not traced.
 
-``signoff run signoff/pukaki_ans.toml --release --out build/signoff/release -j 6`` started in the same clone at 05:22, beside the sign-off run, on the same database.
+``signoff run signoff/pukaki_ans.toml --release --out build/signoff/release -j 6`` ran in the same clone at 14d6d55 from 05:22, beside the sign-off run, on the same database, and ended at 07:50 with exit status 1. Its ``record`` item ran after the run above had written the clone's ``runs/signoff.csv``, and compared against release-11's own figures::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  electrical   24 of 25 items passed, 5236 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[10]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL pukaki_ans (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels

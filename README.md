@@ -14,7 +14,7 @@ Main's flow builds release 1.2 with the two mends that release-10 took in by its
 
 | release | commit | how it is rebuilt | verdicts |
 |---|---|---|---|
-| 1.2 (release-11) | 14d6d55 | `git checkout 14d6d55`, then `make signoff` | SIGNOFF FAIL `pukaki_ans`: 28 passed, `electrical` failed on `port_buffers` (`scan_in[10]`); own checks pass (release-11) |
+| 1.2 (release-11) | 14d6d55 | `git checkout 14d6d55`, then `make signoff` | SIGNOFF FAIL `pukaki_ans`: 28 passed, `electrical` failed on `port_buffers` (`scan_in[10]`); `--release` SIGNOFF FAIL, 29 passed, the same item; own checks pass (release-11) |
 | 1.2 (release-10) | ae0399a, then a20badb | `git checkout ae0399a`, `make build/flow/7_final.odb`; then `git checkout a20badb` and `make -o build/flow/7_final.odb -o build/flow/7_final.spef -o build/flow/1_synth.v signoff` | SIGNOFF PASS `pukaki_ans`, 28 checks (release-10); `--release` 30 checks |
 | 1.1 | 333ef89 | `git checkout 333ef89`, then `make signoff` (builds release 1.0 and the ECO, and signs off both) | SIGNOFF PASS `pukaki_ans_eco`, 30 checks; `--release` 31 checks (release-6) |
 | 1.0 | 0ea747e | `git checkout 0ea747e`, then `make signoff` | SIGNOFF PASS `pukaki_ans`, 29 checks (release-3); `--release` 30 checks |
