@@ -76,7 +76,7 @@ The sensor side delivers each frame as a sequence of groups, each group in raste
 - A frame start inside a group drops that group, which gives no packet, and sets ``EVENT.align``.
 - After the last group of a frame that this copy codes, samples up to the next ``s_axis_tuser`` are accepted and discarded.
 - After the clk domain leaves reset, the ingest accepts and discards samples up to the next ``s_axis_tuser``, so that a frame is never coded from its middle.
-- ``s_axis_tready`` is low while ``CTRL.enable`` is clear, while the clk domain is in reset, and while both halves of the group buffer hold groups that are not yet coded. The ingest decides ready for the beat after next, which gives three more kinds of low. While the next group can't start yet (``CTRL.enable`` clear, no free buffer half, or the next group's position not yet computed), ``s_axis_tready`` is low in every other cycle after the first that could take the last sample of a group, until that sample is taken. A group of two to five samples has its last sample taken no earlier than five cycles after its first, and the sample after a group of one sample waits as long, so ``s_axis_tready`` is low for up to four cycles around such a group. Only the frame's last group can be that small. When ``GROUP_FIRST`` names a group of one or two samples, ``s_axis_tready`` is low in every other cycle outside that group.
+- ``s_axis_tready`` is low while ``CTRL.enable`` is clear, while the clk domain is in reset, and while both halves of the group buffer hold groups that are not yet coded. The ingest decides ready for the beat after next, which gives four more kinds of low. While the next group can't start yet (``CTRL.enable`` clear, no free buffer half, or the next group's position not yet computed), ``s_axis_tready`` is low in every other cycle after the first that could take the last sample of a group, until that sample is taken. A group of two to five samples has its last sample taken no earlier than five cycles after its first, and the sample after a group of one sample waits as long, so ``s_axis_tready`` is low for up to four cycles around such a group. Before a group of one or two samples, ``s_axis_tready`` is also low in every other cycle until that group's first sample is taken. Only the frame's last group can be that small. When ``GROUP_FIRST`` names a group of one or two samples, ``s_axis_tready`` is low in every other cycle outside that group.
 - Clearing ``CTRL.enable`` takes effect after the last sample of the group that is being received, so a group is always coded with one set of tables. Between groups it takes effect at once. Setting it again goes on with the frame's next group.
 
 A frame must span at least two groups (wider or taller than 128 samples), because a frame of one group carries its data in the global section, which this block does not write.
