@@ -315,6 +315,8 @@ Hold has 8 ps of uncertainty at SS and at FF, and its repair adds a margin of 15
 
 Hold is repaired in the stitch stage at both corners, and again at global route with the same margin for what the placement estimate missed (``flow/global_route.tcl``). The kit's hold cells HB1xp67 to HB4xp67 are allowed for these repairs only. The crossings between clk and pclk, which the functional constraints leave without a hold check, are repaired with the 108 ps of the capture constraints. Release-3 inserted 2,483 hold buffers in the stitch stage, 2,476 of them HB4xp67, and ends the stage at +15.0 ps at FF and +17.2 ps at SS. Its mode reports of ``5_stitch`` give the same +15.0 ps at FF. Global route added 347, which makes 2,830 (2,822 of them HB4xp67), and leaves +15.1 ps at FF and +28.2 ps at SS on the global routes (``build/flow/logs/global_route.log``).
 
+Setup is repaired to zero in the tree, stitch and global-route stages, on estimated wires. The ECO stage is the first on the extraction, and there the cell with the longest stage delay on the worst path takes the next faster threshold of the same cell, one at a time, until setup at SS is at least +45 ps, 5 ps over the goal of ``signoff/pukaki_ans.toml`` (``flow/eco.tcl``). A threshold swap keeps the cell's footprint and pins, so no wire changes. The extraction came out 44.7 ps better than the global-route estimate in release-11 and 33.6 ps better in release-12, which gave +35.2 ps, under the goal, with no such step (``runs/release.rst``).
+
 Each fakeram input needs about 50 ps of hold at every corner, so up to about five hold buffers an input, which is why each macro has a channel at its pin edge.
 
 ============= ========================= =========================

@@ -157,6 +157,54 @@ for {set round 1} {1} {incr round} {
 }
 puts "eco: $swapped drivers moved to a faster threshold, [expr {[llength $sized] - [llength $split]}] buffers sized up and [llength $split] added for slew"
 
+# SETUP
+# The stages before this one repair setup to zero on estimated wires, and this is the first stage on the
+# extraction. The goal of signoff/pukaki_ans.toml is +40 ps at SS in func and bist. The extraction came out
+# 44.7 ps better than the global-route estimate in release-11 and 33.6 ps in release-12, which gave +35.2 ps,
+# under the goal. Until setup reaches the goal and 5 ps, the cell on the worst path with the longest
+# stage delay takes the next faster threshold of the same cell, which keeps its footprint and pins, so no
+# wire changes. Flops keep theirs. repair_timing's own threshold move (-sequence vt_swap) stopped in the
+# global router's callback on release-12's database, so the swap is done here, as in the slew step.
+set setup_goal 45.0
+set setup_swaps 0
+while {[set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]] < $setup_goal} {
+    if {$setup_swaps >= 200} {
+        puts [format "eco: setup %.1f ps after 200 threshold swaps, which is where the step stops" $wns]
+        break
+    }
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set best ""
+    set best_delay 0.0
+    set input_arrival ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "input"} {
+            set input_arrival $arrival
+            continue
+        }
+        if {$input_arrival eq ""} continue    ;# the startpoint's output
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        set delay [expr {$arrival - $input_arrival}]
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt] && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]
+                && $delay > $best_delay} {
+            set best [get_full_name $cell]
+            set best_delay $delay
+            set best_master $stem[dict get {R L L SL} $vt]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "eco: setup %.1f ps, and no cell on the worst path has a faster threshold" $wns]
+        break
+    }
+    puts [format "eco: %s from %s to %s for setup (%.1f ps, stage %.1f ps)" $best \
+        [get_property [get_cells $best] ref_name] $best_master $wns $best_delay]
+    replace_cell [get_cells $best] $best_master
+    incr setup_swaps
+}
+puts "eco: $setup_swaps cells moved to a faster threshold for setup"
+
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: extracted setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
