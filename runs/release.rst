@@ -1,7 +1,7 @@
 Release 1.2 builds
 ==================
 
-Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict. Release-9 adds c595348's RTL mends (asynchronous reset synchronizers with a test-mode bypass, and running cleared one clk edge after done) and cts-7a's register leaves. Release-10 is an ECO on release-9's database that takes out the causes of release-9's rtl failures and scan hops, and is the first build of release 1.2 to pass sign-off. Release-11 is the first clean ``make signoff`` of one commit with those mends in the stages where their causes lie.
+Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict. Release-9 adds c595348's RTL mends (asynchronous reset synchronizers with a test-mode bypass, and running cleared one clk edge after done) and cts-7a's register leaves. Release-10 is an ECO on release-9's database that takes out the causes of release-9's rtl failures and scan hops, and is the first build of release 1.2 to pass sign-off. Release-11 is the first clean ``make signoff`` of one commit with those mends in the stages where their causes lie. Release-12 is the clean ``make signoff`` of 6b33387, which also buffers each scan input in the stitch stage.
 
 Release-8
 ---------
@@ -230,3 +230,77 @@ So the clean build of 14d6d55 meets every goal and passes every own check, but i
             fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[10]
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF FAIL pukaki_ans (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels
+
+Release-12
+----------
+
+Release-12 is a clean build of 6b33387, which has 68e6b0b's buffer on each scan input in the stitch stage. ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 6b33387 with an empty build folder and an empty HOME, from 14:13 UTC on 2026-12-26, in one make, on a machine with nothing of the earlier builds. Nothing else ran beside its stages up to the GDS view, except the CI test of 8dc3508 (14:17 to 14:23).
+
+Stages (``build/flow/times.txt``, minutes):
+
+========================= ======= ===========
+stage                     minutes peak GB
+========================= ======= ===========
+synthesis and scan        2.0     0.6
+floorplan and grid        1.3     0.3
+placement                 2.9     1.3
+clock tree                6.1     2.2
+stitch                    3.5     2.1
+global route              4.8     3.1
+detailed route            67.2    38.0
+finish                    1.7     2.3
+ECO stage                 14.8    7.3
+GDS view                  5.6     2.1
+========================= ======= ===========
+
+- The placement's reach step moved 48 flops in three groups (largest move 41.4 um), then none, and the stitch stage's moved none, as in release-11. The stitch wrote 15,789 scan flops in 16 chains with 2 lockup latches. Each scan input drives one buffer: 8 drive their ``scan_in_buffer``, and 8 drive a hold buffer ahead of theirs (read from ``5_stitch.odb``). No stage lists a hop over 40 um (``stitch_scan_hops.rpt``, ``finish_scan_hops.rpt`` and ``eco_scan_hops.rpt`` are empty). Setup WNS at SS was -24.4 ps on the stitch's estimate, on the paths from ``u_tokenizer.token_cluster[3]`` to ``u_rans_coder.read_data``, and +1.6 ps after the global-route stage's repair, with no overflow. Hold buffers after global route: 1,485 on scan paths, 1,098 on functional paths, none on both.
+- Detailed route started iteration 0 from 14,751 violations, then 1,472, 647 and 4, and ended with none, in 67.2 minutes on 14 threads, against 154.4 minutes for release-11's router. Here the router had the machine to itself, but for a read of ``5_stitch.odb`` of under a minute. What ran beside release-11's router is not recorded, and the difference was not traced.
+- The ECO stage moved five drivers to a faster threshold for slew. On ``7_final``'s extraction, setup WNS was +35.2 ps at SS and hold WNS -6.5 ps at FF. The hold repair added 38 buffers, and 77 nets were routed alone in two scratch rounds, 4.58 router minutes; the first round's check found 3 markers against other nets and the second none. No pin is over 320 ps of slew on the stage's extraction.
+- On the stage's own extraction of the final database, setup WNS is +35.2 ps at SS in func and bist, on ``u_tokenizer.token_cluster[3]`` to ``u_rans_coder.read_data[2]``, and hold WNS at FF is +10.4 ps in func, shift and capture and +10.6 ps in bist (``build/flow/reports/8_eco_*.txt``).
+
+The pictures of the final database are in ``runs/release-12/``.
+
+Verdict of the sign-off run, which started at 16:09 and wrote its report at 17:28 (``build/signoff/pukaki_ans/report.json``)::
+
+    PASS  rtl          7 of 7 items passed, 825 s
+    PASS  gatesim      20 of 20 items passed, 448 s
+    FAIL  electrical   25 of 26 items passed, 2404 s
+            fail pending/port_buffers: nothing fails under the pending row pukaki_ans:electrical:port_buffers: remove the row
+    PASS  slack        84 of 84 items passed, 2413 s
+    PASS  power        4 of 4 items passed, 3502 s
+    ERROR routing      5 of 6 items passed, 4299 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 116 STEP 3042 ;; see .../routing/tile21-2.log
+    FAIL  goals        9 of 11 items passed, 0 s
+            fail setup_slack_func_SS_ns: 0.03519 (at least 0.04)
+            fail setup_slack_bist_SS_ns: 0.03519 (at least 0.04)
+    PASS  faults       4 of 4 items passed, 459 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pukaki_ans (not signed off): 26 passed; failed: routing, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+- ``port_buffers`` passes: every port meets a buffer. The item fails only because ``signoff/pending`` still listed it, and 3c8ac04 removes the row.
+- The goals of setup at SS miss: +35.2 ps in func and bist against at least +40 ps. The tree, stitch and global-route stages repair setup to zero on estimated wires, and the ECO stage repaired setup only below zero, so the goal rested on the extraction coming out better than the estimate: by 44.7 ps in release-11 and by 33.6 ps here. 00ddf1e gives the ECO stage threshold swaps on the worst path until setup at SS is at least +45 ps (``doc/plan.rst``, Timing budget). Every other goal is met: 14.39 mW in the standard cells, 97.01 mW in all, hold +10.4 ps at FF.
+- The ``rules`` item of ``routing`` did not run to its end: the kernel stopped its tile 21-2 (12.4 GB) for want of memory at 17:20, while a scratch build of 00ddf1e's ECO stage (below) wrote its views beside the two sign-off runs. The same item passed in the ``--release`` run on the same database. It is an error of this run, not a verdict on the layout.
+- Cell area is 11,190 um2, with 61,878 placed cells and 544,912 um of wire.
+
+``make signoff`` ended at 17:30 with exit status 2, 3 h 16 min after its start, on the sign-off run's failure. The own checks passed on the final netlist and database: gate-scan (16 chains, 1,990 shift cycles, 0 failing), gate-bist (14 of 14 macros, done 20,912 clk cycles after Update-IR, status 7fff), gate-reset, the read-back of every view, and check-layout::
+
+    PASS   slvt         8.14% SLVT (5038 of 61878 cells; LVT 21975, RVT 34865), limit 32%
+    PASS   utilization  54.09% over the L (cells 11190 um2, macros 38942 um2, L 92685 um2; taps, fill and decap 37916 um2 left out), notch blocked
+    PASS   chains       16 chains of 986 to 987 flops (spread limit 2), longest hop 39.9 um, 0 hops over 40 um
+    PASS   chain_description build/flow/chains.txt matches the traced chains
+    PASS   ir_arm       VDD drop 0.69% (4.8 mV) at (342.5, 92.0) u_gb7.u_macro/VDD, limit 2.40%; 0.86% at 1.25 times the power, limit 3.00%; 146530 of 1376426 pins in the arm, 2.18% worst over the die
+    PASS   ir_arm       VSS rise 0.68% (4.8 mV) at (342.5, 91.6) u_gb7.u_macro/VSS, limit 2.40%; 0.85% at 1.25 times the power, limit 3.00%; 146530 of 1376426 pins in the arm, 1.26% worst over the die
+
+``signoff run signoff/pukaki_ans.toml --release --out build/signoff/release -j 6`` ran in the same clone from 16:27, beside the sign-off run, on the same database, and ended at 17:51 with exit status 1. Its ``record`` item compared against the clone's ``runs/signoff.csv`` as the run above had written it::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  electrical   25 of 26 items passed, 3000 s
+            fail pending/port_buffers: nothing fails under the pending row pukaki_ans:electrical:port_buffers: remove the row
+    PASS  routing      6 of 6 items passed, 4366 s
+    FAIL  goals        9 of 11 items passed, 0 s
+            fail setup_slack_func_SS_ns: 0.03519 (at least 0.04)
+            fail setup_slack_bist_SS_ns: 0.03519 (at least 0.04)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL pukaki_ans (not signed off): 28 passed; failed: electrical, goals; not applicable: frozen, antenna, rebuilt, levels
+
+The ECO stage of 00ddf1e was run in scratch on a copy of release-12's ``build/flow`` up to ``7_final``, from 16:56 (``make final views``, 25 minutes). It moved one buffer on the worst path (``place3864``, BUFx2 from LVT to SLVT, a stage of 85.7 ps), which took setup at SS from +35.2 to +45.7 ps, and then made the same hold repair and routing as above (38 buffers, 77 nets, no marker after the second round). ``signoff run --only slack,power,goals`` on that database passed slack (84 of 84) and power, with setup +45.7 ps and hold +10.4 ps; ``goals`` passed 8 of 11 and could not judge the three goals whose figures come from checks that ``--only`` left out (bench cycles and die area). That is a scratch build, not a release.
