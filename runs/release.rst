@@ -1,7 +1,7 @@
 Release 1.2 builds
 ==================
 
-Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict. Release-9 adds c595348's RTL mends (asynchronous reset synchronizers with a test-mode bypass, and running cleared one clk edge after done) and cts-7a's register leaves. Release-10 is an ECO on release-9's database that takes out the causes of release-9's rtl failures and scan hops, and is the first build of release 1.2 to pass sign-off. Release-11 is the first clean ``make signoff`` of one commit with those mends in the stages where their causes lie. Release-12 is the clean ``make signoff`` of 6b33387, which also buffers each scan input in the stitch stage.
+Release 1.2 is release 1.1's design with a clock tree of BUFx6f register leaves (cts-6b, ``runs/cts.rst``), bcce855's port budgets and hold margin, clock-trace-1's macro feeds, and an ECO stage that routes only the changed nets (``runs/eco_stage.rst``). Its goals stand in ``signoff/pukaki_ans.toml``. Release-7 was stopped in detailed route because its tree (cts-6d) put 71.3 ps of clock slew on register pins on the global routes. Release-8 is the first build of release 1.2 to reach a sign-off verdict. Release-9 adds c595348's RTL mends (asynchronous reset synchronizers with a test-mode bypass, and running cleared one clk edge after done) and cts-7a's register leaves. Release-10 is an ECO on release-9's database that takes out the causes of release-9's rtl failures and scan hops, and is the first build of release 1.2 to pass sign-off. Release-11 is the first clean ``make signoff`` of one commit with those mends in the stages where their causes lie. Release-12 is the clean ``make signoff`` of 6b33387, which also buffers each scan input in the stitch stage. Release-13, the clean ``make signoff`` of 3c8ac04 with the ECO stage's setup step, is release 1.2 as signed off.
 
 Release-8
 ---------
@@ -304,3 +304,67 @@ Verdict of the sign-off run, which started at 16:09 and wrote its report at 17:2
     SIGNOFF FAIL pukaki_ans (not signed off): 28 passed; failed: electrical, goals; not applicable: frozen, antenna, rebuilt, levels
 
 The ECO stage of 00ddf1e was run in scratch on a copy of release-12's ``build/flow`` up to ``7_final``, from 16:56 (``make final views``, 25 minutes). It moved one buffer on the worst path (``place3864``, BUFx2 from LVT to SLVT, a stage of 85.7 ps), which took setup at SS from +35.2 to +45.7 ps, and then made the same hold repair and routing as above (38 buffers, 77 nets, no marker after the second round). ``signoff run --only slack,power,goals`` on that database passed slack (84 of 84) and power, with setup +45.7 ps and hold +10.4 ps; ``goals`` passed 8 of 11 and could not judge the three goals whose figures come from checks that ``--only`` left out (bench cycles and die area). That is a scratch build, not a release.
+
+Release-13
+----------
+
+Release-13 is the clean build of 3c8ac04, which adds 00ddf1e's setup step to the ECO stage and empties ``signoff/pending``. ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 3c8ac04 with an empty build folder and an empty HOME, from 17:43 UTC on 2026-12-26, in one make. The commits after 3c8ac04 change only the records and the README. Release-12's ``--release`` run and a scratch check of slack ran beside its first ten minutes, a timing read of a minute beside its stitch stage, and the CI test of 5680317 beside its ECO stage (19:17 to 19:28).
+
+Stages (``build/flow/times.txt``, minutes):
+
+========================= ======= ===========
+stage                     minutes peak GB
+========================= ======= ===========
+synthesis and scan        1.8     0.6
+floorplan and grid        1.2     0.3
+placement                 2.2     1.3
+clock tree                5.6     2.2
+stitch                    3.5     2.1
+global route              4.8     3.1
+detailed route            66.5    39.5
+finish                    2.1     2.3
+ECO stage                 22.5    7.5
+GDS view                  6.3     2.1    
+========================= ======= ===========
+
+- Every stage up to global route gave release-12's figures: 48 flops moved by the placement's reach step, 15,789 scan flops in 16 chains with 2 lockup latches, each scan input driving one buffer, setup at SS -24.4 ps on the stitch's estimate and +1.6 ps at global route with no overflow, and 1,485 and 1,098 hold buffers on scan and functional paths. No stage lists a hop over 40 um.
+- Detailed route started iteration 0 from 14,772 violations, against release-12's 14,751 from the same global route, then 1,490, 661, 5, 1 and 1, and ended with none in iteration 6 (release-12's in iteration 4), in 66.5 minutes on 14 threads. So the router does not repeat itself exactly at 14 threads.
+- The ECO stage moved the same five drivers to a faster threshold for slew. On ``7_final``'s extraction setup WNS was +35.3 ps at SS, and the setup step moved one buffer (``place3864``, BUFx2 from LVT to SLVT, a stage of 85.7 ps), which gave +45.2 ps. Hold WNS was -6.1 ps at FF, and the hold repair added 24 buffers. 76 nets were routed alone in three scratch rounds, 8.36 router minutes; the checks found 4 and then 1 marker against other nets, and none after the third round. No pin is over 320 ps of slew on the stage's extraction.
+- On the stage's own extraction of the final database, setup WNS is +45.1 ps at SS in func and bist, and hold WNS at FF is +10.0 ps in func, shift and capture and +10.7 ps in bist (``build/flow/reports/8_eco_*.txt``).
+
+The pictures of the final database are in ``runs/release-13/``.
+
+Verdict of the sign-off run, which started at 19:45 and wrote its report at 21:07 (``build/signoff/pukaki_ans/report.json``)::
+
+    PASS  rtl          7 of 7 items passed, 869 s
+    PASS  gatesim      20 of 20 items passed, 492 s
+    PASS  electrical   25 of 25 items passed, 3092 s
+    PASS  slack        84 of 84 items passed, 3096 s
+    PASS  routing      6 of 6 items passed, 4312 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 598 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pukaki_ans: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+- Every goal is met: 14.39 mW in the standard cells, 97.01 mW in all, setup +45.1 ps at SS in func and bist, and hold +10.0 ps at FF. Cell area is 11,189.8 um2, with 61,877 placed cells and 544,927 um of wire. ``runs/signoff.csv`` holds this run's figures.
+- ``lock`` compared the locked limits (3 of 3), since the clone has ``../shared`` beside it.
+
+``make signoff`` ended at 21:08 with exit status 0, 3 h 26 min after its start. The own checks passed on the final netlist and database: gate-scan (16 chains, 1,990 shift cycles, 0 failing), gate-bist (14 of 14 macros, done 20,912 clk cycles after Update-IR, status 7fff), gate-reset, the read-back of every view, and check-layout::
+
+    PASS   slvt         8.14% SLVT (5039 of 61877 cells; LVT 21974, RVT 34864), limit 32%
+    PASS   utilization  54.09% over the L (cells 11190 um2, macros 38942 um2, L 92685 um2; taps, fill and decap 37916 um2 left out), notch blocked
+    PASS   chains       16 chains of 986 to 987 flops (spread limit 2), longest hop 39.9 um, 0 hops over 40 um
+    PASS   chain_description build/flow/chains.txt matches the traced chains
+    PASS   ir_arm       VDD drop 0.69% (4.8 mV) at (342.5, 92.0) u_gb7.u_macro/VDD, limit 2.40%; 0.86% at 1.25 times the power, limit 3.00%; 146534 of 1376428 pins in the arm, 2.18% worst over the die
+    PASS   ir_arm       VSS rise 0.68% (4.8 mV) at (342.5, 91.6) u_gb7.u_macro/VSS, limit 2.40%; 0.85% at 1.25 times the power, limit 3.00%; 146534 of 1376428 pins in the arm, 1.26% worst over the die
+
+So one ``make signoff`` from a clean checkout of 3c8ac04 gives SIGNOFF PASS, meets every goal, and passes every own check, in 3 h 26 min against the goal of 4 h 30 min.
+
+``signoff run signoff/pukaki_ans.toml --release --out build/signoff/release -j 6`` ran in the same clone from 19:55, beside the sign-off run, on the same database. It ended at 21:17 with exit status 0. Its ``record`` item compared against the clone's ``runs/signoff.csv`` as the run above had written it::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  routing      6 of 6 items passed, 4270 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 660 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pukaki_ans: 30 passed; not applicable: frozen, antenna, rebuilt, levels

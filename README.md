@@ -2,18 +2,19 @@
 
 Pukaki-ANS is the lossless JPEG XL modular-mode entropy encoder of a camera processor. It takes one 12-bit raw channel on AXI4-Stream in 128x128 groups, predicts each sample through a meta-adaptive tree, codes the residuals with rANS, and sends each group's section of the codestream on a 64-bit AXI4-Stream, bit-exact to what a JPEG XL decoder reads. Firmware loads the tables over APB and writes the headers. The block is one flat ASAP7 level, `pukaki_ans`, with 14 SRAM macros, clocked at 800 MHz, in an L-shaped outline.
 
-<img src="runs/signoff/units.png" alt="placement of the released block, coloured by unit" width="600">
+<img src="runs/release-13/units.png" alt="placement of release 1.2, coloured by unit" width="600">
 
-The picture shows release 1.0's final database, rebuilt on 2026-12-23, which release 1.1 shares cell for cell: the standard cells coloured by unit, the 14 macros in grey, the northeast notch in light grey, and the pins in red on the west and south edges and on the notch's west edge (the input stream). `scripts/unit_picture.tcl` draws it (`make picture`). The plan drawn from release 1.0's DEF, with rows and pins by interface, is `runs/signoff/plan.png`, and the routed layouts are `runs/signoff/layout.png` and `runs/eco/layout.png`.
+The picture shows release 1.2's final database (release-13): the standard cells coloured by unit, the 14 macros in dark grey and the northeast notch in light grey. `scripts/unit_picture.tcl` draws it (`make picture`, as `build/flow/8_eco_units.png`). The plan with rows and pins by interface is `runs/release-13/plan.png`, and the routed layout is `runs/release-13/layout.png`. Release 1.0's pictures, which release 1.1 shares cell for cell, are `runs/signoff/units.png`, `runs/signoff/plan.png`, `runs/signoff/layout.png` and `runs/eco/layout.png`.
 
-**Status: release 1.2 is not signed off by a clean `make signoff`, and the last release signed off that way stays 1.1.** Release-12 (`runs/release.rst`) is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 6b33387, with an empty HOME, in 3 h 16 min. Its sign-off run gave SIGNOFF FAIL with 26 checks passed, rtl 7 of 7 and gatesim 20 of 20 among them, on three items: the goals of setup at SS, +35.2 ps against at least +40 ps; `electrical`, only because `signoff/pending` still listed `port_buffers`, which passes now that the stitch stage buffers each scan input; and `routing`, whose `rules` item the kernel stopped for memory while a scratch build ran beside it, and which passed in the `--release` run on the same database (SIGNOFF FAIL, 28 passed, on the other two items). Every other goal is met and every own check passes on its database: gate-scan, gate-bist (14 of 14), gate-reset, the read-back of the views, and check-layout with no scan hop over 40 um. 00ddf1e gives the ECO stage threshold swaps until setup at SS is at least +45 ps, and 3c8ac04 empties `signoff/pending`. Run in scratch on release-12's routed database, that ECO stage gave +45.7 ps at sign-off's slack check (eco-setup-1). No clean `make signoff` of 3c8ac04 or later has finished. The last layout that finished a clean `make signoff` is release-12's, at 6b33387. Release-10, an ECO on release-9's database, passes sign-off (SIGNOFF PASS, 28 checks; `--release`, 30 checks), but no one commit rebuilds it from a clean checkout. Release 1.2 has c595348's two RTL mends (each reset clears its synchronizer at once, with a bypass in test mode, and the BIST engine clears running one clk edge after done) and cts-7a's register leaves.
+**Status: release 1.2, commit 3c8ac04, is signed off. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 3c8ac04 (release-13, 2026-12-26) gave SIGNOFF PASS at `pukaki_ans` with 29 checks, and `--release` on its database gave SIGNOFF PASS with 30 checks.** Release-13 (`runs/release.rst`) ran with an empty HOME, in one make of 3 h 26 min. rtl passed 7 of 7 and gatesim 20 of 20, every goal below is met, and every own check passes on its database: gate-scan, gate-bist (14 of 14), gate-reset, the read-back of the views, and check-layout with 16 chains of 986 to 987 flops and no scan hop over 40 um. `signoff/pending` is empty. Release-12, the clean build of 6b33387 before the ECO stage's setup step (00ddf1e), gave SIGNOFF FAIL: setup at SS was +35.2 ps against the goal of +40 ps, `signoff/pending` still listed `port_buffers`, and its `routing` run was stopped for memory. Release 1.2 has c595348's two RTL mends (each reset clears its synchronizer at once, with a bypass in test mode, and the BIST engine clears running one clk edge after done) and cts-7a's register leaves.
 
 Release 1.1, commit 333ef89, is signed off: a clean `make signoff` of that commit (release-6, 2026-12-24) gave SIGNOFF PASS at `pukaki_ans_eco` with 30 checks, and `--release` gave SIGNOFF PASS with 31 checks. It has the two RTL defects that c595348 mends: a `rst_n` or `presetn` pulse that no rising edge of its clock samples is lost, and a BIST status capture at the end of a run can read neither done nor running.
 
-Main's flow builds release 1.2 with the two mends that release-10 took in by its ECO stage in the stages where their causes lie: synthesis gives no flop's QN net a name from the RTL (e3ae00a), and the placement and stitch stages run the scan reach step until the legalizer keeps every group within reach, with the repair of the scan order (e1f3bc5 to f778a6e) and the pclk path's join (14d6d55). The stitch stage also buffers each scan input (68e6b0b), and the ECO stage repairs setup on the extraction to +45 ps by threshold swaps (00ddf1e). A clean `make signoff` of main differs from release-12's from the ECO stage on.
+Main's flow builds release 1.2 with the two mends that release-10 took in by its ECO stage in the stages where their causes lie: synthesis gives no flop's QN net a name from the RTL (e3ae00a), and the placement and stitch stages run the scan reach step until the legalizer keeps every group within reach, with the repair of the scan order (e1f3bc5 to f778a6e) and the pclk path's join (14d6d55). The stitch stage also buffers each scan input (68e6b0b), and the ECO stage repairs setup on the extraction to +45 ps by threshold swaps (00ddf1e). The commits after 3c8ac04 change only the records and the README.
 
 | release | commit | how it is rebuilt | verdicts |
 |---|---|---|---|
+| 1.2 | 3c8ac04 | `git checkout 3c8ac04`, then `make signoff` | SIGNOFF PASS `pukaki_ans`, 29 checks (release-13); `--release` SIGNOFF PASS, 30 checks; own checks pass |
 | 1.2 (release-12) | 6b33387 | `git checkout 6b33387`, then `make signoff` | SIGNOFF FAIL `pukaki_ans`: 26 passed; failed setup goals (+35.2 ps), `electrical` on the stale pending row of `port_buffers`, `routing` stopped for memory; `--release` SIGNOFF FAIL, 28 passed, the same goals and pending row; own checks pass (release-12) |
 | 1.2 (release-11) | 14d6d55 | `git checkout 14d6d55`, then `make signoff` | SIGNOFF FAIL `pukaki_ans`: 28 passed, `electrical` failed on `port_buffers` (`scan_in[10]`); `--release` SIGNOFF FAIL, 29 passed, the same item; own checks pass (release-11) |
 | 1.2 (release-10) | ae0399a, then a20badb | `git checkout ae0399a`, `make build/flow/7_final.odb`; then `git checkout a20badb` and `make -o build/flow/7_final.odb -o build/flow/7_final.spef -o build/flow/1_synth.v signoff` | SIGNOFF PASS `pukaki_ans`, 28 checks (release-10); `--release` 30 checks |
@@ -33,15 +34,15 @@ Release 1.2 recovers power in the standard cells and takes in the fixes that the
 
 Its goals, in `signoff/pukaki_ans.toml`, with release 1.1's figures (release-6) and those of release 1.2's builds:
 
-| goal | bound | release 1.1 | release-8 | release-9 | release-10 (1.2) | release-11 (1.2, clean) | release-12 (1.2, clean) |
-|---|---|---|---|---|---|---|---|
-| standard-cell power, `power_mw - macro_power_mw` | at most 15.12 mW (90% of release 1.1) | 16.80 mW | 14.29 mW | 14.40 mW | 14.40 mW | 14.40 mW | 14.39 mW |
-| total power, `power_mw` | below 99.42 mW | 99.42 mW | 96.90 mW | 97.01 mW | 97.02 mW | 97.02 mW | 97.01 mW |
-| setup WNS at SS, func and bist | at least +40 ps | +97.0 ps | +99.1 ps | +65.7 ps | +65.7 ps | +48.2 ps | +35.2 ps: missed |
-| hold WNS at FF, every mode | at least 0 | +10.0 ps | +4.2 ps | +10.7 ps | +9.4 ps (bist) | +10.4 ps (func, shift, capture) | +10.4 ps (func, shift, capture) |
-| `make signoff` from a clean checkout | within 4 h 30 min | 4 h 04 min, with release 1.1's two sign-off runs | about 3 h 45 min, not in one make (`runs/release.rst`) | 5 h 28 min in two makes, with detailed route at 141 min (`runs/release.rst`) | not a clean build: the ECO stage and sign-off on release-9's database took 3 h 39 min in one make | 6 h 24 min in one make, with detailed route at 154 min and the sign-off run at 2 h 28 min: missed | 3 h 16 min in one make, with detailed route at 67 min and the sign-off run at 1 h 19 min |
+| goal | bound | release 1.1 | release-8 | release-9 | release-10 (1.2) | release-11 (1.2, clean) | release-12 (1.2, clean) | release-13 (1.2, signed off) |
+|---|---|---|---|---|---|---|---|---|
+| standard-cell power, `power_mw - macro_power_mw` | at most 15.12 mW (90% of release 1.1) | 16.80 mW | 14.29 mW | 14.40 mW | 14.40 mW | 14.40 mW | 14.39 mW | 14.39 mW |
+| total power, `power_mw` | below 99.42 mW | 99.42 mW | 96.90 mW | 97.01 mW | 97.02 mW | 97.02 mW | 97.01 mW | 97.01 mW |
+| setup WNS at SS, func and bist | at least +40 ps | +97.0 ps | +99.1 ps | +65.7 ps | +65.7 ps | +48.2 ps | +35.2 ps: missed | +45.1 ps |
+| hold WNS at FF, every mode | at least 0 | +10.0 ps | +4.2 ps | +10.7 ps | +9.4 ps (bist) | +10.4 ps (func, shift, capture) | +10.4 ps (func, shift, capture) | +10.0 ps (func, shift, capture) |
+| `make signoff` from a clean checkout | within 4 h 30 min | 4 h 04 min, with release 1.1's two sign-off runs | about 3 h 45 min, not in one make (`runs/release.rst`) | 5 h 28 min in two makes, with detailed route at 141 min (`runs/release.rst`) | not a clean build: the ECO stage and sign-off on release-9's database took 3 h 39 min in one make | 6 h 24 min in one make, with detailed route at 154 min and the sign-off run at 2 h 28 min: missed | 3 h 16 min in one make, with detailed route at 67 min and the sign-off run at 1 h 19 min | 3 h 26 min in one make, with detailed route at 66 min and the sign-off run at 1 h 22 min |
 
-Beside them, release 1.1 against release-8: cell area 11,297 and 11,173 um2, placed cells 62,131 and 61,703, hold buffers 2,839 and 2,743, clock tree buffers 2,867 and 2,535, SLVT 8.65% and 8.71%, static IR drop 2.24% and 2.20% (VDD) and 1.29% and 1.27% (VSS), and the macro clock pins -83.5 to -19.1 ps and -24.9 to +18.9 ps from the register mean at SS. The pictures of release-8's database are `runs/release-8/layout.png`, `units.png` and `plan.png`, and those of release-9's to release-12's are in `runs/release-9/` to `runs/release-12/`.
+Beside them, release 1.1 against release-8: cell area 11,297 and 11,173 um2, placed cells 62,131 and 61,703, hold buffers 2,839 and 2,743, clock tree buffers 2,867 and 2,535, SLVT 8.65% and 8.71%, static IR drop 2.24% and 2.20% (VDD) and 1.29% and 1.27% (VSS), and the macro clock pins -83.5 to -19.1 ps and -24.9 to +18.9 ps from the register mean at SS. The pictures of release-8's database are `runs/release-8/layout.png`, `units.png` and `plan.png`, and those of release-9's to release-13's are in `runs/release-9/` to `runs/release-13/`.
 
 ## Release 1.1
 
