@@ -565,3 +565,5 @@ bist_fault  BIST with a coupling fault planted in every macro model (``+macro_fa
 =========== ======================================================================================
 
 The run ``bist_fault`` is given as ``+test=bist_fault +macro_fault``. The cases are ``workload``, ``edges``, ``share``, ``small``, ``overflow`` and ``uncodable``. *Pukaki-ANS design review* lists the run that covers each finding.
+
+A second testbench (``tests/bench/tree_tb.sv``, run ``tree``) writes every tree node with its own word, leaves first and then decisions at depths 0 to 3, and reads all 31 back in four orders with no idle cycle between reads. It also checks that nodes 31, 32 and 63 are refused and that the writes to them change no node. The main testbench reads back only nodes 0 and 1. The sign-off configuration lists it as an extra bench, so the coverage and mutant checks run it beside the main testbench, but a release judges both by the main testbench alone.

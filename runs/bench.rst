@@ -219,3 +219,32 @@ port, after the fall of                          a2a4bc2      c595348
 =============================================== ============ ============
 
 The interface states the c595348 figures, and the check fails on a2a4bc2's RTL. The gate-level runs of the new netlist are in the release record.
+
+Tree read-back (function-8)
+---------------------------
+
+A fault in the read path of the deepest tree level passed every run. With ``node_rank[4] ? 3'd4`` changed to ``3'd5`` at line 204 of ``rtl/ma_tree.v``, a read of any node from 15 to 30 selects a level that the 31-node build does not have, and returns an undefined word. The main testbench reads back only TREE[0] and TREE[1], and it is locked, so the read-back went into a second testbench, ``tests/bench/tree_tb.sv``. ``signoff/pukaki_ans.toml`` lists it as an extra bench with the one run ``tree``:
+
+- every node is written with a leaf word of its own (context 31 - n, a predictor from 0 to 5 or 7 to 13, an offset between -4096 and 4095), and 10 nodes of depths 0 to 3 then get decision words
+- all 31 nodes are read back in four orders (ascending, descending, from both ends inward, and depths 0, 4, 1, 3, 2 in turn), with no idle pclk cycle between reads
+- nodes 31, 32 and 63 must refuse a read and a write, and the 31 nodes must read the same afterwards
+- each access's wait states must be 4, or 4 to 5 for an accepted table read
+
+We wrote the mutant into a copy of the repository and ran ``signoff run signoff/pukaki_ans.toml -j 6 --only bench,coverage`` there. The main testbench passes, and coverage stops on the new run:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 42 s
+           error run: run test=tree of pukaki_ans_tree_tb does not pass: BENCH FAIL, after: [3143.3 ns] ERROR MISMATCH node 15 (depth 4), address 103c: expected 9400f6f2, got 9d5e09b6, pslverr 0
+   PASS  bench        15 of 15 items passed, 56 s
+
+=============================== ================ ===================================================
+RTL                             main testbench   run ``tree``
+=============================== ================ ===================================================
+as committed                    10 of 10 pass    pass, 238 accesses, table reads 4 wait states
+mutant at ``ma_tree.v:204``     10 of 10 pass    fail, 96 mismatches, nodes 15 to 30 in all six read passes
+=============================== ================ ===================================================
+
+Nodes 0 to 14 and the refused addresses pass on the mutant. Under the sign-off command Verilator returned random words for the missing level, and a plain Verilator build of the same copy returned zeros. Every word that the run writes has bit 31 set, so neither can match it.
+
+On the committed RTL, ``make signoff-function`` passes lock, design, bench (15 of 15), coverage and mutants (265 s, survivors 17 and 106 as before, 29 of 30 and 19 of 20). The run ``tree`` takes 14.7 us of simulated time. The draw did not contain this mutant. Coverage and the mutant check run the extra bench, but the bench and gatesim checks do not, and a release judges coverage and mutants by the main testbench alone. A release would therefore still miss this mutant if it were drawn. No netlist was built for this change, and the run ``tree`` has not been run on a gate-level netlist.

@@ -6,6 +6,15 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/8_eco.odb"
 gds = "build/flow/8_eco.gds"
 
+# EXTRA BENCHES
+# The read-back of every tree node at every depth, which the locked bench reads only at nodes 0 and 1
+
+[[extra_bench]]
+top = "pukaki_ans_tree_tb"
+files = ["tests/bench/tree_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tree"]
+
 # GOALS OF RELEASE 1.2
 # Release 1.1 draws 16.80 mW in its standard cells and 99.42 mW in all, on the workload's power window at TT in
 # func (runs/power.rst). The standard cells are the part the design controls, and 10% of them is to be

@@ -108,7 +108,7 @@ The test command is
 
     make test
 
-It runs the model's proofs and the djxl decode of every case, the formal proofs of `tests/formal/` with their fault run, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants`, the test of the ECO stage's wiring tool, the scan order's repair on a small placement, the reset edge check, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
+It runs the model's proofs and the djxl decode of every case, the formal proofs of `tests/formal/` with their fault run, `signoff run signoff/pukaki_ans.toml --only lock,design,bench,coverage,mutants` (whose coverage and mutant checks also run the tree read-back of `tests/bench/`), the test of the ECO stage's wiring tool, the scan order's repair on a small placement, the reset edge check, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database. CI runs it through `.ci/run`.
 
 `make signoff` takes the design from a clean checkout to GDS and through its ECO stage, builds the hand-off views and the pictures, and runs `signoff run signoff/pukaki_ans.toml` with every check. The gate-level simulations and the views' read-back run beside the sign-off run, and the layout check after it, because it reads the IR results. None of it is part of CI. `build/flow/times.txt` gives each stage's minutes and peak memory. Every stage writes a checkpoint under `build/flow/` and runs again only when the content of its inputs changes. `make views` builds the hand-off views alone: GDS, the LEF abstract of the L, Liberty at SS, TT and FF (one session a corner, each with an early library to read with `read_liberty -min`), the netlist with its chain description, SPEF and one SDC a mode. A second make does not write the views again.
 
@@ -140,6 +140,7 @@ Tools used, all installed on the build machine: `signoff` (the project's sign-of
 | `tb/` | the testbench and the project's own models of the three memory macros |
 | `model/` | the reference model, the firmware's table generator and JPEG XL writer, and the proofs |
 | `tests/cases/` | vectors written by `model/make_cases.py` |
+| `tests/bench/` | a second testbench of `pukaki_ans`, run by the coverage and mutant checks: every tree node read back at every depth |
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `bist`) over a shared file |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the floorplan check, the scan chain planner and tracer, and the own gate-level and layout checks |

@@ -80,3 +80,4 @@ One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 
 | release-12 | 2026-12-26 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at 6b33387 (release 1.2 with each scan input buffered at the stitch stage), in one make of 3 h 16 min: no hop over 40 um, ECO stage 38 hold buffers and 77 nets routed: SIGNOFF FAIL, 26 passed; electrical failed only on the stale pending row of port_buffers (every port buffered), goals failed on setup at SS (+35.2 ps, goal +40 ps), routing's rules item stopped by the kernel for memory while a scratch build ran beside it; `--release` SIGNOFF FAIL, 28 passed, routing 6 of 6, the same electrical and goals items; every own check passes | +35.2 (SS, sign-off) | 0 | +10.4 (FF, sign-off) | 0 at global route | 0 after detailed route; drc passes | 11,190 | 67.2 (detailed route), 14.8 (ECO stage), 196 (the make) | 38.0 | [release.rst](release.rst) |
 | eco-setup-1 | 2026-12-26 | 00ddf1e's ECO stage (threshold swaps on the worst path to +45 ps) in scratch on release-12's 7_final: one buffer from LVT to SLVT; `signoff run --only slack,power,goals`: slack 84 of 84, power passes, goals 8 of 11 with three not judged (their figures come from checks left out) | +45.7 (SS, sign-off) | 0 | +10.4 (FF, sign-off) | | | | 25 (ECO stage and views), 31 (the checks) | 7.3 | [release.rst](release.rst) |
 | release-13 | 2026-12-26 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at 3c8ac04 (release 1.2 with the ECO stage's setup step and an empty pending list), in one make of 3 h 26 min: no hop over 40 um, ECO stage one threshold swap for setup, 24 hold buffers and 76 nets routed: SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks, lock 3 of 3 and record 20 of 20; every goal met (standard cells 14.39 mW, total 97.01 mW); every own check passes, longest scan hop 39.9 um | +45.1 (SS, sign-off) | 0 | +10.0 (FF, sign-off) | 0 at global route | 0 after detailed route; drc passes | 11,190 | 66.5 (detailed route), 22.5 (ECO stage), 206 (the make) | 39.5 | [release.rst](release.rst) |
+| function-8 | 2026-12-27 | the extra bench `tests/bench/tree_tb.sv` (run `tree`) reads back every tree node at every depth: it fails on the mutant at `ma_tree.v:204` (96 mismatches, nodes 15 to 30), which the main testbench passes; lock, design, bench, coverage and mutants pass on the committed RTL | | | | | | | | | [bench.rst](bench.rst) |
